@@ -1,0 +1,348 @@
+.. ===========================================================================
+.. specification.rst : Dikdik-RTE design specification
+.. ===========================================================================
+
+=================================
+Dikdik-RTE design specification
+=================================
+
+1 Design
+========
+
+Dikdik-RTE is the four-link dual one-way ranging and time-transfer engine of
+a LEO crosslink chip, in IHP SG13G2 at 133 MHz. Each satellite sends a
+continuous pseudonoise code on every crosslink and timestamps the code that
+it receives from its neighbour. The two one-way measurements of a link are
+exchanged, and their half-sum gives the range while their half-difference
+gives the clock offset.
+
+The block holds one channel partition per link (``rte_channel``, hardened
+once and placed four times as ``u_ch0`` to ``u_ch3``) and a top level
+(``rte_top``). A channel tracks one link's code and carrier and latches a
+measurement at every epoch. The top holds the time base, the epoch tag
+memories, the differencing of local and remote measurements, a two-state
+Kalman filter of clock offset and drift a link, the result stream, memory
+BIST for all ten SRAMs and the register port. Ports, registers and record
+formats are given in the interface specification.
+
+The planned size is 16,000 cells a channel and 12,000 at the top, with ten
+SRAMs.
+
+2 Clocks, modes and resets
+==========================
+
+The clocks and modes are listed below.
+
+=============  ==========  ==================  ====================================
+Clock          Port        Period              Use
+=============  ==========  ==================  ====================================
+``clk_smp``    clk_smp     7.518 ns (func)     samples, channels, all top logic
+``clk_reg``    clk_reg     25.0 ns (func)      register port, asynchronous
+both           both        50.0 ns (shift)     scan shift
+=============  ==========  ==================  ====================================
+
+In the ``func`` mode ``test_mode`` and ``scan_en`` are 0, and MBIST runs at
+speed. In the ``shift`` mode both are 1, every clock gate is open and each
+reset synchronizer passes its port's reset straight through.
+
+``rst_smp_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Each channel
+has its own synchronizer on its ``rst_n`` pin. The only crossings between
+the domains are the register port's handshake (section 5.1).
+
+3 Memories
+==========
+
+All ten SRAMs are the kit's single-port macros with a BIST port, behind one
+wrapper module a size. A_DLY is tied to 1, and A_BIST_CLK takes the same
+clock as A_CLK.
+
+==================================  ==================  =====  ================
+Macro                               Size (um)           Count  Use
+==================================  ==================  =====  ================
+RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 x 118.78     8      channel history
+RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78     2      epoch tags
+==================================  ==================  =====  ================
+
+The read data of a 256x64 macro arrives 5.15 to 5.40 ns after the clock at
+the slow corner. With 5% derate and 0.22 ns of uncertainty this leaves
+7.518 - 5.67 - 0.22 = 1.63 ns, so every SRAM output is registered next to
+its pins and used in the following cycle.
+
+4 Channel
+=========
+
+A channel takes one complex sample a cycle and never stalls. The sizing
+parameter ``TAPS`` (16 to 32) sets the number of code-phase taps.
+
+4.1 Carrier NCO and wipe-off
+----------------------------
+
+The carrier phase ``phc`` is a 32-bit accumulator in units of 2^-32 cycle.
+Every cycle ``phc`` increases by the carrier rate ``carr_rate`` (modulo
+2^32). The index n = ``phc[31:26]`` selects a table entry
+
+    cos_t[n] = round(7 * cos(2 * pi * (n + 0.5) / 64))
+
+    sin_t[n] = round(7 * sin(2 * pi * (n + 0.5) / 64))
+
+where round() rounds half away from zero. A sample (i, q) taken with phase
+index n is rotated by minus the carrier phase:
+
+    wi = i * cos_t[n] + q * sin_t[n]
+
+    wq = q * cos_t[n] - i * sin_t[n]
+
+Both results fit 8 bits signed.
+
+4.2 Code NCO and code generator
+-------------------------------
+
+The code phase ``phk`` is a 32-bit accumulator in units of 2^-32 chip.
+Every cycle ``phk`` increases by the code rate ``code_rate``. In a cycle in
+which the addition carries out of bit 31, the code generator moves to the
+next chip and the chip count ``chips`` (24 bits) increases by one.
+
+The generator is a Gold code made of two 10-bit registers g1 and g2 (bit 0 is
+stage 1). The chip value is c = g1[9] xor g2[9], and the replica is +1 for
+c = 0 and -1 for c = 1. To move to the next chip:
+
+- if the chip position ``pos`` equals CODE_LEN - 1, then pos = 0,
+  g1 = 0x3FF and g2 = CODE_G2_INIT;
+- else pos = pos + 1, g1 = {g1[8:0], g1[2] xor g1[9]} and
+  g2 = {g2[8:0], g2[1] xor g2[2] xor g2[5] xor g2[7] xor g2[8] xor g2[9]}.
+
+With CODE_LEN = 1023 and g2 started at 0x3FF this is the 1023-chip Gold
+code.
+
+When ``CTRL.enable`` rises, ``phc``, ``phk`` and ``pos`` are cleared, g1 is
+set to 0x3FF, g2 to CODE_G2_INIT and ``chips`` to CHIP_INIT.
+
+4.3 Correlator
+--------------
+
+The replica at the NCO output is delayed through a shift register of
+``TAPS`` stages at the sample rate. Tap k carries the replica delayed by k
+cycles, so tap 0 is the earliest. Each tap holds two 32-bit accumulators, I
+and Q, which add the wiped sample times the tap's replica every cycle
+(modulo 2^32).
+
+The coherent period is COH_LEN cycles. Tap 0 closes its period every
+COH_LEN cycles, and taps 2j and 2j + 1 close theirs j cycles after tap 0.
+In the cycle in which a tap closes, its sums are sent on and its
+accumulators restart with that cycle's products. Taps 2j and 2j + 1 are
+written in that cycle to history SRAM 0 and SRAM 1 at address
+{slot[3:0], j[3:0]} as the word {I[31:0], Q[31:0]}. Every tap of one dump
+uses the same slot, and the slot advances by one (modulo 16) for every
+dump. No capture bank is needed.
+
+When the correlator starts, after enable or after MBIST, every accumulator
+is cleared and the first dump of every tap is discarded: it is neither
+written to the history nor used by the loops. Every dump that is used covers
+exactly COH_LEN samples.
+
+A dump's early, prompt and late values are those of taps p - s, p and
+p + s (register EPL).
+
+4.4 Discriminators
+------------------
+
+The discriminators work in the log domain, as described in *Logarithmic
+Number System Theory, Analysis and Design*, chapter 2 (logarithmic
+conversion and LNS addition). Log values are unsigned fixed point with 8
+fraction bits.
+
+**Logarithm.** For a 32-bit signed value x, let m = |x|. If m = 0 the value
+is flagged zero and its log is 0. Otherwise k is the position of the leading
+one of m (0 to 31), f is the 6 bits below it (zero-filled where k < 6), and
+
+    lg(x) = 256 * k + LOG_T[f],   LOG_T[f] = round(256 * log2(1 + (f + 0.5) / 64))
+
+**Magnitude.** For a complex value (a, b) the log magnitude is
+
+    M = max(lg a, lg b) + SB[i],   i = min(|lg a - lg b| >> 4, 63)
+
+    SB[i] = round(128 * log2(1 + 2^(-2 * (i + 0.5) / 16)))
+
+If one part is zero, M is the log of the other. If both are zero, M is
+flagged zero. ME, MP and ML are the log magnitudes of early, prompt and late.
+
+**Code error.** With d = ME - ML (signed) and j = min(|d| >> 4, 127),
+
+    e_c = sign(d) * TD[j],   TD[j] = round(16384 * tanh((j / 16) * ln(2) / 2))
+
+which is (E - L) / (E + L) in units of 2^-14 (see *A Dual-Purpose Real/Complex
+Logarithmic Number System ALU*, section on the log-domain ratio). If early
+is zero and late is not, e_c = -16383; if late is zero and early is not,
+e_c = +16383; if both are zero, e_c = 0.
+
+**Carrier error.** With a = |PI|, b = |PQ|, r = lg(PQ) - lg(PI) (signed) and
+j = min(|r| >> 4, 127), the first-quadrant angle in units of 2^-16 cycle is
+
+    t = AT[j] for r <= 0, and t = 16384 - AT[j] for r > 0,
+
+    AT[j] = round(65536 / (2 * pi) * atan(2^(-j / 16)))
+
+If b = 0, t = 0; if a = 0 and b > 0, t = 16384; if both are zero, e_p = 0.
+The quadrant correction gives e_p = t for PI >= 0 and PQ >= 0,
+32768 - t for PI < 0 and PQ >= 0, t - 32768 for PI < 0 and PQ < 0, and -t for
+PI >= 0 and PQ < 0, as 16 bits modulo 2^16.
+
+4.5 Loop filters
+----------------
+
+The loops update once a dump, from e_c and e_p. Values are 32 bits and wrap.
+In the formulas x << K means x times 2^K.
+
+**Carrier PLL.** With the carrier loop closed:
+
+    integ = integ + (e_p << K2)
+
+    carr_rate = integ + (e_p << K1)
+
+With it open both hold. A write of CARR_RATE sets both integ and carr_rate.
+
+**Code DLL.** With the code loop closed:
+
+    code_rate = CODE_RATE_NOM + ((carr_rate * CODE_AID) >>> 16) + (e_c << Kc)
+
+where carr_rate is signed, CODE_AID unsigned and >>> an arithmetic shift.
+With it open the last term is 0. The formula is evaluated with the
+carr_rate of the same update.
+
+**Latency.** The new rates reach both NCOs at most 40 cycles after the cycle
+in which the first of the early, prompt and late taps closes. The planned
+pipeline is listed below.
+
+=======  ==========================================================
+Cycle    Step
+=======  ==========================================================
+0 to 2   early, prompt and late captured as their taps close
+3 to 10  six values through one pipelined logarithm converter
+11 to 12 log magnitudes
+13 to 15 code and carrier error tables and quadrant correction
+16 to 20 loop filters and carrier aiding product
+21       rate registers
+22       retiming stage to the NCOs at the west end
+=======  ==========================================================
+
+4.6 Measurement
+---------------
+
+At the epoch strobe, as it arrives at the partition's input register, the
+channel latches ``chips``, ``phk[31:16]`` and ``phc[31:20]`` into a
+measurement record with the strobe's epoch number. It sends the record on
+``ms_*`` and keeps it for MEAS_LO and MEAS_HI. A disabled channel sends no
+record.
+
+4.7 MBIST interface
+-------------------
+
+The channel registers the ``mb_*`` command, drives the BIST port of both
+SRAMs, registers the read data next to each SRAM, and compares it with the
+expected background in the following cycle. A mismatch on any of the 64
+bits sets that SRAM's sticky fail flag until ``mb_clear``.
+
+5 Top level
+===========
+
+5.1 Register port
+-----------------
+
+The ``clk_reg`` side holds the request's address, data and direction in
+registers and raises a request level to the sample domain. The sample side
+serves the access on a rising synchronized request, only out of reset, and
+raises a busy level from that cycle until it has dropped its acknowledge.
+Both levels cross through two-stage synchronizers, and the held data is
+sampled only while the request is stable. The rules at each reset are given
+in the interface specification, section 3.2.
+
+5.2 Register bus and channels
+-----------------------------
+
+The register bus decodes the address into top registers, the tag windows
+and one window a channel. A channel access runs on that channel's ``rb_*``
+bus, one at a time.
+
+5.3 Time base and epoch broadcast
+---------------------------------
+
+The local time is a 64-bit count of cycles. The epoch strobe comes from the
+time base register, passes one register at the top and reaches the
+partitions' input registers, so every channel sees it in cycle e + 2 after
+the epoch e, over pipelines of equal depth. The bound is e + 3.
+
+5.4 Measurement collection and differencing
+-------------------------------------------
+
+The top collects each channel's record, fills in its link number, and passes
+it to the arbiter beside the remote receiver. The arbiter takes one record at
+a time and pairs it by the rule of the interface specification, section 3.4.
+
+For a pair with local code phase L and remote code phase R:
+
+    S = L + R (41 bits),   D = L - R (41 bits signed)
+
+5.5 Kalman filter
+-----------------
+
+The two-state filter keeps for every link the offset x0 (units of 2^-8
+chip), the drift x1 (units of 2^-24 chip an epoch) and the covariance terms
+P00, P01 and P11, all 32-bit signed. sat() saturates to 32-bit signed, >>>
+shifts right arithmetically and / truncates toward zero. Each pair of link l
+runs one update.
+
+Measurement:
+
+    z = sat(D >>> 9)
+
+Prediction:
+
+    x0 = x0 + (x1 >>> 16)
+
+    P00 = sat(P00 + 2 * P01 + P11 + KF_Q0)
+
+    P01 = sat(P01 + P11)
+
+    P11 = sat(P11 + KF_Q1)
+
+Update:
+
+    s = P00 + KF_R (33 bits)
+
+    k0 = sat((P00 << 16) / s),   k1 = sat((P01 << 16) / s)
+
+    y = sat(z - x0)
+
+    x0 = sat(x0 + ((k0 * y) >>> 16))
+
+    x1 = sat(x1 + k1 * y)
+
+    P00n = sat(P00 - ((k0 * P00) >>> 16))
+
+    P01n = sat(P01 - ((k0 * P01) >>> 16))
+
+    P11n = sat(P11 - ((k1 * P01) >>> 16))
+
+The products are exact before the shift, and the three covariance results
+use the predicted P00 and P01. KF_RESET or a reset sets x0 = x1 = 0,
+P00 = P11 = KF_P_INIT and P01 = 0. The filter uses one pipelined multiplier
+and one sequential divider, shared by all links, and finishes an update
+well within the shortest epoch of 1024 cycles.
+
+5.6 Result sender
+-----------------
+
+Each update gives one four-beat result record, placed in the result FIFO as
+the interface specification, section 3.6, states.
+
+5.7 MBIST controller
+--------------------
+
+A write of MBIST_CTRL.start runs March C- on all ten SRAMs at once:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). Address,
+operation and data background are broadcast. The controller raises
+``mb_active``, waits 4 cycles, raises A_BIST_EN with both memory enables low
+in the cycle before and after, runs the march, lowers A_BIST_EN the same
+way, clears the tag valid bits and history slot counts, and drops
+``mb_active``. MBIST_FAIL then holds one flag an SRAM.
