@@ -346,3 +346,133 @@ operation and data background are broadcast. The controller raises
 in the cycle before and after, runs the march, lowers A_BIST_EN the same
 way, clears the tag valid bits and history slot counts, and drops
 ``mb_active``. MBIST_FAIL then holds one flag an SRAM.
+
+6 Timing budgets
+================
+
+6.1 Top ports
+-------------
+
+The port budgets of the top are listed below. Each delay counts from the
+mean clock arrival at the registers that serve the port.
+
+==============================  ============  ============
+Ports                           Input (ns)    Output (ns)
+==============================  ============  ============
+``smp_ch*``                     3.4
+``rmt_*``, ``res_*``            3.8           3.0
+``reg_*``                       11.0          11.0
+scan and test ports             50% of period 50% of period
+==============================  ============  ============
+
+6.2 Partition ports
+-------------------
+
+A path between a top register and a partition register crosses the
+partition edge once, because every partition port is registered at that
+edge. Such a path gets 60% of the period outside the partition and 40%
+inside. The partition's input and output delays are therefore
+0.6 x 7.518 = 4.51 ns on every functional port, which leaves
+3.01 ns inside the partition for the clock-to-output or the setup of its
+edge register and the wire to the pin. The sample inputs reach the
+partition pins straight from the die's west edge, where the top's budget of
+3.4 ns leaves 1.11 ns for the wire to the partition pin.
+
+6.3 Clock crossings
+-------------------
+
+The only crossings between ``clk_smp`` and ``clk_reg`` are the register
+port's request, busy and acknowledge levels and the data held with them.
+Each level passes a two-stage synchronizer. The held data changes only while
+the level that qualifies it is stable, and the path is bounded to one
+``clk_smp`` period without clock latency so that the held data always
+arrives before the synchronized level.
+
+7 Floorplan
+===========
+
+The four partitions form one column along the west edge, ``u_ch0`` at the
+north, each a 2:1 landscape rectangle at 52% utilization with 20 um
+channels between them. Each partition's sample pins face the die's west
+edge and its east edge faces the top column, so no signal crosses a
+partition.
+
+The outline of a partition follows from its first synthesized area with
+scan flops, plus 15 to 20% for the clock tree and repair, at 52%
+utilization including the two SRAMs. The planning figure is 1,450 x 725 um.
+The two SRAMs lie at the east end, one along the north edge (R0, pins facing
+south) and one along the south edge (MX, pins facing north), leaving a logic
+band of about 450 um between them. The east-edge pins lie in that band,
+with the clock pin at its middle.
+
+The top column, about 520 um wide, runs the full die height east of the
+partitions. The register port and its synchronizers lie at the south end
+(``reg_*`` pins on the south edge), the time base and the clock root at
+mid-height, and the tag SRAMs back to back near the stream logic, with the
+``rmt_*`` and ``res_*`` pins on the east edge beside them. The die is
+planned at about 2,000 x 3,040 um.
+
+Partitions route Metal1 to Metal5, with their supply grid on Metal5 and
+TopMetal1. The top routes up to TopMetal1, and TopMetal2 carries power.
+
+8 Clocking
+==========
+
+``clk_smp`` enters on the east edge at mid-height. An H-tree of equal
+branches, routed at double width and double spacing, carries it to the four
+partition clock pins, and the first two levels inside each partition follow
+the same rule. Each of the four leaf branches also clocks the top's
+registers and SRAMs in the same quarter of the top column, through delay
+matched to the partitions' own insertion, so that the top and the
+partitions share as much of the tree as possible.
+
+The budgets at the slow corner are listed below.
+
+=============================================  ============================
+Budget                                         Limit
+=============================================  ============================
+clock port to partition pin, nominal           1.5 ns
+partition pin to any flop or SRAM, nominal     2.2 ns
+clock port to any flop or SRAM, late-derated   5.1 ns (planned 3.9 ns)
+nominal spread of arrivals, flat               0.2 ns
+skew, flat                                     0.6 ns
+=============================================  ============================
+
+Skew is the latest late-derated arrival minus the earliest early-derated
+arrival over all flops and SRAM clock pins, with common-path pessimism
+removed. With 5% derate the unshared latency alone spreads arrivals by
+about 10% of itself, so 3.7 ns of nominal insertion costs about 0.37 ns,
+and the nominal spread may use the remaining 0.2 ns.
+
+``clk_reg`` drives only the register port's logic at the south end. Clock
+gates with a test enable cover every register bank with an enable, and the
+whole correlator of a disabled channel.
+
+9 Power
+=======
+
+The block is fed by five VDD and five VSS taps on TopMetal2. The north edge
+holds VDD, VSS, VDD, VSS, VDD and the south edge VSS, VDD, VSS, VDD, VSS.
+TopMetal2 straps run east and west over the whole die, and TopMetal1
+stripes in the top column and margins carry the current north and south. A
+partition has Metal1 rails, Metal5 straps over its SRAMs to their Metal4
+supply pins, and TopMetal1 stripes that are its supply pins, joined from the
+top's TopMetal2 by TopVia2.
+
+Peak power is the larger of two workloads: all four channels tracking
+noise-like samples with every tap active and the history SRAMs writing, and
+MBIST on all ten SRAMs at once. Static drop must stay within 2% per rail at
+1.25 times that power. The drops of the two levels add, so the limit is
+shared as 0.75% in a partition and 1.25% at the top, that is 0.6% and 1.0%
+at peak power. Every supply segment and via must stay within 50% of the
+technology LEF's DC current limit at 1.25 times the peak current, because
+the product runs for 15 years at up to 125 C junction.
+
+10 Test
+=======
+
+The design has full scan with one clock domain a chain, each chain at most
+700 flops, stitched by location. A partition has eight chains, enough for
+``TAPS`` = 32. The top has seven chains on ``clk_smp`` and one on
+``clk_reg``. No chain ends on a synchronizer's first stage. MBIST is started
+and read through the register port.

@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan, and their fixes
+.. ===========================================================================
+
+=========================
+Dikdik-RTE design review
+=========================
+
+1 Findings
+==========
+
+The plan was worked through case by case against the requirements before
+design work began, and again after the first specification. Each fault
+below was shown with a failing case. The table gives the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``) in the top bench (``top``) or the channel
+bench (``channel``).
+
+======  ==========================================  ========  ==========================================  ==========================================
+ID      Failing case                                Severity  Fix                                         Covered by
+======  ==========================================  ========  ==========================================  ==========================================
+DR-1    A ``rst_smp_n`` reset alone after a         serious   Four-phase level handshake whose rest       top ``resets``; bench assertion that
+        completed toggle handshake replays the                state is the reset state on both sides.     ``reg_ack`` never rises while the sample
+        old write or acknowledges a new read with             The sample side serves a rising request     domain is held in reset
+        stale data.                                           only out of reset.
+DR-2    Dump, tag and remote writes during March    serious   MBIST is exclusive: correlators stopped,    top ``mbist``; SRAM wrapper assertion on
+        C- are lost, and a later remote record                ``rmt_ready`` low, accesses stopped, both   both enables around every A_BIST_EN edge
+        pairs with March background data.                     SRAM ports idle around A_BIST_EN, tag
+                                                              valid bits cleared on exit.
+DR-3    With epoch[4:0] alone and no valid bit, a   serious   One 64-bit record with a 10-bit epoch,      top ``remote``
+        lost remote leaves a slot that a remote               valid bit a slot, pairing only on an
+        32 epochs later pairs with.                           equal stored epoch, one arbiter.
+DR-4    A reset after the first beat of a result    serious   ``res_last`` on the last beat, and a        top ``resets``
+        record shifts every later record.                     record is offered only when whole.
+DR-5    A capture bank of 3,100 flops does not      serious   Staggered dump straight into the history,   first synthesis and placed utilization,
+        fit the planned partition at 52%.                     outline derived from the synthesized area.  recorded in runs/
+DR-6    The flat skew budget left out 5% OCV on     serious   Skew defined flat with derates, top sinks   flat clock script from the first clock
+        4.3 ns of unshared insertion (0.70 ns                 on the partitions' leaf branches, nominal   tree on
+        against 0.6).                                         insertion planned at 3.7 ns.
+DR-7    Four chains of 700 hold fewer flops than    minor     Eight chains a partition, each at most      floorplan and scan check in CI; scan shift
+        a channel has.                                        700 flops.                                  simulation
+DR-8    A 15-cycle coherent period leaves the       minor     Minimum coherent period of 64 cycles,       top ``regs`` and channel ``refuse``
+        history burst unfinished and no cycle                 refused below that.
+        for a register read.
+DR-9    A history word read as two halves across    minor     The I-half read latches all 64 bits.        top ``regs`` and channel ``history``
+        an overwriting dump pairs two dumps.
+SR-1    A record holding only the phase within      serious   The record carries a 24-bit chip count      channel ``measure``; top ``remote``
+        one code period gives a range and offset              carried through code wraps, initialized
+        wrong by whole code periods.                          by register; S and D are full width.
+SR-2    An unpaired remote record of a silent       serious   At each epoch strobe the valid bits of the  top ``remote``
+        link pairs with a local record 256 epochs             slot 16 epochs old are cleared in both
+        later, when the epoch number repeats.                 memories, for every link.
+SR-3    After a ``rst_reg_n`` reset the old slow    serious   The sample side returns a busy level; the   top ``resets``
+        access acknowledges a new write, which is             ``clk_reg`` side's copy resets to busy
+        never served.                                         and a new request waits for idle.
+SR-4    After a ``rst_smp_n`` reset in mid-record   serious   Bit 63 of the first beat marks the start    top ``resets``
+        the modem joins the old first beat to the             of a record, and a receiver discards an
+        next record.                                          unfinished record when it sees one.
+SR-5    Sums left in the accumulators across        serious   Accumulators cleared when the correlator    channel ``restart``; top ``mbist``
+        MBIST give the code loop a large false                starts, and the first dump of every tap
+        error on the first dump after it.                     after a start discarded.
+======  ==========================================  ========  ==========================================  ==========================================
+
+2 Considered and not changed
+============================
+
+The cell ceilings of the sign-off limits are twice each level's estimate
+(32,000 and 24,000), not the estimate itself. The estimate may be off by
+half, and synthesis settings alone move the count by as much, so the
+sizing parameter brings the channel to the planned 16,000 at the first
+synthesis instead.
+
+The insertion and skew targets are not sign-off goals, because the sign-off
+figures count one level's registers only. The project's flat clock script
+measures them.
