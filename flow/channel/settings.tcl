@@ -1,0 +1,230 @@
+# ============================================================================
+# settings.tcl : channel partition layout settings by stage
+# ============================================================================
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ============================================================================
+# Inputs and outputs
+# ============================================================================
+set design          rte_channel
+set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir        $kit_dir/sg13g2_stdcell
+set sram_dir        $kit_dir/sg13g2_sram
+set sram_master     RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set tech_lef        $cell_dir/lef/sg13g2_tech.lef
+set cell_lef        $cell_dir/lef/sg13g2_stdcell.lef
+set sram_lef        $sram_dir/lef/$sram_master.lef
+set cell_lib_slow   $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib_slow   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+
+# The kit gives no wire values for placement estimates, so the open flow
+# platform's values for this kit, fitted to extraction, are used
+set rc_script       [setting_from_env CHANNEL_RC_SCRIPT \
+                        $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+
+set netlist         [setting_from_env CHANNEL_NETLIST build/channel/synth/rte_channel.v]
+set sdc_file        [setting_from_env CHANNEL_SDC constraints/rte_channel.func.sdc]
+set build_dir       [setting_from_env CHANNEL_BUILD build/channel]
+set report_dir      $build_dir/reports
+set view_dir        $build_dir/views
+
+# ============================================================================
+# Timing at placement
+# ============================================================================
+# Uncertainty and derates come from the SDC
+set clock_port          clk
+set placement_wns_limit -0.38
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Utilization counts standard cells and both SRAMs over the core. The growth
+# term is the room kept for the clock tree and timing repair.
+set target_utilization  0.52
+set growth_margin       0.18
+set outline_ratio       2.0
+
+# Width and height of the outline in um once frozen; empty while it is still
+# derived from the netlist
+set outline_frozen      {}
+
+set site_name           CoreSite
+set site_width          0.48
+set row_height          3.78
+set core_margin_x       3.84
+set core_margin_y       3.78
+
+# Plain flops and the scan flops that replace them
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Track grid of the kit: x pitch on vertical layers, y pitch on horizontal ones
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# The even-tap SRAM lies along the north edge and the odd-tap one along the
+# south edge, both flush with the east edge of the core, pins facing the band.
+set sram_north_pattern  {*u_sram_even*}
+set sram_south_pattern  {*u_sram_odd*}
+set sram_north_orient   R0
+set sram_south_orient   MX
+
+# Keep-out around each SRAM (rows are cut this far out). The first rows in
+# front of the pin edge hold the read registers, and a band of reduced
+# density beyond them leaves room for the escape routes.
+set sram_halo           8.0
+set read_register_rows  3
+set pin_band_depth      30.0
+set pin_band_density    50.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+set pin_layer           Metal3
+set west_pins           {smp_i* smp_q*}
+set east_pin_groups     {clk rst_n test_mode scan_en scan_in* scan_out*
+                         rb_* ep_* ms_* mb_*}
+set pin_min_distance    2
+set pin_corner_keepout  10.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set power_net           VDD
+set ground_net          VSS
+set rail_layer          Metal1
+set rail_width          0.44
+
+# TopMetal1 stripes run north to south and are the partition's supply pins
+set stripe_layer        TopMetal1
+set stripe_width        2.2
+set stripe_pitch        100.8
+set stripe_offset       20.0
+
+# Metal5 straps across each SRAM to its Metal4 supply pins
+set sram_strap_layer    Metal5
+set sram_strap_width    2.0
+set sram_strap_pitch    12.0
+set sram_strap_offset   4.0
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+set min_routing_layer   Metal2
+set max_routing_layer   Metal5
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chain_count    8
+set scan_chain_max      700
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set sync_first_stage    {*stage1*}
+set clock_gate_master   sg13g2_slgcp_1
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density       0.60
+set place_seed          1
+
+# ============================================================================
+# Views
+# ============================================================================
+# Stage whose database gives the abstract and the timing view. Before the
+# clock tree the view's clock pin checks are not meaningful, because each
+# clock gate still drives its flops unbuffered.
+set view_source         place
+
+# ============================================================================
+# Outline derivation
+# ============================================================================
+# Sums the linked netlist's standard-cell area with every flop counted as its
+# scan twin, adds the growth margin and both SRAMs, and sizes a 2:1 outline at
+# the target utilization on the row and site grid. Returns {width height}.
+proc derive_outline {} {
+    global scan_twins growth_margin target_utilization outline_ratio
+    global site_width row_height core_margin_x core_margin_y outline_frozen
+
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set db [ord::get_db]
+
+    set cell_area 0.0
+    set cell_count 0
+    set flop_count 0
+    set scan_extra 0.0
+    set macro_area 0.0
+    set macro_count 0
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            incr macro_count
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+        set name [$master getName]
+        if {[dict exists $scan_twins $name]} {
+            set twin [$db findMaster [dict get $scan_twins $name]]
+            set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+            set scan_extra [expr {$scan_extra + $twin_area - $area}]
+            incr flop_count
+        }
+    }
+
+    set scan_area [expr {$cell_area + $scan_extra}]
+    set grown_area [expr {$scan_area * (1.0 + $growth_margin)}]
+    set core_area [expr {($grown_area + $macro_area) / $target_utilization}]
+
+    set core_height_raw [expr {sqrt($core_area / $outline_ratio)}]
+    set rows [expr {int(ceil(($core_height_raw + 2 * $core_margin_y) / $row_height)) - 2}]
+    set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
+    set die_width [expr {round($outline_ratio * $die_height / $site_width) * $site_width}]
+
+    puts "Outline derivation"
+    puts [format "  standard cells as synthesized   %10.0f um2  %6d cells" $cell_area $cell_count]
+    puts [format "  scan flops in place of plain    %+10.0f um2  %6d flops" $scan_extra $flop_count]
+    puts [format "  cells with scan                 %10.0f um2" $scan_area]
+    puts [format "  tree and repair at %3.0f%%         %+10.0f um2" \
+              [expr {100 * $growth_margin}] [expr {$grown_area - $scan_area}]]
+    puts [format "  SRAMs                           %10.0f um2  %6d macros" $macro_area $macro_count]
+    puts [format "  core at %2.0f%% utilization         %10.0f um2" \
+              [expr {100 * $target_utilization}] $core_area]
+    puts [format "  outline on the row grid         %10.2f x %.2f um (%d rows)" \
+              $die_width $die_height $rows]
+
+    if {[llength $outline_frozen] == 2} {
+        lassign $outline_frozen die_width die_height
+        puts [format "  frozen outline in use           %10.2f x %.2f um" $die_width $die_height]
+    }
+
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    set expected [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]
+    puts [format "  utilization after growth        %10.1f %%" [expr {100 * $expected}]]
+    puts [format "  utilization as synthesized      %10.1f %%" \
+              [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
+
+    return [list $die_width $die_height]
+}

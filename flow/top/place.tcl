@@ -1,0 +1,63 @@
+# ============================================================================
+# place.tcl : timing-driven placement and timing of rte_top
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views.tcl]
+set_thread_count $thread_count
+
+read_timing_views
+read_db $build_dir/stitch.odb
+read_constraints
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# ============================================================================
+# Global placement
+# ============================================================================
+# Synthesis buffers were chosen before the cells had places; the timed
+# placement drops and rebuilds them.
+global_placement -timing_driven -skip_initial_place -density $place_density \
+    -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design
+write_db $build_dir/global_place.odb
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded \
+    > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    > $report_dir/hold_paths.rpt
+report_failing_paths -format tsv -file $report_dir/failing_paths.tsv
+report_clock_min_period
+
+set worst_setup [sta::worst_slack -max]
+puts [format "worst setup slack %.3f ns against a placement target of %.2f ns: %s" \
+    $worst_setup $place_wns_target [expr {$worst_setup >= $place_wns_target ? "met" : "missed"}]]
+
+write_db  $build_dir/place.odb
+write_def $build_dir/placed.def
+puts "wrote $build_dir/place.odb and $build_dir/placed.def"
