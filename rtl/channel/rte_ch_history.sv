@@ -104,6 +104,7 @@ module rte_ch_history (
 
     rte_sram_256x64 u_sram_even (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (even_men),
         .wen       (even_wen),
         .ren       (even_ren),
@@ -120,6 +121,7 @@ module rte_ch_history (
 
     rte_sram_256x64 u_sram_odd (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (odd_men),
         .wen       (odd_wen),
         .ren       (odd_ren),

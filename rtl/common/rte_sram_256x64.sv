@@ -4,6 +4,7 @@
 
 module rte_sram_256x64 (
     input  logic        clk,
+    input  logic        rst_n,
 
     input  logic        men,
     input  logic        wen,
@@ -42,7 +43,7 @@ module rte_sram_256x64 (
 
     // Both ports idle around every BIST_EN change, as the macro's datasheet requires
     property bist_switch_idle;
-        @(posedge clk) (bist_en != $past(bist_en)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men));
+        @(posedge clk) disable iff (!rst_n) (bist_en != $past(bist_en)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men));
     endproperty
     assert property (bist_switch_idle);
 
