@@ -244,9 +244,11 @@ Bits 51:12 form the code phase C, a 40-bit unsigned number in units of
 
 A result record is four beats, the last with ``res_last`` high. Reserved
 bits are 0. Let L and R be the local and remote code phases of the pair.
-Then S = L + R (41 bits, unsigned) and D = L - R (41 bits, signed). S is
-twice the range and D twice the clock offset, both in units of 2^-16 chip,
-that is, the half-sum and half-difference in units of 2^-17 chip.
+Then S = (L + R) modulo 2^40, and D = (L - R) modulo 2^40 taken as a signed
+40-bit number (-2^39 to 2^39 - 1). Both wrap at 40 bits because the chip
+counts do. S is twice the range and D twice the clock offset, both in units
+of 2^-16 chip, that is, the half-sum and half-difference in units of 2^-17
+chip. The 41-bit fields hold S with bit 40 at 0 and D sign-extended.
 
 ====  ==========  =========================================================
 Beat  Bits        Field

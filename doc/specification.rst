@@ -208,23 +208,31 @@ With it open both hold. A write of CARR_RATE sets both integ and carr_rate.
 
 where carr_rate is signed, CODE_AID unsigned and >>> an arithmetic shift.
 With it open the last term is 0. The formula is evaluated with the
-carr_rate of the same update.
+carr_rate of the same update. DISC and the code rate are updated on every
+dump that the loops use, whether the loops are open or closed. After enable
+the code rate keeps its value (0 after reset) until the first dump used, so
+a write of CODE_RATE_NOM or CODE_AID takes effect at the next update. A
+write of CARR_RATE reaches the carrier NCO two cycles later and wins over a
+loop update in the same cycle.
 
 **Latency.** The new rates reach both NCOs at most 40 cycles after the cycle
 in which the first of the early, prompt and late taps closes. The planned
 pipeline is listed below.
 
-=======  ==========================================================
-Cycle    Step
-=======  ==========================================================
-0 to 2   early, prompt and late captured as their taps close
-3 to 10  six values through one pipelined logarithm converter
-11 to 12 log magnitudes
-13 to 15 code and carrier error tables and quadrant correction
-16 to 20 loop filters and carrier aiding product
-21       rate registers
-22       retiming stage to the NCOs at the west end
-=======  ==========================================================
+========  =========================================================
+Cycle     Step
+========  =========================================================
+0 to 2    early, prompt and late captured as their taps close
+3 to 10   six values, one a cycle, through a three-stage logarithm
+11 to 14  log magnitudes, code error table
+15        carrier loop update
+16 to 25  carrier aiding product (radix 4, eight cycles) and code rate
+26        retiming stage to the NCOs at the west end
+========  =========================================================
+
+The rates apply 24 to 26 cycles after the early tap closes, which leaves
+14 cycles of margin. An assertion in the RTL checks this on every dump that
+the loops use.
 
 4.6 Measurement
 ---------------
@@ -281,7 +289,10 @@ a time and pairs it by the rule of the interface specification, section 3.4.
 
 For a pair with local code phase L and remote code phase R:
 
-    S = L + R (41 bits),   D = L - R (41 bits signed)
+    S = (L + R) mod 2^40,   D = (L - R) mod 2^40, taken as signed
+
+Both wrap at 40 bits, as the chip counts do, so a pair in which only one
+side's count has wrapped still gives the true difference.
 
 5.5 Kalman filter
 -----------------
@@ -298,7 +309,7 @@ Measurement:
 
 Prediction:
 
-    x0 = x0 + (x1 >>> 16)
+    x0 = sat(x0 + (x1 >>> 16))
 
     P00 = sat(P00 + 2 * P01 + P11 + KF_Q0)
 
@@ -310,7 +321,7 @@ Update:
 
     s = P00 + KF_R (33 bits)
 
-    k0 = sat((P00 << 16) / s),   k1 = sat((P01 << 16) / s)
+    k0 = sat((P00 << 16) / s),   k1 = sat((P01 << 16) / s),   k0 = k1 = 0 if s = 0
 
     y = sat(z - x0)
 
@@ -325,7 +336,7 @@ Update:
     P11n = sat(P11 - ((k1 * P01) >>> 16))
 
 The products are exact before the shift, and the three covariance results
-use the predicted P00 and P01. KF_RESET or a reset sets x0 = x1 = 0,
+use the predicted P00 and P01. The Kalman registers are 32-bit signed. KF_RESET or a reset sets x0 = x1 = 0,
 P00 = P11 = KF_P_INIT and P01 = 0. The filter uses one pipelined multiplier
 and one sequential divider, shared by all links, and finishes an update
 well within the shortest epoch of 1024 cycles.

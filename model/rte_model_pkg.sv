@@ -458,12 +458,16 @@ package rte_model_pkg;
 
     function automatic logic [40:0] range_sum(input logic [39:0] local_phase,
                                               input logic [39:0] remote_phase);
-        return {1'b0, local_phase} + {1'b0, remote_phase};
+        logic [39:0] sum;
+        sum = local_phase + remote_phase;
+        return {1'b0, sum};
     endfunction
 
     function automatic logic signed [40:0] offset_difference(input logic [39:0] local_phase,
                                                              input logic [39:0] remote_phase);
-        return {1'b0, local_phase} - {1'b0, remote_phase};
+        logic [39:0] difference;
+        difference = local_phase - remote_phase;
+        return {difference[39], difference};
     endfunction
 
     function automatic result_beats_t pack_result(input result_rec_t rec);

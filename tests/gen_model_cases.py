@@ -230,9 +230,18 @@ def code_phase(word):
     return (word >> 12) & ((1 << 40) - 1)
 
 
+def phase_sum(local_phase, remote_phase):
+    return (local_phase + remote_phase) % (1 << 40)
+
+
+def phase_difference(local_phase, remote_phase):
+    diff = (local_phase - remote_phase) % (1 << 40)
+    return diff - (1 << 40) if diff >= 1 << 39 else diff
+
+
 def result_beats(link, epoch, local_phase, remote_phase, x0, x1):
-    total = local_phase + remote_phase
-    diff = local_phase - remote_phase
+    total = phase_sum(local_phase, remote_phase)
+    diff = phase_difference(local_phase, remote_phase)
     return [(1 << 63) | (link << 61) | (epoch << 51) | total,
             u(diff, 41), u(x0, 32), u(x1, 32)]
 
@@ -319,7 +328,7 @@ class Pairing:
             local_word, remote_word = (other_tag[slot], word) if remote else (word, other_tag[slot])
             local_phase, remote_phase = code_phase(local_word), code_phase(remote_word)
             kalman = self.kalman[link]
-            total = kalman.update(local_phase - remote_phase, self.q0, self.q1, self.r)
+            total = kalman.update(phase_difference(local_phase, remote_phase), self.q0, self.q1, self.r)
             assert total != 0, "Kalman divisor of zero in a generated case"
             self.pairs += 1
             return [result_beats(link, epoch, local_phase, remote_phase, kalman.x0, kalman.x1)]
@@ -526,7 +535,7 @@ def sd_cases(rng):
     lines = []
     for local_phase, remote_phase in pairs:
         lines.append(pack([(local_phase, 40), (remote_phase, 40),
-                           (local_phase + remote_phase, 44), (local_phase - remote_phase, 44)]))
+                           (phase_sum(local_phase, remote_phase), 44), (phase_difference(local_phase, remote_phase), 44)]))
     return lines
 
 

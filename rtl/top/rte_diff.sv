@@ -133,6 +133,13 @@ module rte_diff (
     assign local_phase  = record_remote ? {stored_hi[19:0], stored_lo} : record[51:12];
     assign remote_phase = record_remote ? record[51:12] : {stored_hi[19:0], stored_lo};
 
+    // Both sums wrap at 40 bits, because the chip counts wrap too
+    logic [39:0] phase_sum;
+    logic [39:0] phase_diff;
+
+    assign phase_sum  = local_phase + remote_phase;
+    assign phase_diff = local_phase - remote_phase;
+
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
@@ -219,8 +226,8 @@ module rte_diff (
                     pair_valid   <= 1'b1;
                     pair_link    <= record_link;
                     pair_epoch   <= record_epoch;
-                    pair_sum     <= {1'b0, local_phase} + {1'b0, remote_phase};
-                    pair_diff    <= {1'b0, local_phase} - {1'b0, remote_phase};
+                    pair_sum     <= {1'b0, phase_sum};
+                    pair_diff    <= {phase_diff[39], phase_diff};
                     state        <= ST_HAND;
                 end
 
