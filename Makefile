@@ -1,0 +1,198 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and sign-off of both levels
+# ============================================================================
+
+SHELL          := bash
+.SHELLFLAGS    := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL  := ci
+
+BUILD          := build
+SIGNOFF        := signoff
+SIGNOFF_HELPERS := /opt/signoff
+
+# ============================================================================
+# Kit views
+# ============================================================================
+KIT            := $(PDK_ROOT)/ihp-sg13g2
+CELL_DIR       := $(KIT)/libs.ref/sg13g2_stdcell
+SRAM_DIR       := $(KIT)/libs.ref/sg13g2_sram
+
+TECH_LEF       := $(CELL_DIR)/lef/sg13g2_tech.lef
+CELL_LEF       := $(CELL_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW  := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+SRAM_64        := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_32        := RM_IHPSG13_1P_256x32_c2_bm_bist
+sram_lib        = $(foreach macro,$(1),$(SRAM_DIR)/lib/$(macro)_$(2).lib)
+
+# ============================================================================
+# Levels
+# ============================================================================
+# Sources of a level, in order and once each, from one or more file lists
+rtl_files       = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1) 2>/dev/null | tr -s ' \t' '\n' \
+                    | grep -v -e '^[-+]' -e '^$$' | awk '!seen[$$0]++')
+
+# Partition
+TOP_channel    := rte_channel
+LISTS_channel  := rtl/channel/files.f
+FILES_channel  := $(BUILD)/channel/rtl.f
+SDC_channel    := constraints/rte_channel.func.sdc
+MACROS_channel := $(SRAM_64)
+BOXES_channel  :=
+CLOCKS_channel := clk
+RESETS_channel := rst_n
+PARAMS_channel :=
+LIBS_SLOW_channel = $(call sram_lib,$(MACROS_channel),slow_1p08V_125C)
+
+# Top
+# The top reads the partition's sources too, so that its black box is declared
+TOP_top        := rte_top
+LISTS_top      := rtl/channel/files.f rtl/top/files.f
+FILES_top      := $(BUILD)/top/rtl.f
+SDC_top        := constraints/rte_top.func.sdc
+MACROS_top     := $(SRAM_32)
+BOXES_top      := rte_channel
+CLOCKS_top     := clk_smp clk_reg
+RESETS_top     := rst_smp_n rst_reg_n
+PARAMS_top     :=
+LIBS_SLOW_top   = $(call sram_lib,$(MACROS_top),slow_1p08V_125C)
+
+CHANNEL_NETLIST := $(BUILD)/channel/synth/rte_channel.v
+TOP_NETLIST    := $(BUILD)/top/synth/rte_top.v
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp is rewritten only when the hash of its files and words changes, so
+# a stage reruns on a change of content and never on a change of date alone.
+STAMP_synth-channel = $(call rtl_files,$(LISTS_channel)) $(SDC_channel) $(SYNTH_SCRIPT) tools/tools.mk
+WORDS_synth-channel = $(call rtl_files,$(LISTS_channel)) $(PARAMS_channel) $(THREADS)
+STAMP_synth-top     = $(call rtl_files,$(LISTS_top)) $(SDC_top) $(SYNTH_SCRIPT) tools/tools.mk
+WORDS_synth-top     = $(call rtl_files,$(LISTS_top)) $(PARAMS_top) $(THREADS)
+
+$(BUILD)/stamp/%.sha: FORCE
+	@mkdir -p $(@D)
+	@hash=$$({ sha256sum $(STAMP_$*); echo '$(WORDS_$*)'; } | sha256sum); \
+	 if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo "$$hash" > $@; fi
+
+# Merged file list of a level, rewritten only when its content changes
+$(BUILD)/%/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@list='$(call rtl_files,$(LISTS_$*))'; echo "$$list" | tr ' ' '\n' > $@.new; \
+	 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ============================================================================
+# Tools and layout
+# ============================================================================
+include tools/tools.mk
+include flow/channel.mk
+include flow/top.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(eval $(call synth_rule,channel))
+$(eval $(call synth_rule,top))
+
+.PHONY: synth synth-channel synth-top synth-taps
+synth: synth-channel synth-top
+synth-channel: $(CHANNEL_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Logic cells of the channel at each allowed tap count
+TAPS_STUDY     := 16 24 32
+synth-taps: $(foreach taps,$(TAPS_STUDY),$(BUILD)/channel/taps-$(taps)/counts.rpt)
+	@for taps in $(TAPS_STUDY); do \
+	    printf 'TAPS %-3s %s\n' $$taps "$$(grep 'less buffers' $(BUILD)/channel/taps-$$taps/counts.rpt)"; \
+	done
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+$(eval $(call equiv_rule,synth,channel,$(CHANNEL_NETLIST)))
+$(eval $(call equiv_rule,synth,top,$(TOP_NETLIST)))
+$(eval $(call equiv_rule,place,channel,$(CHANNEL_PLACED_NETLIST)))
+
+# Stitched chains differ from the RTL, whose scan outputs are tied low
+EQUIV_REMOVE_place := scan_out
+
+.PHONY: equiv-channel equiv-top equiv-place
+equiv-channel: $(BUILD)/channel/equiv-synth/pass
+equiv-top: $(BUILD)/top/equiv-synth/pass
+equiv-place: $(BUILD)/channel/equiv-place/pass
+
+# ============================================================================
+# Design description check
+# ============================================================================
+# The file lists of designs/*.json must name exactly the files of the RTL file
+# lists, in the same order, because sign-off reads only the JSON.
+.PHONY: check-designs
+check-designs:
+	@$(foreach level,channel top,$(call check_design,$(level)))
+
+# $(call check_design,LEVEL)
+define check_design
+want='$(call rtl_files,$(LISTS_$(1)))'; \
+have=$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rte_$(1).json); \
+if [ "$$want" != "$$have" ]; then \
+    echo "FAIL: designs/rte_$(1).json does not list the sources of $(LISTS_$(1))"; \
+    diff <(echo "$$want" | tr ' ' '\n') <(echo "$$have" | tr ' ' '\n') || true; exit 1; \
+fi; \
+echo "designs/rte_$(1).json lists the sources of $(LISTS_$(1))";
+endef
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+SIGNOFF_JOBS   := 3
+
+# Groups run in CI at each level; mutants join once the level's bench passes
+GROUPS_channel := lock,design,bench
+GROUPS_top     := lock,design,bench
+
+.PHONY: signoff-groups-channel signoff-groups-top
+signoff-groups-channel signoff-groups-top: signoff-groups-%:
+	$(SIGNOFF) run signoff/rte_$*.toml -j $(SIGNOFF_JOBS) --only $(GROUPS_$*) \
+	    --out $(BUILD)/signoff/rte_$*.groups
+
+# Constraints and taps before routing: the partition on its placed DEF, the
+# top on its synthesized netlist
+.PHONY: early-channel early-top
+early-channel: $(CHANNEL_PLACED_DEF)
+	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) --early $< \
+	    --out $(BUILD)/signoff/rte_channel.early
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/rte_top.toml -j $(SIGNOFF_JOBS) --early $< \
+	    --out $(BUILD)/signoff/rte_top.early
+
+# Whole sign-off of every level from a clean checkout. The layout makefiles
+# add their final databases and views to CHANNEL_FINAL and TOP_FINAL.
+CHANNEL_FINAL  ?=
+TOP_FINAL      ?=
+
+.PHONY: signoff signoff-channel signoff-top
+signoff: signoff-channel signoff-top
+signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
+	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS)
+signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
+	$(SIGNOFF) run signoff/rte_top.toml -j $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Quick steps first, so that a broken netlist or constraint stops the run
+# before the benches are built.
+.PHONY: ci
+ci: check-designs \
+    synth-channel equiv-channel synth-top equiv-top \
+    channel-place equiv-place check-floorplan-channel \
+    early-channel early-top \
+    signoff-groups-channel signoff-groups-top
+	@echo "make ci: every step passed"
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/channel $(BUILD)/top $(BUILD)/stamp $(BUILD)/signoff

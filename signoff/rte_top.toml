@@ -1,0 +1,85 @@
+# ============================================================================
+# rte_top.toml : top level sign-off configuration
+# ============================================================================
+
+include = "signoff/rte_top.limits.toml"
+design  = "designs/rte_top.json"
+
+# ============================================================================
+# Files
+# ============================================================================
+[files]
+synth = "build/top/synth/rte_top.v"
+
+# ============================================================================
+# Kit views
+# ============================================================================
+# The layout is built on the kit's own technology LEF, whose via rules the
+# flow platform's copy names differently, so sign-off reads the same views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/rte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rte_top.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rte_channel"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the RTL declares the scan ports with outputs tied low, and the layout swaps the flops and stitches the chains"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in the shift mode each reset synchronizer passes its port straight to the clears, and the tester holds both resets steady while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_level", "u_reg_port.smp_busy", "u_reg_port.smp_ack"]
+reason = "the request, busy and acknowledge levels of the register port's four-phase handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+to     = ["u_reg_port.acc_we", "u_reg_port.acc_addr", "u_reg_port.acc_wdata"]
+reason = "the held command, sampled in clk_smp only on the rising synchronized request while the clk_reg side keeps it stable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bus.acc_rdata"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "the read data, held in clk_smp from the access until the request falls, and sampled in clk_reg only on the synchronized acknowledge"
