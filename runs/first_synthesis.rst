@@ -47,20 +47,18 @@ comes within 0.3% of the plan and TAPS = 22, the nearest even value, within
 followed by the register slave (339) and the loop filters (315).
 
 Every run met the clock by the synthesis estimate, with 0.03 to 0.04 ns to
-spare. The latest path at TAPS = 24 runs from the correlator's start flag to
-a tap accumulator:
+spare. The latest path at TAPS = 24 ran from the correlator's start flag to
+a tap accumulator (``u_correlator.acc_i[22][22]``).
 
-::
-
-    [FLOW-040] 17840 cells, 2694 of them registers, area 465825.8; the clock
-    of 7.52 ns is met with 0.03 ns to spare
-    [FLOW-046] the latest path runs from u_correlator.start$_DFF_PP0_/Q to
-    u_correlator.acc_i[22][22]$_DFF_PP0_/D
+TAPS is set to 21, the value nearest the plan within the allowed 16 to 32.
+The channel then holds 16,040 cells less buffers and ties, 0.3% over the
+planned 16,000. An odd value is allowed by the history layout, in which the
+last pair writes only SRAM 0.
 
 3 Partition outline
 ===================
 
-The outline is sized from the area with scan flops at TAPS = 24, grown by
+The first outline was sized from the area with scan flops at TAPS = 24, grown by
 18% for the clock tree and repair, plus both SRAMs, at 52% utilization.
 
 =================================  =============
@@ -73,7 +71,8 @@ core at 52% utilization            1,081,556
 =================================  =============
 
 A 2:1 core of that area is about 1,470 x 735 um, close to the planning figure
-of 1,450 x 725 um. At TAPS = 21 the same sum gives about 1,440 x 720 um.
+of 1,450 x 725 um. At TAPS = 21 the same sum gives about 1,440 x 720 um,
+and the layout derives the frozen outline from the netlist at that value.
 
 4 Top
 =====

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rte_ch_correlator #(
-    parameter int TAPS = 24
+    parameter int TAPS = 21
 ) (
     input  logic              clk,
     input  logic              rst_n,

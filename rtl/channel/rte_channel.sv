@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rte_channel #(
-    parameter int TAPS = 24
+    parameter int TAPS = 21
 ) (
     input  logic        clk,
     input  logic        rst_n,
