@@ -55,13 +55,27 @@ module rte_ch_history (
     logic [63:0] odd_din;
     logic [63:0] odd_dout;
 
+    // MBIST exit clears the slot count even when the channel stays disabled
+    logic mb_active_prev;
+    logic mb_exit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mb_active_prev <= 1'b0;
+        end else begin
+            mb_active_prev <= mb_active;
+        end
+    end
+
+    assign mb_exit = mb_active_prev && !mb_active;
+
     // Slot of the dump being written
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot    <= '0;
             newest_slot   <= '0;
             history_valid <= 1'b0;
-        end else if (start) begin
+        end else if (start || mb_exit) begin
             write_slot    <= '0;
             newest_slot   <= '0;
             history_valid <= 1'b0;
