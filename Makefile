@@ -150,7 +150,7 @@ endef
 SIGNOFF_JOBS   := 3
 
 # Groups run in CI at each level; mutants join once the level's bench passes
-GROUPS_channel := lock,design,bench
+GROUPS_channel := lock,design,bench,mutants
 GROUPS_top     := lock,design,bench
 
 .PHONY: signoff-groups-channel signoff-groups-top

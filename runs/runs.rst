@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs
+.. ===========================================================================
+
+==========
+Run table
+==========
+
+Every layout run that decided something is listed below, with the stage it
+reached. Timing is at the slow corner with 5% OCV and 0.22 ns of setup
+uncertainty, from the project's constraints. Before the clock tree the
+clocks are ideal, so the hold figures are only indicative. Overflow is that
+of a global route, where one was run. Area is the placed standard-cell area
+without the SRAMs. A run whose inputs were not yet committed names the
+commit that followed it.
+
+======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
+Run     Commit   Level      Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (um2)   Record
+======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
+P1      6ff46e2  channel    placement  +0.68     0         n/a       0         n/a    n/a          channel_read_registers
+P2      6ff46e2  channel    placement  +1.01     0         n/a       0         n/a    n/a          channel_read_registers
+T1      9209cdf  top        placement  -0.89     -4.65     -0.13     n/a       n/a    n/a          top_first_place
+T2      9209cdf  top        placement  +0.39     0         -0.05     n/a       n/a    n/a          top_first_place
+P3      abf9ab3  channel    placement  +0.91     0         n/a       n/a       n/a    300,955      this table
+T3      abf9ab3  top        placement  -0.07     -0.07     -0.04     n/a       n/a    382,352      this table
+======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
+
+P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
+and after the SRAM read registers were locked beside their pins. T1 and T2
+are the top's first placements on the TAPS = 24 partition views, with the
+LEF's wire parasitics and then with the kit's extraction rules (T1's figure
+is the same placement re-timed with the kit's rules). P3 and T3 are the
+first runs at TAPS = 21. T3's worst path runs from ``res_ready`` through
+the result sender's beat select into ``res_data`` (3.8 ns of input delay
+and 1.38 ns of wire), within the 5% target of -0.38 ns.
