@@ -176,7 +176,16 @@ epochs ahead of the local epoch may therefore be discarded before its partner
 arrives.
 
 Records of a link whose enable bit in ``CTRL.link_en`` is 0 are dropped and
-counted in ``DROP_COUNT``.
+counted in ``DROP_COUNT``. Each channel's record waits in a holder of one
+record until the arbiter takes it, and a record that finds its holder still
+full is dropped and counted. Records that arrive in the same cycle are taken
+in link order. When an epoch strobe and a store meet on one slot in the same
+cycle, the clearing wins. Disabling a link keeps its valid bits, which then
+age out.
+
+The arbiter waits while the Kalman filter is busy with the previous pair,
+about 130 cycles a pair, so ``rmt_ready`` can stay low for up to about 520
+cycles after an epoch at which all four links pair.
 
 3.5 MBIST against functional access
 -----------------------------------
@@ -186,8 +195,8 @@ MBIST is exclusive. While ``STATUS.mbist_busy`` is high:
 - the correlators of every channel are stopped, and no dump or history write
   takes place;
 - ``rmt_ready`` is low;
-- local records are dropped and counted in ``DROP_COUNT``, and no pair is
-  formed;
+- local records, and a remote record accepted before the start and not yet
+  taken, are dropped and counted in ``DROP_COUNT``, and no pair is formed;
 - a register read of a history or tag window returns 0 at once, and a write
   to it is ignored;
 - the result sender goes on sending what its FIFO holds.
@@ -300,14 +309,18 @@ Address        Name            Acc   Reset        Description
 0x1000-0x4FFF  channel window  RW                 channel k at 0x1000 * (k + 1), offset [11:0]
 =============  ==============  ====  ===========  ==================================================
 
-A write of EPOCH_PERIOD below 1024, or of KF_R as 0, is refused: the
-register keeps its value and ``STATUS.refused`` is set. Writing 1 to a
-STATUS bit that is sticky clears it.
+A write of EPOCH_PERIOD[23:0] below 1024, or of KF_R as 0, is refused: the
+register keeps its value and ``STATUS.refused`` is set. Writing 1 to
+``STATUS.refused``, ``mbist_done`` or ``mbist_pass`` clears it, and a new
+MBIST start clears the last two. The counters wrap at 2^32, and a clearing
+write wins over a count in the same cycle. A KF_RESET write takes effect
+after an update in progress has been written back.
 
 ``CTRL.run`` rising clears the local time, the epoch counter and the epoch
 number. While ``run`` is high, the local time counts every cycle and an
 epoch strobe occurs every EPOCH_PERIOD cycles. The first strobe comes
-EPOCH_PERIOD cycles after ``run`` rises and carries epoch number 1.
+EPOCH_PERIOD cycles after the cycle in which ``run`` is written to 1, plus
+one, and carries epoch number 1.
 
 MBIST_FAIL bit 2k+m is history SRAM m of channel k, bit 8 the local tag SRAM
 and bit 9 the remote tag SRAM. A start while MBIST is busy is ignored.
@@ -353,9 +366,17 @@ or 2, or with p - s below 0 or p + s above TAPS - 1.
 
 In a HISTORY read, half 0 returns I (word bits 63:32) and half 1 returns Q
 (word bits 31:0); section 3.3 gives the rule. A read of a tap at or above
-TAPS returns 0. ``STATUS.history valid`` is set once a dump has been written
-since enable or MBIST exit, and the newest slot field gives the slot of the
-latest dump.
+TAPS returns 0 and leaves the latch alone. ``STATUS.history valid`` is set
+once a dump has been written since enable or MBIST exit, and the newest
+slot field gives the slot of the latest dump. Both are cleared at enable
+and at MBIST exit.
+
+A COH_LEN write while the channel runs takes effect at the next period, and
+an EPL write during a dump from the next dump. DUMP_COUNT counts every close
+of tap 0, the discarded first one included, and SAMPLE_COUNT every cycle in
+which the correlator runs. While the channel is disabled its NCOs hold.
+During MBIST they keep running and records are still sent. Unused register
+bits read 0, and a write to a read-only register is ignored.
 
 7 Partition ports
 =================

@@ -116,7 +116,13 @@ With CODE_LEN = 1023 and g2 started at 0x3FF this is the 1023-chip Gold
 code.
 
 When ``CTRL.enable`` rises, ``phc``, ``phk`` and ``pos`` are cleared, g1 is
-set to 0x3FF, g2 to CODE_G2_INIT and ``chips`` to CHIP_INIT.
+set to 0x3FF, g2 to CODE_G2_INIT and ``chips`` to CHIP_INIT. An enable
+written in cycle W clears the NCOs at the end of W, and the correlator
+starts in cycle W + 2.
+
+The sample held in the input register in cycle t is rotated with the
+carrier phase of cycle t, and tap k multiplies it by the chip of the
+generator state of cycle t - k.
 
 4.3 Correlator
 --------------
@@ -142,7 +148,10 @@ written to the history nor used by the loops. Every dump that is used covers
 exactly COH_LEN samples.
 
 A dump's early, prompt and late values are those of taps p - s, p and
-p + s (register EPL).
+p + s (register EPL). With an odd TAPS the last pair writes only SRAM 0.
+The accumulators hold 24 bits and are sign-extended to 32 at the history,
+which gives the same values, because a period of at most 65,535 samples of
+magnitude at most 112 stays within 24 bits.
 
 4.4 Discriminators
 ------------------
