@@ -205,6 +205,17 @@ module rte_channel_tb;
         return sum * 1.7320508;
     endfunction
 
+    // Write data of reads comes from a generator of its own, so that the
+    // stimulus of every test stays as it was
+    logic [31:0] noise_state = 32'h6C07_8965;
+
+    function automatic logic [31:0] bus_noise();
+        noise_state = noise_state ^ (noise_state << 13);
+        noise_state = noise_state ^ (noise_state >> 17);
+        noise_state = noise_state ^ (noise_state << 5);
+        return noise_state;
+    endfunction
+
     // ========================================================================
     // Time helpers
     // ========================================================================
@@ -304,8 +315,48 @@ module rte_channel_tb;
         rb_access(1'b1, address, data, unused);
     endtask
 
+    // A read carries noise on rb_wdata, which the channel must not take
     task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-        rb_access(1'b0, address, '0, data);
+        rb_access(1'b0, address, bus_noise(), data);
+    endtask
+
+    task automatic reg_read_with(input logic [11:0] address, input logic [31:0] noise,
+                                 output logic [31:0] data);
+        rb_access(1'b0, address, noise, data);
+    endtask
+
+    // Reset pulse between edges right after the channel took a request, and
+    // a second one-cycle request that meets the second synchronizer edge,
+    // the last one that holds the channel in reset. Returns the
+    // acknowledges seen in the following cycles.
+    task automatic reset_pulse_request(input logic [11:0] address, output int answers);
+        fork
+            begin
+                logic [31:0] unused;
+                reg_read(address, unused);
+            end
+            begin
+                @(negedge clk);
+                @(posedge clk);
+                #(period_ns * 0.2);
+                rst_n = 1'b0;
+                #(period_ns * 0.1);
+                rst_n = 1'b1;
+            end
+        join
+        check_true("request cut by the reset pulse was not answered", rb_aborted);
+        @(negedge clk);
+        rb_req  <= 1'b1;
+        rb_we   <= 1'b0;
+        rb_addr <= address;
+        @(negedge clk);
+        rb_req  <= 1'b0;
+        answers = 0;
+        repeat (ACK_LIMIT) begin
+            @(negedge clk);
+            if (rb_ack === 1'b1)
+                answers++;
+        end
     endtask
 
     task automatic reg_check(input logic [11:0] address,
@@ -1052,6 +1103,52 @@ module rte_channel_tb;
         tick(4);
         reg_read(REG_STATUS, value);
         check_equal("STATUS.mbist_active after mb_active", value[1], 1'b0);
+
+        check_reads_write_nothing();
+    endtask
+
+    // Each read carries legal write data that differs from the register in
+    // every field, and every register is read back after it
+    task automatic check_reads_write_nothing();
+        logic [11:0] addresses [11];
+        logic [31:0] settings [11];
+        logic [31:0] expected [11];
+        logic [31:0] noise [11];
+        string       names [11];
+        logic [31:0] value;
+        int          high_prompt;
+
+        high_prompt = taps / 2;
+        addresses = '{REG_CTRL, REG_STATUS, REG_COH_LEN, REG_CODE_LEN, REG_CODE_G2_INIT, REG_CARR_RATE,
+                      REG_CODE_RATE_NOM, REG_CODE_AID, REG_GAINS, REG_EPL, REG_CHIP_INIT};
+        names     = '{"CTRL", "STATUS", "COH_LEN", "CODE_LEN", "CODE_G2_INIT", "CARR_RATE",
+                      "CODE_RATE_NOM", "CODE_AID", "GAINS", "EPL", "CHIP_INIT"};
+        settings  = '{32'h0000_0006, 32'h0000_0000, 32'h0000_1234, 32'h0000_0155, 32'h0000_00F0,
+                      32'h1357_9BDF, 32'h2468_ACE0, 32'h0000_5A5A, 32'h000A_050C,
+                      {22'd0, 2'd2, 3'd0, 5'(high_prompt)}, 32'h00A5_5AA5};
+        noise     = '{32'hFFFF_FFF9, 32'hFFFF_FFFF, 32'hFFFF_EDCB, 32'hFFFF_FEAA, 32'hFFFF_FF0F,
+                      32'hECA8_6420, 32'hDB97_531F, 32'hFFFF_A5A5, 32'hFFF5_FAF3,
+                      {22'h3F_FFFF, 2'd1, 3'b111, 5'(high_prompt - 1)}, 32'hFF5A_A55A};
+
+        foreach (addresses[index])
+            if (addresses[index] != REG_STATUS)
+                reg_write(addresses[index], settings[index]);
+        reg_write(REG_COH_LEN, 32'd5);
+        expected    = settings;
+        expected[1] = 32'h0000_0001;
+
+        foreach (addresses[index]) begin
+            reg_read_with(addresses[index], noise[index], value);
+            check_equal({names[index], " read with write data on the bus"}, value, expected[index]);
+            foreach (addresses[other]) begin
+                reg_read(addresses[other], value);
+                check_equal($sformatf("%s after a read of %s with write data", names[other], names[index]),
+                            value, expected[other]);
+            end
+        end
+
+        reg_write(REG_STATUS, 32'h0000_0001);
+        reg_write(REG_CTRL, 32'h0000_0000);
     endtask
 
     // ========================================================================
@@ -1618,11 +1715,100 @@ module rte_channel_tb;
         check_equal("record kept after disable", {high, low}, record.data);
     endtask
 
+    // Rates with low bits set, so that every carry inside both phase
+    // accumulators shows; each record is checked against the NCO model,
+    // stepped from the cycle in which the enable took effect
+    task automatic meas_model_segment(input logic [23:0] chip_init, input logic [31:0] code_rate,
+                                      input logic [31:0] carr_rate, input int code_len,
+                                      input logic [9:0] first_epoch, input int count);
+        rte_channel_nco  nco;
+        record_t         record;
+        logic [63:0]     expected;
+        logic [9:0]      epoch;
+        logic [31:0]     low;
+        logic [31:0]     high;
+        longint unsigned strobe_prev;
+        longint          first;
+        longint          last;
+        longint          match;
+        int              found;
+
+        reg_write(REG_CHIP_INIT, {8'd0, chip_init});
+        reg_write(REG_CODE_LEN, code_len);
+        set_nominal(code_rate);
+        set_carr_rate(carr_rate);
+        set_coh(64);
+
+        set_ctrl(32'h1);
+        tick(400);
+        reg_check(REG_CODE_RATE, code_rate, "CODE_RATE from CODE_RATE_NOM");
+        reg_check(REG_CARR_RATE, carr_rate, "CARR_RATE as written");
+        set_ctrl(32'h0);
+        tick(20);
+        records.delete();
+        set_ctrl(32'h1);
+        tick(30);
+
+        nco   = new();
+        epoch = first_epoch;
+        for (int index = 0; index < count; index++) begin
+            strobe(epoch);
+            tick(RECORD_LIMIT + 2);
+            check_equal($sformatf("record %0d sent", index), records.size(), 1);
+            if (records.size() == 0)
+                return;
+            record = records.pop_front();
+
+            // First record: the one cycle count since enable that gives it
+            if (index == 0) begin
+                first = longint'(record.strobe_at) - longint'(enable_acked) - 4;
+                last  = longint'(record.strobe_at) - longint'(enable_issued) + 8;
+                if (first < 0)
+                    first = 0;
+                nco.start(chip_init, 10'(code_len), 10'h3FF);
+                for (longint m = 0; m < first; m++)
+                    void'(nco.step(carr_rate, code_rate));
+                found = 0;
+                match = 0;
+                for (longint m = first; m <= last; m++) begin
+                    if (pack_meas(nco.measure(epoch)) == record.data) begin
+                        found++;
+                        match = m;
+                    end
+                    void'(nco.step(carr_rate, code_rate));
+                end
+                check_equal($sformatf("first record 0x%0h matches one cycle count since enable", record.data),
+                            found, 1);
+                nco.start(chip_init, 10'(code_len), 10'h3FF);
+                for (longint m = 0; m < match; m++)
+                    void'(nco.step(carr_rate, code_rate));
+            end else begin
+                for (longint unsigned t = strobe_prev; t < record.strobe_at; t++)
+                    void'(nco.step(carr_rate, code_rate));
+            end
+            strobe_prev = record.strobe_at;
+
+            expected = pack_meas(nco.measure(epoch));
+            check_equal($sformatf("record %0d carrier phase", index), record.data[11:0], expected[11:0]);
+            check_equal($sformatf("record %0d code phase", index), record.data[51:12], expected[51:12]);
+            reg_read(REG_MEAS_LO, low);
+            reg_read(REG_MEAS_HI, high);
+            check_equal($sformatf("MEAS_HI:MEAS_LO of record %0d", index), {high, low}, expected);
+
+            epoch = 10'(epoch + 1 + (random32() % 50));
+            tick(17 + int'(random32() % 700));
+        end
+
+        set_ctrl(32'h0);
+    endtask
+
     task automatic test_meas();
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         meas_segment(24'hFFFF_F0, 16'h2345, 12'h0AB, 5, 10'd1019);
         meas_segment(24'h00_0123, 16'hA001, 12'hF55, 1023, 10'd512);
         meas_segment(24'h7F_FFFF, 16'hFFFF, 12'h001, 2, 10'd3);
+        meas_model_segment(24'h3C_A5F0, 32'h6D2B_9F37, 32'h1A2F_FFFF, 1023, 10'd700, 12);
+        meas_model_segment(24'hFF_FFFE, 32'hF0E1_D2C3, 32'hE5C3_8001, 3, 10'd1020, 12);
     endtask
 
     // ========================================================================
@@ -1730,6 +1916,7 @@ module rte_channel_tb;
     endtask
 
     task automatic test_reset();
+        int answers;
         watchdog_cycles = 20000;
 
         // Traffic: loops closed, strobes, a fail flag set
@@ -1811,6 +1998,16 @@ module rte_channel_tb;
         if (records.size() > 0)
             check_true("record chips start from the new CHIP_INIT",
                        records[0].data[51:28] == 24'h42);
+
+        // Request that the synchronizer's last reset edge takes draws no
+        // answer, and the next one is served with reset values
+        channel_enabled = 1'b0;
+        ctrl_value      = '0;
+        coh_len         = 1000;
+        reset_pulse_request(REG_COH_LEN, answers);
+        check_equal("answers to a request taken in reset", answers, 0);
+        reg_check(REG_COH_LEN, 32'd1000, "first access after the request in reset");
+        reg_check(REG_CTRL, 32'd0, "CTRL after the request in reset");
     endtask
 
     // ========================================================================
