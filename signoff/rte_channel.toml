@@ -10,6 +10,8 @@ design  = "designs/rte_channel.json"
 # ============================================================================
 [files]
 synth = "build/channel/synth/rte_channel.v"
+def   = "build/channel/final.def"
+gds   = "build/channel/final.gds"
 
 # ============================================================================
 # Kit views

@@ -134,6 +134,7 @@ set max_routing_layer   Metal5
 set scan_chain_count    8
 set scan_chain_max      700
 set scan_enable_port    scan_en
+set reset_port          rst_n
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 set sync_first_stage    {*stage1*}
@@ -146,12 +147,100 @@ set place_density       0.60
 set place_seed          1
 
 # ============================================================================
+# Corners
+# ============================================================================
+# Cell and SRAM Liberty of each corner. The SRAM has no -40 C view, so its
+# -55 C view stands in at the fast corner.
+set corner_libs [dict create \
+    slow    [list $cell_lib_slow $sram_lib_slow] \
+    typical [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib] \
+    fast    [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+set repair_corners      {slow fast}
+
+# Extraction rules of the kit, the set that sign-off extracts with
+set rcx_rules           $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Synthesis bars delay cells, but hold repair needs them, so they are free
+# from the clock tree on
+set repair_dont_use {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_fill* sg13g2_decap* sg13g2_antennanp
+}
+set port_buffer         sg13g2_buf_2
+set fanout_limit        8
+set setup_margin        0.05
+
+# The SRAM inputs need about 0.1 ns of hold in hand, and a single margin is
+# kept for every end because the repair takes no margin by pin
+set hold_margin         0.10
+set max_buffer_percent  15
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at most
+set cts_cluster_size    8
+set cts_cluster_span    60.0
+set cts_buffer_distance 160.0
+set cts_max_skew        0.10
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+
+# The clk pin's net and the first two levels of the tree below it are routed
+# at double width and spacing
+set clock_ndr           clock_double
+set clock_ndr_levels    2
+
+# Budgets at the slow corner, without derates
+set insertion_limit     2.2
+set spread_limit        0.15
+
+# Saved stages that hold the tree
+set tree_stages         {cts grt route final}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Capacity kept back from global routing. Metal2 carries most pin access, so
+# less of it is handed out.
+set route_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+# Detailed routing starts only from a global route that meets these slacks
+set route_setup_floor   -0.05
+set route_hold_floor    -0.02
+
+# Diodes guard the input pins, whose outside nets are unknown here
+set diode_master        sg13g2_antennanp
+set diode_pin           A
+set antenna_margin      10
+
+set detail_route_seed   0
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Decap cells break M1.b beside routed Metal1, so the gaps take fill only
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
 # Views
 # ============================================================================
-# Stage whose database gives the abstract and the timing view. Before the
-# clock tree the view's clock pin checks are not meaningful, because each
-# clock gate still drives its flops unbuffered.
-set view_source         place
+# Stage whose database gives the abstract and the timing views. The first
+# corner's session also writes the abstract. The view SDC is the func SDC
+# without its set_driving_cell lines, which a view would count into every arc.
+set view_source         final
+set view_corners        {slow typical fast}
+set view_sdc            [setting_from_env CHANNEL_VIEW_SDC $view_dir/view.sdc]
 
 # ============================================================================
 # Outline derivation
@@ -227,4 +316,109 @@ proc derive_outline {} {
               [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
 
     return [list $die_width $die_height]
+}
+
+# ============================================================================
+# Stage loading and reports
+# ============================================================================
+# Reads the Liberty of each named corner, then a saved stage and its SDC.
+# The corners are named before any library is read, as the timer requires.
+# Behind the tree the SDC takes its port budgets from the tree's mean
+# arrival, and the clocks are propagated.
+proc load_stage {from corners {sdc ""}} {
+    global corner_libs build_dir sdc_file rc_script report_dir loaded_corners
+    global tree_stages
+    if {$sdc eq ""} {
+        set sdc $sdc_file
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$from.odb
+    set ::clock_tree_built [expr {$from in $tree_stages}]
+    read_sdc $sdc
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $rc_script
+    file mkdir $report_dir
+    set loaded_corners $corners
+}
+
+# Prints setup and hold WNS and TNS at each loaded corner, and keeps them in
+# the stage's report
+proc report_corner_slack {stage} {
+    global loaded_corners report_dir
+    set lines [list [format "%-10s %-8s %10s %10s %10s %10s" \
+                         stage corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach corner $loaded_corners {
+        lappend lines [format "%-10s %-8s %10.3f %10.3f %10.3f %10.3f" $stage $corner \
+                           [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+                           [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    set file [open $report_dir/${stage}_slack.txt w]
+    foreach line $lines {
+        puts $line
+        puts $file $line
+    }
+    close $file
+}
+
+# Runs the router's own check and returns the count of markers it reports
+proc count_router_markers {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# Follows scan_en and the reset from their ports through buffers, inverters
+# and the reset bypass mux, prints each tree's size and largest fanout, and
+# returns the count of trees over the fanout limit
+proc check_control_trees {} {
+    global scan_enable_port reset_port fanout_limit
+    set faults 0
+    foreach port [list $scan_enable_port $reset_port] {
+        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+        set seen {}
+        set cells 0
+        set widest 0
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                incr loads
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                incr cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        puts [format "Tree of %-8s %5d cells %5d nets, largest fanout %d" \
+                  $port $cells [dict size $seen] $widest]
+        if {$widest > $fanout_limit} {
+            puts "Error: $port has a net with $widest loads, over $fanout_limit"
+            incr faults
+        }
+    }
+    return $faults
 }
