@@ -90,6 +90,7 @@ FORCE:
 include tools/tools.mk
 include flow/channel.mk
 include flow/top.mk
+include tests/checks.mk
 
 # ============================================================================
 # Synthesis

@@ -26,6 +26,7 @@ if {$enable_net eq "NULL"} {
 # its nets, and its scan data input stays open until the chains are stitched.
 set swapped [dict create]
 set kept 0
+set gates_joined 0
 
 foreach inst [$block getInsts] {
     set old_master [[$inst getMaster] getName]
@@ -63,10 +64,23 @@ foreach inst [$block getInsts] {
         [$inst findITerm SCE] connect $enable_net
         incr kept
     } elseif {$sce_net ne $enable_net} {
-        # Clock gates take their test enable from the RTL
         if {[$master getName] ne $clock_gate_master} {
             puts "Error: [$inst getName] uses its scan enable in function"
             exit 1
+        }
+
+        # Gates that synthesis inferred come with the test enable tied low,
+        # which would stop their registers in shift
+        set tied_low 0
+        foreach iterm [$sce_net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied_low 1
+            }
+        }
+        if {$tied_low} {
+            [$inst findITerm SCE] disconnect
+            [$inst findITerm SCE] connect $enable_net
+            incr gates_joined
         }
     }
 }
@@ -76,5 +90,6 @@ dict for {pair count} $swapped {
     puts [format "  %-40s %6d" $pair $count]
 }
 puts [format "  %-40s %6d" "scan flops from synthesis" $kept]
+puts [format "  %-40s %6d" "inferred clock gates joined to scan_en" $gates_joined]
 
 write_db $build_dir/scan_swap.odb

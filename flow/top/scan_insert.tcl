@@ -54,6 +54,28 @@ dict for {master count} $swapped {
 }
 puts "swapped $total flops"
 
+# Clock gates that synthesis inferred come with the test enable tied low,
+# which would stop their registers in shift
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set tied_low 0
+    foreach iterm [[$test_enable getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied_low 1
+        }
+    }
+    if {$tied_low} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable_net
+        incr gates_joined
+    }
+}
+puts "joined $gates_joined inferred clock gates to $scan_enable_port"
+
 # Supply pins of the new cells join the grid in the power stage
 write_db $build_dir/scan.odb
 puts "wrote $build_dir/scan.odb"
