@@ -19,18 +19,18 @@ bench (``channel``).
 ======  ==========================================  ========  ==========================================  ==========================================
 ID      Failing case                                Severity  Fix                                         Covered by
 ======  ==========================================  ========  ==========================================  ==========================================
-DR-1    A ``rst_smp_n`` reset alone after a         serious   Four-phase level handshake whose rest       top ``resets``; bench assertion that
-        completed toggle handshake replays the                state is the reset state on both sides.     ``reg_ack`` never rises while the sample
-        old write or acknowledges a new read with             The sample side serves a rising request     domain is held in reset
-        stale data.                                           only out of reset.
+DR-1    A ``rst_smp_n`` reset alone after a         serious   Four-phase level handshake whose rest       top ``reset_smp`` and ``reset_reg``;
+        completed toggle handshake replays the                state is the reset state on both sides.     bench assertion that ``reg_ack`` never
+        old write or acknowledges a new read with             The sample side serves a rising request     rises while the sample domain is held in
+        stale data.                                           only out of reset.                          reset
 DR-2    Dump, tag and remote writes during March    serious   MBIST is exclusive: correlators stopped,    top ``mbist``; SRAM wrapper assertion on
         C- are lost, and a later remote record                ``rmt_ready`` low, accesses stopped, both   both enables around every A_BIST_EN edge
         pairs with March background data.                     SRAM ports idle around A_BIST_EN, tag
                                                               valid bits cleared on exit.
-DR-3    With epoch[4:0] alone and no valid bit, a   serious   One 64-bit record with a 10-bit epoch,      top ``remote``
+DR-3    With epoch[4:0] alone and no valid bit, a   serious   One 64-bit record with a 10-bit epoch,      top ``remote`` and ``aging``
         lost remote leaves a slot that a remote               valid bit a slot, pairing only on an
         32 epochs later pairs with.                           equal stored epoch, one arbiter.
-DR-4    A reset after the first beat of a result    serious   ``res_last`` on the last beat, and a        top ``resets``
+DR-4    A reset after the first beat of a result    serious   ``res_last`` on the last beat, and a        top ``reset_smp``
         record shifts every later record.                     record is offered only when whole.
 DR-5    A capture bank of 3,100 flops does not      serious   Staggered dump straight into the history,   first synthesis and placed utilization,
         fit the planned partition at 52%.                     outline derived from the synthesized area.  recorded in runs/
@@ -39,21 +39,21 @@ DR-6    The flat skew budget left out 5% OCV on     serious   Skew defined flat 
         against 0.6).                                         insertion planned at 3.7 ns.
 DR-7    Four chains of 700 hold fewer flops than    minor     Eight chains a partition, each at most      floorplan and scan check in CI; scan shift
         a channel has.                                        700 flops.                                  simulation
-DR-8    A 15-cycle coherent period leaves the       minor     Minimum coherent period of 64 cycles,       top ``regs`` and channel ``refuse``
-        history burst unfinished and no cycle                 refused below that.
+DR-8    A 15-cycle coherent period leaves the       minor     Minimum coherent period of 64 cycles,       top ``regs``; channel ``regs`` and
+        history burst unfinished and no cycle                 refused below that.                         ``coh64``
         for a register read.
-DR-9    A history word read as two halves across    minor     The I-half read latches all 64 bits.        top ``regs`` and channel ``history``
+DR-9    A history word read as two halves across    minor     The I-half read latches all 64 bits.        top ``history``; channel ``coh64``
         an overwriting dump pairs two dumps.
 SR-1    A record holding only the phase within      serious   The record carries a 24-bit chip count      channel ``measure``; top ``remote``
         one code period gives a range and offset              carried through code wraps, initialized
         wrong by whole code periods.                          by register; S and D are full width.
-SR-2    An unpaired remote record of a silent       serious   At each epoch strobe the valid bits of the  top ``remote``
+SR-2    An unpaired remote record of a silent       serious   At each epoch strobe the valid bits of the  top ``aging``
         link pairs with a local record 256 epochs             slot 16 epochs old are cleared in both
         later, when the epoch number repeats.                 memories, for every link.
-SR-3    After a ``rst_reg_n`` reset the old slow    serious   The sample side returns a busy level; the   top ``resets``
+SR-3    After a ``rst_reg_n`` reset the old slow    serious   The sample side returns a busy level; the   top ``reset_reg``
         access acknowledges a new write, which is             ``clk_reg`` side's copy resets to busy
         never served.                                         and a new request waits for idle.
-SR-4    After a ``rst_smp_n`` reset in mid-record   serious   Bit 63 of the first beat marks the start    top ``resets``
+SR-4    After a ``rst_smp_n`` reset in mid-record   serious   Bit 63 of the first beat marks the start    top ``reset_smp``
         the modem joins the old first beat to the             of a record, and a receiver discards an
         next record.                                          unfinished record when it sees one.
 SR-5    Sums left in the accumulators across        serious   Accumulators cleared when the correlator    channel ``restart``; top ``mbist``
