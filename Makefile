@@ -91,6 +91,7 @@ include tools/tools.mk
 include flow/channel.mk
 include flow/top.mk
 include tests/checks.mk
+include checks/checks.mk
 
 # ============================================================================
 # Synthesis

@@ -1,0 +1,136 @@
+# ============================================================================
+# common.tcl : limits, inputs and verdicts shared by the checks
+# ============================================================================
+
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+
+proc input {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ============================================================================
+# Kit
+# ============================================================================
+set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir        $kit_dir/libs.ref/sg13g2_stdcell
+set sram_dir        $kit_dir/libs.ref/sg13g2_sram
+set tech_lef        $cell_dir/lef/sg13g2_tech.lef
+set cell_lef        $cell_dir/lef/sg13g2_stdcell.lef
+set rcx_rules       $kit_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+set history_sram    RM_IHPSG13_1P_256x64_c2_bm_bist
+set tag_sram        RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_lefs       [list $sram_dir/lef/$history_sram.lef $sram_dir/lef/$tag_sram.lef]
+
+# Cell and SRAM Liberty by corner. The SRAMs have no -40 C view, so their
+# -55 C view stands in at the fast corner.
+set corner_libs [dict create \
+    slow    [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $sram_dir/lib/${history_sram}_slow_1p08V_125C.lib \
+                  $sram_dir/lib/${tag_sram}_slow_1p08V_125C.lib] \
+    typical [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $sram_dir/lib/${history_sram}_typ_1p20V_25C.lib \
+                  $sram_dir/lib/${tag_sram}_typ_1p20V_25C.lib] \
+    fast    [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $sram_dir/lib/${history_sram}_fast_1p32V_m55C.lib \
+                  $sram_dir/lib/${tag_sram}_fast_1p32V_m55C.lib]]
+
+# ============================================================================
+# Design
+# ============================================================================
+set top_design       rte_top
+set partition_design rte_channel
+set partition_insts  {u_ch0 u_ch1 u_ch2 u_ch3}
+set top_clock_port   clk_smp
+set partition_clock  clk
+
+# ============================================================================
+# Limits from the design specification, sections 7 to 9
+# ============================================================================
+# Floorplan
+set limit(partition_utilization) 0.52
+set limit(partition_ratio)       2.0
+set limit(ratio_tolerance)       0.01
+set limit(channel_um)            25.0
+set limit(tap_layer)             TopMetal2
+set limit(taps_north)            {VDD VSS VDD VSS VDD}
+set limit(taps_south)            {VSS VDD VSS VDD VSS}
+
+# Clock, slow corner
+set limit(flat_insertion_ns)     5.1
+set limit(flat_skew_ns)          0.6
+set limit(flat_spread_ns)        0.2
+set limit(port_to_partition_ns)  1.5
+set limit(partition_insertion_ns) 2.2
+set limit(partition_spread_ns)   0.15
+set limit(trunk_width_factor)    2.0
+set limit(trunk_levels)          2
+
+# Power, at 1.25 times peak power
+set limit(power_factor)          1.25
+set limit(ir_partition_pct)      0.75
+set limit(ir_top_pct)            1.25
+set limit(em_share)              0.5
+
+# ============================================================================
+# Verdicts
+# ============================================================================
+# Each item prints one PASS or FAIL line. A check that cannot read its input
+# prints FAIL and stops with status 2, so a missing file never passes.
+set failures 0
+set passes 0
+
+proc verdict {ok text} {
+    if {$ok} {
+        puts "PASS  $text"
+        incr ::passes
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+proc cannot_run {check reason} {
+    puts "FAIL  $check: cannot run, $reason"
+    exit 2
+}
+
+proc require_file {check path what} {
+    if {![file exists $path]} {
+        cannot_run $check "$what $path does not exist"
+    }
+}
+
+proc finish {check} {
+    if {$::failures > 0 || $::passes == 0} {
+        puts "FAIL  $check: $::failures of [expr {$::failures + $::passes}] items failed"
+        exit 1
+    }
+    puts "PASS  $check: all $::passes items passed"
+    exit 0
+}
+
+# ============================================================================
+# Layout loading
+# ============================================================================
+# A layout is read from its DEF with the given LEFs, or from a saved
+# database when the layout tool runs the check.
+proc load_layout {check layout lefs} {
+    require_file $check $layout layout
+    if {[file extension $layout] eq ".odb"} {
+        read_db $layout
+        return
+    }
+    foreach lef $lefs {
+        require_file $check $lef LEF
+        read_lef $lef
+    }
+    read_def $layout
+}
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}

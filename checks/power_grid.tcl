@@ -1,0 +1,529 @@
+# ============================================================================
+# power_grid.tcl : static IR drop and supply current density of a level
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set level [input LEVEL channel]
+set check power_grid_$level
+set out   [input OUT_DIR $root_dir/build/owncheck/$level]
+file mkdir $out
+
+# Peak power is not yet measured on the top bench's workloads, so every
+# net switches at the estimated rate below and all figures are estimates.
+set activity      [input POWER_ACTIVITY 0.25]
+set supply_volts  1.20
+set power_corner  typical
+
+if {$level eq "channel"} {
+    set layout     [input LAYOUT $root_dir/build/channel/final.def]
+    set sdc_file   $root_dir/constraints/$partition_design.func.sdc
+    set top_layout [input TOP_DEF $root_dir/build/top/placed.def]
+    set lefs       [list $tech_lef $cell_lef {*}$sram_lefs]
+    set ir_limit   $limit(ir_partition_pct)
+    require_file $check $top_layout "top layout for the partition's feeds"
+} elseif {$level eq "top"} {
+    set layout     [input LAYOUT $root_dir/build/top/final.def]
+    set sdc_file   $root_dir/constraints/$top_design.func.sdc
+    set lefs       [list $tech_lef $cell_lef {*}$sram_lefs \
+                        [input PARTITION_LEF $root_dir/build/channel/views/$partition_design.lef]]
+    set ir_limit   $limit(ir_top_pct)
+    set partition_power [input PARTITION_POWER $root_dir/build/owncheck/channel/power.txt]
+    require_file $check $partition_power "partition power estimate"
+} else {
+    cannot_run power_grid "unknown level $level"
+}
+require_file $check $rcx_rules "extraction rules"
+require_file $check $sdc_file constraints
+load_layout $check $layout $lefs
+puts "Layout $layout"
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# ============================================================================
+# Estimated power
+# ============================================================================
+foreach lib [dict get $corner_libs $power_corner] {
+    read_liberty $lib
+}
+# Port budgets count from the tree's mean arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
+set_power_activity -global -activity $activity -duty 0.5
+report_power > $out/power.rpt
+report_power -format json > $out/power.json
+package require json
+set file [open $out/power.json r]
+set report [json::json2dict [read $file]]
+close $file
+if {![dict exists $report Total total]} {
+    cannot_run $check "no total in $out/power.json"
+}
+set power_watts [dict get $report Total total]
+puts [format "Estimated power %.2f mW at %s, every net at %.2f toggles a cycle" \
+          [expr {1000 * $power_watts}] $power_corner $activity]
+
+# The top counts each partition at the partition's own estimate
+if {$level eq "top"} {
+    set file [open $partition_power r]
+    set partition_watts [string trim [read $file]]
+    close $file
+    if {![string is double -strict $partition_watts]} {
+        cannot_run $check "no figure in $partition_power"
+    }
+    foreach name $partition_insts {
+        psm::set_inst_power [$block findInst $name] [sta::cmd_scene] $partition_watts
+    }
+} else {
+    set file [open $out/power.txt w]
+    puts $file $power_watts
+    close $file
+}
+
+# ============================================================================
+# Feed points
+# ============================================================================
+# A partition is fed where the top's TopMetal2 straps cross its TopMetal1
+# stripes, through TopVia2 arrays. Their places are read from the top DEF for
+# each copy of the partition, as offsets from the copy's origin. The top is
+# fed at its taps.
+proc via_sizes {def_file upper} {
+    set sizes [dict create]
+    set file [open $def_file r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^END VIAS} $line]} {
+            break
+        }
+        if {![regexp {^\s*- (\S+) } $line -> name] ||
+            ![regexp "LAYERS +\\S+ +\\S+ +$upper " $line]} {
+            continue
+        }
+        if {![regexp {CUTSIZE +(\d+) +(\d+)} $line -> cut_x cut_y] ||
+            ![regexp {CUTSPACING +(\d+) +(\d+)} $line -> space_x space_y] ||
+            ![regexp {ENCLOSURE +(\d+) +(\d+)} $line -> enclose_x enclose_y] ||
+            ![regexp {ROWCOL +(\d+) +(\d+)} $line -> rows cols]} {
+            error "unparsed via $name in $def_file"
+        }
+        dict set sizes $name [list \
+            [expr {$cols * $cut_x + ($cols - 1) * $space_x + 2 * $enclose_x}] \
+            [expr {$rows * $cut_y + ($rows - 1) * $space_y + 2 * $enclose_y}]]
+    }
+    close $file
+    return $sizes
+}
+
+proc partition_feeds {def_file insts width height} {
+    set sizes [via_sizes $def_file TopMetal2]
+    set origins [dict create]
+    set feeds [dict create]
+    set net ""
+    set file [open $def_file r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*- (u_ch\d) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name x y orient]} {
+            if {$name in $insts} {
+                if {$orient ne "N"} {
+                    error "$name is placed $orient, only N is handled"
+                }
+                dict set origins $name [list $x $y]
+            }
+        } elseif {[regexp {^\s*- (VDD|VSS) } $line -> found]} {
+            set net $found
+        } elseif {$net ne "" && [regexp {\( (-?\d+) (-?\d+) \) (\S+)\s*;?\s*$} $line -> x y via]} {
+            if {![dict exists $sizes $via]} {
+                continue
+            }
+            lassign [dict get $sizes $via] via_width via_height
+            dict for {name origin} $origins {
+                lassign $origin origin_x origin_y
+                set local_x [expr {$x - $origin_x}]
+                set local_y [expr {$y - $origin_y}]
+                if {$local_x > 0 && $local_x < $width && $local_y > 0 && $local_y < $height} {
+                    dict lappend feeds "$name $net" [list $local_x $local_y [expr {min($via_width, $via_height)}]]
+                }
+            }
+        } elseif {[regexp {^END SPECIALNETS} $line]} {
+            break
+        }
+    }
+    close $file
+    return $feeds
+}
+
+set die [$block getDieArea]
+if {$level eq "channel"} {
+    set copies [input POWER_COPIES $partition_insts]
+    set feeds [partition_feeds $top_layout $copies [$die dx] [$die dy]]
+    set cases {}
+    foreach name $copies {
+        foreach net {VDD VSS} {
+            if {![dict exists $feeds "$name $net"]} {
+                cannot_run $check "no TopVia2 feed on $name $net in $top_layout"
+            }
+            lappend cases [list $name $net [dict get $feeds "$name $net"]]
+        }
+    }
+} else {
+    set cases {}
+    foreach net {VDD VSS} {
+        set points {}
+        foreach bpin [[$block findBTerm $net] getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                     [expr {([$box yMin] + [$box yMax]) / 2}] \
+                                     [expr {min([$box getDX], [$box getDY])}]]
+            }
+        }
+        lappend cases [list top $net $points]
+    }
+}
+
+# ============================================================================
+# Current limits of the technology LEF
+# ============================================================================
+# Routing layers in mA per um of width, cut layers in mA per cut
+set current_limit [dict create]
+set file [open $tech_lef r]
+set layer_name ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> found]} {
+        set layer_name $found
+    } elseif {$layer_name ne "" && [regexp {^\s*DCCURRENTDENSITY AVERAGE ([0-9.eE+-]+)\s*;} $line -> value]} {
+        dict set current_limit $layer_name $value
+    } elseif {[regexp {^\s*END (\S+)} $line -> found] && $found eq $layer_name} {
+        set layer_name ""
+    }
+}
+close $file
+
+# ============================================================================
+# Supply shapes for widths and cut counts
+# ============================================================================
+# Wires are kept by layer in tiles, so that each resistor of the solver finds
+# the shape it lies on. Supply pins of the block and of its macros count as
+# wires of the grid.
+set tile [expr {20 * $dbu}]
+
+proc add_shape {store layer x0 y0 x1 y1 value {margin 0}} {
+    upvar $store shapes
+    global tile
+    for {set i [expr {int(floor(($x0 - $margin) / $tile))}]} {$i <= int(floor(($x1 + $margin) / $tile))} {incr i} {
+        for {set j [expr {int(floor(($y0 - $margin) / $tile))}]} {$j <= int(floor(($y1 + $margin) / $tile))} {incr j} {
+            dict lappend shapes "$layer $i $j" [list $x0 $y0 $x1 $y1 $value]
+        }
+    }
+}
+
+proc shapes_at {store layer x y} {
+    upvar $store shapes
+    global tile
+    set key "$layer [expr {int(floor($x / $tile))}] [expr {int(floor($y / $tile))}]"
+    if {[dict exists $shapes $key]} {
+        return [dict get $shapes $key]
+    }
+    return {}
+}
+
+proc via_cuts {sbox} {
+    set via [$sbox getBlockVia]
+    if {$via ne "NULL" && [$via hasParams]} {
+        set params [$via getViaParams]
+        return [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+    }
+    set cuts 0
+    set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$sbox getTechVia] getBoxes]}]
+    foreach box $boxes {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            incr cuts
+        }
+    }
+    return $cuts
+}
+
+proc supply_shapes {net_name} {
+    global block dbu
+    set wires [dict create]
+    set vias [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                set pair "[[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+                add_shape vias $pair [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+                    [via_cuts $sbox] [expr {3 * $dbu}]
+            } else {
+                add_shape wires [[$sbox getTechLayer] getName] \
+                    [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 0
+            }
+        }
+    }
+    set bterm [$block findBTerm $net_name]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                add_shape wires [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+                continue
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer eq "NULL"} {
+                        continue
+                    }
+                    set x0 [$geometry xMin]
+                    set x1 [$geometry xMax]
+                    set y0 [$geometry yMin]
+                    set y1 [$geometry yMax]
+                    switch $orient {
+                        R0 { set rect [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                                            [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]] }
+                        MX { set rect [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] \
+                                            [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]] }
+                        MY { set rect [list [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] \
+                                            [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]] }
+                        R180 { set rect [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] \
+                                              [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]] }
+                        default { error "[$inst getName] in $orient is not handled" }
+                    }
+                    add_shape wires [$layer getName] {*}$rect 0
+                }
+            }
+        }
+    }
+    return [list $wires $vias]
+}
+
+# Share of the allowed density taken by each resistor of the solver's output,
+# at the power factor. Returns {worst worst_text counts_by_layer unmatched}.
+proc current_density {em_file wires_name vias_name} {
+    upvar $wires_name wires $vias_name vias
+    global current_limit limit dbu tech
+    set file [open $em_file r]
+    gets $file header
+    if {![string match "Node0 Layer,*Current*" $header]} {
+        close $file
+        error "unexpected header in $em_file: $header"
+    }
+    set worst [dict create]
+    set unmatched 0
+    set rows 0
+    while {[gets $file line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 7} {
+            close $file
+            error "unparsed line in $em_file: $line"
+        }
+        lassign $fields layer_a x_a y_a layer_b x_b y_b amps
+        incr rows
+        set milliamps [expr {abs($amps) * 1000.0 * $limit(power_factor)}]
+        set x_a [expr {round($x_a * $dbu)}]
+        set y_a [expr {round($y_a * $dbu)}]
+        set x_b [expr {round($x_b * $dbu)}]
+        set y_b [expr {round($y_b * $dbu)}]
+        if {$layer_a eq $layer_b} {
+            set layer $layer_a
+            set x [expr {($x_a + $x_b) / 2}]
+            set y [expr {($y_a + $y_b) / 2}]
+            set width 0
+            foreach shape [shapes_at wires $layer $x $y] {
+                lassign $shape x0 y0 x1 y1
+                if {min($x_a, $x_b) >= $x0 && max($x_a, $x_b) <= $x1 &&
+                    min($y_a, $y_b) >= $y0 && max($y_a, $y_b) <= $y1} {
+                    set across [expr {$y_a == $y_b ? $y1 - $y0 : $x1 - $x0}]
+                    set width [expr {max($width, $across)}]
+                }
+            }
+            if {$width == 0} {
+                # Across two shapes the narrower one counts
+                set ends {}
+                foreach point [list [list $x_a $y_a] [list $x_b $y_b]] {
+                    lassign $point x y
+                    set best 0
+                    foreach shape [shapes_at wires $layer $x $y] {
+                        lassign $shape x0 y0 x1 y1
+                        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                            set best [expr {max($best, min($x1 - $x0, $y1 - $y0))}]
+                        }
+                    }
+                    lappend ends $best
+                }
+                set width [tcl::mathfunc::min {*}$ends]
+            }
+            if {$width == 0} {
+                # Off the grid's own shapes the resistor joins the grid to a
+                # cell's pin. It is judged at the layer's minimum width, which
+                # is pessimistic.
+                set width [[$tech findLayer $layer] getWidth]
+                incr ::pin_links
+                set link " pin links"
+            } else {
+                set link ""
+            }
+            set density [expr {$milliamps / ($width / double($dbu))}]
+            set unit "mA/um"
+        } else {
+            # The solver's via nodes sit on the grid lines, which may lie
+            # a little outside the array: the nearest array within reach of
+            # the resistor's middle is taken.
+            set layer "$layer_a $layer_b"
+            set cuts 0
+            set nearest Inf
+            set x [expr {($x_a + $x_b) / 2}]
+            set y [expr {($y_a + $y_b) / 2}]
+            set reach [expr {3 * $dbu}]
+            foreach shape [shapes_at vias $layer $x $y] {
+                lassign $shape x0 y0 x1 y1 count
+                set dx [expr {max(0, max($x0 - $x, $x - $x1))}]
+                set dy [expr {max(0, max($y0 - $y, $y - $y1))}]
+                set distance [expr {hypot($dx, $dy)}]
+                if {$distance <= $reach && $distance < $nearest} {
+                    set nearest $distance
+                    set cuts $count
+                }
+            }
+            if {$cuts == 0} {
+                incr unmatched
+                lappend ::unmatched_examples $line
+                continue
+            }
+            set density [expr {$milliamps / $cuts}]
+            set unit "mA/cut"
+            set layer [cut_layer $layer_a]
+            set link ""
+        }
+        if {![dict exists $current_limit $layer]} {
+            close $file
+            error "no DCCURRENTDENSITY for $layer in the technology LEF"
+        }
+        set share [expr {$density / ($limit(em_share) * [dict get $current_limit $layer])}]
+        set key $layer$link
+        if {![dict exists $worst $key] || $share > [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $share $density $unit $line]
+        }
+    }
+    close $file
+    return [list $worst $unmatched $rows]
+}
+
+proc cut_layer {lower} {
+    global tech
+    set layer [$tech findLayer $lower]
+    return [[$layer getUpperLayer] getName]
+}
+
+# ============================================================================
+# Analysis
+# ============================================================================
+set worst_drop [dict create VDD 0.0 VSS 0.0]
+set worst_where [dict create VDD "" VSS ""]
+set em_worst [dict create]
+set em_faults 0
+set unmatched_examples {}
+set pin_links 0
+foreach net {VDD VSS} {
+    lassign [supply_shapes $net] wires($net) vias($net)
+}
+
+foreach item $cases {
+    lassign $item name net points
+    set source_file $out/sources_${name}_$net.csv
+    set file [open $source_file w]
+    foreach point $points {
+        lassign $point x y size
+        puts $file [format "%.3f,%.3f,%.3f,%.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                        [expr {double($size) / $dbu}] [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
+    }
+    close $file
+
+    set voltage_file $out/voltage_${name}_$net.csv
+    set em_file $out/current_${name}_$net.csv
+    file delete -force $voltage_file $em_file
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+    analyze_power_grid -net $net -vsrc $source_file -enable_em -em_outfile $em_file \
+        -voltage_file $voltage_file
+    require_file $check $voltage_file "voltage report"
+    require_file $check $em_file "current report"
+
+    # Drop at the cells' supply pins, scaled to the power factor
+    set file [open $voltage_file r]
+    gets $file header
+    set drop 0.0
+    set where ""
+    set pins 0
+    while {[gets $file line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            close $file
+            cannot_run $check "unparsed line in $voltage_file: $line"
+        }
+        incr pins
+        set volts [lindex $fields 5]
+        set here [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
+        if {$here > $drop} {
+            set drop $here
+            set where "[lindex $fields 0]/[lindex $fields 1]"
+        }
+    }
+    close $file
+    if {$pins == 0} {
+        cannot_run $check "no supply pin in $voltage_file"
+    }
+    set percent [expr {100.0 * $drop * $limit(power_factor) / $supply_volts}]
+    puts [format "%s %s: %d feeds, %d pins, worst drop %.2f mV at %s, %.3f %% at %.2f x" \
+              $name $net [llength $points] $pins [expr {1000 * $drop}] $where $percent $limit(power_factor)]
+    if {$percent > [dict get $worst_drop $net]} {
+        dict set worst_drop $net $percent
+        dict set worst_where $net "$name $where"
+    }
+
+    lassign [current_density $em_file wires($net) vias($net)] worst unmatched rows
+    if {$unmatched > 0} {
+        verdict 0 "$name $net: $unmatched of $rows resistors match no supply shape, as [lrange $::unmatched_examples 0 2]"
+        incr em_faults
+    }
+    dict for {layer values} $worst {
+        if {![dict exists $em_worst $layer] || [lindex $values 0] > [lindex [dict get $em_worst $layer] 0]} {
+            dict set em_worst $layer [concat $values [list "$name $net"]]
+        }
+    }
+}
+
+# ============================================================================
+# Verdicts
+# ============================================================================
+foreach net {VDD VSS} {
+    verdict [expr {[dict get $worst_drop $net] <= $ir_limit}] \
+        [format "estimate: %s static drop %.3f %% at %.2f x peak (%s), at most %.2f %%" \
+             $net [dict get $worst_drop $net] $limit(power_factor) [dict get $worst_where $net] $ir_limit]
+}
+
+foreach key [lsort [dict keys $em_worst]] {
+    lassign [dict get $em_worst $key] share density unit line where
+    verdict [expr {$share <= 1.0}] \
+        [format "estimate: %s worst %.3f %s at %.2f x peak current (%s), %.0f %% of half the LEF limit %s" \
+             $key $density $unit $limit(power_factor) $where [expr {100 * $share}] \
+             [dict get $current_limit [lindex $key 0]]]
+}
+puts "Pin links judged at minimum width: $pin_links"
+verdict [expr {[dict size $em_worst] > 0 && $em_faults == 0}] \
+    "current density judged on [dict size $em_worst] layers with every resistor matched"
+
+finish $check
