@@ -67,6 +67,8 @@
     "top": "rte_top_tb",
     "files": [
       "model/rte_model_pkg.sv",
+      "tb/rte_top_bench_if.sv",
+      "tb/rte_top_bench_pkg.sv",
       "tb/rte_top_tb.sv"
     ],
     "inc": [],
