@@ -114,3 +114,24 @@ sign-off.
   metal joins, was not run on the GDS.
 - No run was made with ``--record``, so ``runs/signoff.csv`` has no channel
   row and the verdict cannot reach PASS yet.
+
+5 Third and fourth runs
+=======================
+
+The scan shift simulation then found that the clock gates inferred by
+synthesis kept their test enable tied low, so the scan step was changed and
+the partition rebuilt. The third whole run on the rebuilt layout passed
+every check but ``record``, whose pending row no longer covered anything,
+and wrote the figures to ``runs/signoff.csv``. The fourth run, with that
+row removed, gave the partition's first SIGNOFF PASS (excerpt in
+``runs/excerpts/channel_signoff_3.txt``).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  record       16 of 16 items passed, 0 s
+   figures: synth_cells=16912 die_area_um2=1.0645e+06 power_mw=12.848
+   setup_slack_ns=1.1474 hold_slack_ns=0.084751
+   SIGNOFF PASS rte_channel: 29 passed; not applicable: frozen, rebuilt,
+   levels, goals, faults
