@@ -67,9 +67,64 @@ $(TOP_DIR)/placed.png: $(TOP_PLACED_DEF) $(TOP_FLOW)/picture.tcl
 	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 	magick $(TOP_DIR)/placed_full.png -colors 16 $@
 
+# ============================================================================
+# Clock tree, routing and finish
+# ============================================================================
+# From the tree on the top is timed at the slow and fast corners, so the
+# partition's fast view joins its inputs.
+TOP_FINAL_DEF      := $(TOP_DIR)/final.def
+TOP_FINAL_GDS      := $(TOP_DIR)/final.gds
+TOP_FINAL          := $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
+TOP_CORNER_VIEWS   := $(filter %_fast.lib,$(CHANNEL_CORNER_VIEWS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_CORNER_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/cts.tcl
+	$(call top_stage,cts)
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) $(TOP_FLOW)/global_route.tcl
+	$(call top_stage,global_route)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
+	$(call top_stage,route)
+
+$(TOP_DIR)/final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/final.v &: \
+        $(TOP_DIR)/route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
+	$(call top_stage,finish)
+
+# ============================================================================
+# GDS
+# ============================================================================
+# Cells and the tag SRAM take their drawn layout from the kit's GDS, the
+# partitions theirs from the partition's own final GDS
+TOP_LEFS           := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_32).lef \
+                      $(filter %.lef,$(TOP_PARTITION_VIEWS))
+TOP_GDS_CELLS      := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_32).gds
+
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(CHANNEL_FINAL_GDS) $(TOP_FLOW)/gds.py
+	klayout -b -r $(TOP_FLOW)/gds.py \
+	    -rd def_file=$(TOP_FINAL_DEF) -rd out_file=$@ -rd top_cell=$(TOP_top) \
+	    -rd lyt_file=$(KLAYOUT_TECH)/sg13g2.lyt -rd map_file=$(KLAYOUT_TECH)/sg13g2.map \
+	    -rd "lef_files=$(TOP_LEFS)" -rd "gds_files=$(TOP_GDS_CELLS)" \
+	    -rd "block_files=$(CHANNEL_FINAL_GDS)" \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# The routed picture shows the clock wiring over the cells and blocks
+$(TOP_DIR)/routed.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/routed_picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(TOP_DIR)/routed_full.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    $(TOP_FLOW)/routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+	magick $(TOP_DIR)/routed_full.png -colors 16 $@
+
 .PHONY: top-stub top-floorplan top-pdn top-place top-picture
+.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture
 top-stub: $(TOP_STUB_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_PLACED_DEF)
 top-picture: $(TOP_DIR)/placed.png
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_FINAL_GDS)
+top-routed-picture: $(TOP_DIR)/routed.png

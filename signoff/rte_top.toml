@@ -10,6 +10,8 @@ design  = "designs/rte_top.json"
 # ============================================================================
 [files]
 synth = "build/top/synth/rte_top.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
 
 # ============================================================================
 # Kit views
@@ -40,8 +42,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The hardened partition, by the views and layout of its own flow
 [[macro]]
 name = "rte_channel"
+lef  = "build/channel/views/rte_channel.lef"
+gds  = "build/channel/final.gds"
+
+[macro.lib]
+slow    = "build/channel/views/rte_channel_slow.lib"
+typical = "build/channel/views/rte_channel_typical.lib"
+fast    = "build/channel/views/rte_channel_fast.lib"
 
 # ============================================================================
 # Scan

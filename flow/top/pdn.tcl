@@ -41,6 +41,10 @@ set core_height   [expr {[$core dy] / double($dbu)}]
 set strap_step    [expr {$strap_tm2_pitch / 2.0}]
 set strap_keep    [expr {$tap_depth + 5.0 - [$core yMin] / double($dbu)}]
 set strap_count   [expr {int(($core_height - 2 * $strap_keep - $strap_tm2_width) / $strap_step) + 1}]
+
+# The grid lays the straps in VDD and VSS pairs, so an odd count leaves a
+# spare VSS strap over the north taps
+set strap_count   [expr {$strap_count - $strap_count % 2}]
 set strap_span    [expr {($strap_count - 1) * $strap_step + $strap_tm2_width}]
 set strap_offset  [expr {round(($core_height - $strap_span) / 2.0 / 0.01) * 0.01}]
 puts [format "%d TopMetal2 straps from %.2f um above the core" $strap_count $strap_offset]

@@ -79,8 +79,12 @@ set partition_halo_east    12.0
 set sram_halo              10.0
 set sram_pair_gap           0.0
 
-# Tag SRAM pair: base as a share of the die height, clearance to the core edge
-set sram_pair_base_share    0.54
+# Tag SRAM pair: base as a share of the die height, clearance to the core edge.
+# The pair spans 417 of the column's 505 um, so wherever it stands the nets
+# between the logic north and south of it share about 80 um of tracks. At
+# mid-height 742 nets had to cross there; at the south end only the rows
+# below it do.
+set sram_pair_base_share    0.02
 set sram_east_clearance    30.0
 
 # Pin layers
@@ -133,3 +137,208 @@ set max_routing_layer      TopMetal1
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
                             sg13g2_dlh* sg13g2_dll* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 set place_wns_target      -0.38
+
+# ============================================================================
+# Corners
+# ============================================================================
+# The tag SRAM has no -40 C view, so its -55 C view stands in at the fast
+# corner. Each partition view was written in a session of its own corner.
+set cell_lib_dir    $kit_dir/libs.ref/sg13g2_stdcell/lib
+set sram_lib_dir    $kit_dir/libs.ref/sg13g2_sram/lib
+set partition_dir   [file dirname $partition_lib]
+
+set corner_libs [dict create \
+    slow [list $cell_lib_slow $sram_lib_slow $partition_lib] \
+    fast [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $sram_lib_dir/${tag_sram}_fast_1p32V_m55C.lib \
+               $partition_dir/${partition}_fast.lib]]
+set repair_corners         {slow fast}
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+set setup_margin           0.05
+set hold_margin            0.10
+set max_buffer_percent     15
+set port_buffer            sg13g2_buf_2
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set clock_port             clk_smp
+set register_clock_port    clk_reg
+
+# H-tree of clk_smp: trunk west from the port, spine north and south along
+# the column's west edge, one tap at the height of each partition clock pin
+set trunk_column_offset    8.0
+set trunk_buffer           sg13g2_buf_16
+set tap_buffer             sg13g2_buf_8
+set chain_buffer           sg13g2_buf_2
+set quarter_root_buffer    sg13g2_buf_8
+
+# Internal insertion of a partition at the slow corner, nominal: its view
+# gives 1.71 to 1.81 ns at a sharp edge and the partition's own record 1.78
+# to 1.84 ns, so the top's quarters aim at the middle.
+set partition_insertion    1.80
+set partition_insertion_span {1.78 1.84}
+set chain_step_guess       0.12
+set chain_rounds           8
+
+set cts_cluster_size       8
+set cts_cluster_span       60.0
+set cts_max_skew           0.10
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+
+set clock_ndr              clock_double
+
+# Budgets at the slow corner
+set port_to_partition_limit 1.5
+set port_to_sink_limit      5.1
+set spread_limit            0.2
+set skew_limit              0.6
+
+set tree_stages            {cts grt route final}
+
+# ============================================================================
+# Global route and antennas
+# ============================================================================
+# Capacity kept back for pin access. The column's rows are about a quarter
+# full, and the stream and register nets pass the tag SRAMs in gaps of 20
+# and 48 um, so less is kept back than in a partition.
+set route_adjustments {
+    Metal2    0.20
+    Metal3    0.25
+    Metal4    0.10
+    Metal5    0.15
+    TopMetal1 0.15
+}
+set route_setup_floor     -0.05
+set route_hold_floor      -0.02
+
+set diode_master           sg13g2_antennanp
+set diode_pin              A
+set antenna_margin         10
+
+# ============================================================================
+# Detailed route and fill
+# ============================================================================
+set detail_route_seed      0
+
+# Decap cells break M1.b beside routed Metal1, so the gaps take fill only
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Stage loading and reports
+# ============================================================================
+# Reads every corner's Liberty, a saved stage and the SDC. Behind the tree the
+# SDC takes its port budgets from the tree's mean arrival.
+proc load_stage {from corners} {
+    global corner_libs build_dir loaded_corners tree_stages report_dir
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$from.odb
+    set ::clock_tree_built [expr {$from in $tree_stages}]
+    read_constraints
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set report_dir $build_dir/reports
+    file mkdir $report_dir
+    set loaded_corners $corners
+}
+
+# Setup and hold WNS and TNS at each loaded corner, printed and kept
+proc report_corner_slack {stage} {
+    global loaded_corners report_dir
+    set lines [list [format "%-10s %-6s %10s %10s %10s %10s" \
+                         stage corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach corner $loaded_corners {
+        lappend lines [format "%-10s %-6s %10.3f %10.3f %10.3f %10.3f" $stage $corner \
+                           [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+                           [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    set file [open $report_dir/${stage}_slack.txt w]
+    foreach line $lines {
+        puts $line
+        puts $file $line
+    }
+    close $file
+}
+
+# Runs the router's own check and returns the count of markers
+proc count_router_markers {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# Insertion to the partition pins and to the top's own sinks at the slow
+# corner. The SDC derates every delay by 5%, so the derated arrivals are the
+# nominal ones scaled. A partition's registers count as its pin's arrival
+# plus its own span of insertion, without common-path credit.
+proc report_tree {stage} {
+    global clock_port register_clock_port report_dir partition_insertion_span
+    global port_to_partition_limit port_to_sink_limit spread_limit skew_limit
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $kind
+        set_timing_derate -late  1.0 $kind
+    }
+    set lines {}
+    set partition_arrivals {}
+    foreach inst [get_cells -filter "ref_name == $::partition"] {
+        set arrival [get_property [get_pins [get_full_name $inst]/clk] arrival_max_rise]
+        lappend partition_arrivals $arrival
+        lappend lines [format "%-28s %6.3f ns" "[get_full_name $inst]/clk" $arrival]
+    }
+    foreach clock [list $clock_port $register_clock_port] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF"} {
+                lappend arrivals [list $arrival [get_full_name $pin]]
+            }
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        set earliest [lindex $arrivals 0]
+        set latest [lindex $arrivals end]
+        lappend lines [format "%-8s sinks %5d, earliest %6.3f ns  %s" $clock [llength $arrivals] {*}$earliest]
+        lappend lines [format "%-8s             latest   %6.3f ns  %s" $clock {*}$latest]
+        if {$clock eq $clock_port} {
+            set top_first [lindex $earliest 0]
+            set top_last  [lindex $latest 0]
+        }
+    }
+    lassign $partition_insertion_span inside_min inside_max
+    set flat_first [expr {min($top_first, [tcl::mathfunc::min {*}$partition_arrivals] + $inside_min)}]
+    set flat_last  [expr {max($top_last,  [tcl::mathfunc::max {*}$partition_arrivals] + $inside_max)}]
+    set pin_last   [tcl::mathfunc::max {*}$partition_arrivals]
+    set late_last  [expr {1.05 * $flat_last}]
+    set skew       [expr {1.05 * $flat_last - 0.95 * $flat_first}]
+    set spread     [expr {$flat_last - $flat_first}]
+    foreach {name value limit} [list \
+            "port to partition pin, nominal" $pin_last  $port_to_partition_limit \
+            "port to any sink, late-derated" $late_last $port_to_sink_limit \
+            "nominal spread, flat"           $spread    $spread_limit \
+            "skew, flat, no CPPR"            $skew      $skew_limit] {
+        lappend lines [format "%-34s %6.3f ns  limit %.2f  %s" $name $value $limit \
+                           [expr {$value <= $limit ? "met" : "over"}]]
+    }
+    set file [open $report_dir/${stage}_tree.txt w]
+    foreach line $lines {
+        puts $line
+        puts $file $line
+    }
+    close $file
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
