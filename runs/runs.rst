@@ -23,6 +23,9 @@ T1      9209cdf  top        placement  -0.89     -4.65     -0.13     n/a       n
 T2      9209cdf  top        placement  +0.39     0         -0.05     n/a       n/a    n/a          top_first_place
 P3      abf9ab3  channel    placement  +0.91     0         n/a       n/a       n/a    300,955      this table
 T3      abf9ab3  top        placement  -0.07     -0.07     -0.04     n/a       n/a    382,352      this table
+P4      2473f5e  channel    routed     +1.040    0         +0.087    0         0      n/a          channel_signoff_1
+P5      a663674  channel    signed     +1.147    0         +0.085    0         0      328,555      channel_signoff_1
+T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -33,3 +36,13 @@ is the same placement re-timed with the kit's rules). P3 and T3 are the
 first runs at TAPS = 21. T3's worst path runs from ``res_ready`` through
 the result sender's beat select into ``res_data`` (3.8 ns of input delay
 and 1.38 ns of wire), within the 5% target of -0.38 ns.
+
+P4 and P5 are the partition after clock tree, routing and fill, with the
+figures of the sign-off command (setup at the slow corner, hold at the
+fast corner). P5 is the layout rebuilt after inferred clock gates were
+joined to ``scan_en``, and gave the partition's SIGNOFF PASS. T4 is the
+top's first routed layout, with the sign-off command's timing group; its
+27 DRC markers are VDD and VSS shorts and cut spacing where an odd
+TopMetal2 strap count laid a spare VSS strap over the north taps, which the
+next commit corrects, and its global route left one gcell edge one track
+over the reserve.

@@ -9,33 +9,39 @@ range and clock offset, runs a two-state Kalman filter of offset and drift
 for each link, and holds the time base, the epoch tag SRAMs, MBIST for all
 ten SRAMs and the register port.
 
-![Top level after placement (run T3)](runs/top_placed.png)
+![Top level after routing (run T4)](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. Clock trees, routing, GDS and the whole sign-off run are the
-next work, and every open sign-off item is listed in `signoff/pending`.
+The design is **not signed off**. The channel partition has passed the
+whole sign-off (SIGNOFF PASS, run P5). The top is routed, with its
+sign-off timing group passing, but it has not had a whole sign-off run,
+and its open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
 Each figure names the run that produced it (see `runs/runs.rst`) and the
-commit of its inputs.
+commit of its inputs. Figures marked "estimate" rest on an assumed switching
+activity, not on the bench's workload.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Channel size at the chosen TAPS | about 16,000 cells | 16,040 cells at TAPS = 21 | first synthesis, abf9ab3 |
-| Top size | about 12,000 cells | 18,314 cells (53% over plan) | first synthesis, 53eadb6 |
-| Partition outline, 2:1 at 52% | derived | 1,459.20 x 729.54 um | P3, abf9ab3 |
-| Partition placed utilization | 52% | 47.9% | P3, abf9ab3 |
-| Channel setup slack, placed, slow | -0.38 ns or better | +0.91 ns | P3, abf9ab3 |
-| Top setup slack, placed, slow | -0.38 ns or better | -0.07 ns | T3, abf9ab3 |
-| Dump to NCO rates | 40 cycles | 24 to 26 cycles (RTL assertion) | channel bench |
-| Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench |
-| Samples per cycle, slowest channel | 1.0 | not yet measured | top bench workload |
-| Setup and hold, all modes and corners | signed off | not run | |
-| Clock insertion, flat | 5.1 ns | not run | |
-| Clock skew, flat | 0.6 ns | not run | |
-| Static IR drop at 1.25 x peak | 2% per rail | not run | |
-| Supply electromigration at 1.25 x peak | 50% of LEF limit | not run | |
+| Channel size at the chosen TAPS | about 16,000 cells | 16,040 cells at TAPS = 21 (16,912 with buffers and ties) | first synthesis, abf9ab3; P5, a663674 |
+| Top size | about 12,000 cells | 18,314 cells, 53% over plan | first synthesis, 53eadb6 |
+| Partition outline, 2:1 at 52% | derived | 1,459.20 x 729.54 um, 49.1% placed | P5, a663674; own check, c2afe3e |
+| Channels between partitions | 25 um | 20.16 um | own checks, runs/owncheck.rst |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P5, a663674 |
+| Channel setup and hold | 0 ns | +1.147 ns slow, +0.085 ns fast | P5, a663674 |
+| Top setup and hold, routed | 0 ns | +0.17 ns slow, +0.11 ns fast | T4, 4d7ef7e |
+| Flat timing, func | 0 ns | +0.744 ns setup slow, +0.068 ns hold fast | own checks, runs/owncheck.rst |
+| Clock insertion, flat, late-derated | 5.1 ns | 2.591 ns | own checks, runs/owncheck.rst |
+| Clock skew, flat | 0.6 ns | 0.426 ns | own checks, runs/owncheck.rst |
+| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.864 ns, 0.075 ns | own checks, runs/owncheck.rst |
+| Dump to NCO rates | 40 cycles | 24 to 26 cycles (RTL assertion) | channel bench, c872c81 |
+| Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench, d3100f3 |
+| Samples per cycle, slowest channel | 1.0 | 1.0 | top bench workload, d3100f3 |
+| Static IR drop, partition share at 1.25 x peak | 0.75% | 0.085% at peak by sign-off; 0.18% estimate | P5; own checks, runs/owncheck.rst |
+| Static IR drop, top share at 1.25 x peak | 1.25% | 1.63% estimate (not met) | own checks, runs/owncheck.rst |
+| Supply electromigration at 1.25 x peak | 50% of LEF limit | 87% of that half-limit at worst, estimate | own checks, runs/owncheck.rst |
+| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319, shift clean | scan check on P5 |
 
 ## Building and testing
 
