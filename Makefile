@@ -175,8 +175,12 @@ early-top: $(TOP_NETLIST)
 CHANNEL_FINAL  ?=
 TOP_FINAL      ?=
 
-.PHONY: signoff signoff-channel signoff-top
-signoff: signoff-channel signoff-top
+.PHONY: signoff signoff-channel signoff-top signoff-scripts
+signoff: signoff-channel signoff-top signoff-scripts
+
+# The project's own checks of what the sign-off command does not measure
+signoff-scripts: check-own check-scan-channel check-scan-top \
+                 check-reset-channel check-reset-top check-reset-channel-netlist
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS)
 signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
