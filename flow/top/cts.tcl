@@ -68,8 +68,11 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
+    # The port keeps its own net name, and the logic's net is renamed, so a
+    # netlist written from the layout does not join the two by name.
     set inst [odb::dbInst_create $block $port_master port_buffer_$port_count]
-    set port_net [odb::dbNet_create $block port_net_$port_count]
+    $net rename port_net_$port_count
+    set port_net [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
