@@ -66,6 +66,13 @@ reason = "the RTL declares the scan ports with outputs tied low, and the layout 
 # Crossings
 # ============================================================================
 [[crossing]]
+scheme = "other"
+from   = ["rst_smp_n"]
+to     = ["u_ch0.rst_n", "u_ch1.rst_n", "u_ch2.rst_n", "u_ch3.rst_n"]
+modes  = ["func"]
+reason = "each partition takes the raw reset on its rst_n pin and releases it through its own two-stage synchronizer, which the partition's own sign-off verifies"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_smp_n", "rst_reg_n"]
 modes  = ["func"]

@@ -320,8 +320,8 @@ module rte_top_tb;
     initial begin
         bus.cycle     = 0;
         bus.reg_edge  = 0;
-        bus.rst_smp_n = 1'b0;
-        bus.rst_reg_n = 1'b0;
+        bus.rst_smp_n = 1'b1;
+        bus.rst_reg_n = 1'b1;
         bus.rmt_valid = 1'b0;
         bus.rmt_data  = '0;
         bus.res_ready = 1'b0;
@@ -347,6 +347,12 @@ module rte_top_tb;
         reg_req_seen   = 1'b0;
         reg_rdata_seen = '0;
         smp_low_edges  = 0;
+
+        // Both resets fall before the first clock edge, so that every
+        // asynchronous clear acts whatever state the simulation starts in
+        #1;
+        bus.rst_smp_n = 1'b0;
+        bus.rst_reg_n = 1'b0;
         bench          = new(bus);
 
         if (!$value$plusargs("test=%s", test_name))

@@ -481,6 +481,16 @@ proc driver_output {net} {
     return ""
 }
 
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 foreach gate $reg_gates {
     set gate_name [$gate getName]
     set gated_pins [sinks_below [[$gate findITerm GCLK] getNet] inner_gates]
@@ -495,7 +505,9 @@ foreach gate $reg_gates {
         set driver [driver_output $net]
         set arrival [expr {$driver eq "" ? 0.0 \
             : [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]}]
-        if {abs($arrival - $wanted) < $best_error} {
+        # A net may take the gate only while it stays within the fanout limit of 8
+        set room [expr {$net eq [[$gate findITerm CLK] getNet] || [load_count $net] < 8}]
+        if {$room && abs($arrival - $wanted) < $best_error} {
             set best $net
             set best_error [expr {abs($arrival - $wanted)}]
         }

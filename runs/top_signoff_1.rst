@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. top_signoff_1.rst : first whole sign-off of the top
+.. ===========================================================================
+
+==================================
+Top level: first whole sign-off
+==================================
+
+1 Run
+=====
+
+The whole sign-off of ``rte_top`` was run once on its routed layout, with
+the four partitions as hardened blocks from the partition's signed-off run
+(P5). It took 37 minutes on 5 cores. Before it, a first attempt was stopped
+after its structure check found 131 loops, 160 undriven pins and 291
+fighting drivers at the port buffers: the logic's net had kept the port's
+name when the buffer was inserted, so a netlist written from the layout
+joined the two by name. The flow now renames the logic's net.
+
+Every layout, timing and deck check then passed: slack, corners,
+parasitics, clocks, SDC, constraints, exceptions, placement, grid, routing,
+antennas, power, IR, DRC, LVS, equivalence, the RTL comparison, levels and
+the samples-per-cycle goal. The items that failed are listed below; the
+rest of the failures were pending rows that no longer covered anything.
+
+==================================  ===========================================
+Item                                Cause
+==================================  ===========================================
+electrical, fanout (6 items)        ``clk_reg`` drove 9 pins after the clock
+                                    gates were lifted up its tree
+electrical, port_buffers            32 sample inputs with no buffer, since the
+                                    west margin has no rows
+crossings, reset/rst_smp_n          the raw reset reaches the partitions'
+                                    ``rst_n`` pins, whose synchronizers lie
+                                    inside the partitions
+gatesim (16 items)                  the SRAM wrapper's assertion fired at the
+                                    first clock edge from a random start,
+                                    before the bench's reset had an edge
+record                              no ``rte_top`` row in ``runs/signoff.csv``
+==================================  ===========================================
+
+Key figures, from the excerpt in ``runs/excerpts/top_signoff_1.txt``:
+
+.. code-block:: text
+
+   figures: bench_samples_per_cycle=1 synth_cells=19350 die_area_um2=6.1226e+06
+   power_mw=73.027 setup_slack_ns=0.43561 hold_slack_ns=0.099814
+
+2 Fixes
+=======
+
+The clock-gate lifting now keeps every net of the ``clk_reg`` tree within
+the fanout of 8. A crossing entry names the partitions' reset pins, with
+the reason that each partition synchronizes its reset and its own sign-off
+checks that. The top bench drops both resets 1 ns after the start, before
+the first clock edge, so every asynchronous clear acts from any start
+state. The port buffers of the sample inputs are not fixed: rows in the
+west margin would need supply stripes of their own there, and the item
+stays open.
