@@ -26,6 +26,7 @@ T3      abf9ab3  top        placement  -0.07     -0.07     -0.04     n/a       n
 P4      2473f5e  channel    routed     +1.040    0         +0.087    0         0      n/a          channel_signoff_1
 P5      a663674  channel    signed     +1.147    0         +0.085    0         0      328,555      channel_signoff_1
 T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
+T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0      417,020      top_signoff_1
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -46,3 +47,7 @@ top's first routed layout, with the sign-off command's timing group; its
 TopMetal2 strap count laid a spare VSS strap over the north taps, which the
 next commit corrects, and its global route left one gcell edge one track
 over the reserve.
+
+T5 is the top's first whole sign-off run, on the layout whose port buffers
+keep the ports' own net names; every layout, timing and deck check passed,
+and the open items are listed in ``top_signoff_1``.
