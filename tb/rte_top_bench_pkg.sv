@@ -374,8 +374,9 @@ package rte_top_bench_pkg;
                 sb.write_register(address, data);
         endtask
 
+        // Reads carry random write data, which the design must ignore
         task reg_read(input logic [15:0] address, output logic [31:0] data);
-            reg_access(1'b0, address, 32'd0, data);
+            reg_access(1'b0, address, $urandom, data);
         endtask
 
         task reg_expect(input logic [15:0] address, input logic [31:0] value, input string what);
@@ -686,6 +687,81 @@ package rte_top_bench_pkg;
         endtask
 
         // ========================================================================
+        // Closed carrier loop
+        // ========================================================================
+        localparam int LOOP_SETTLE = 64;
+
+        task wait_dump_count(input int k, input logic [31:0] target, output logic [31:0] count);
+            longint limit;
+            limit = vif.cycle + 4 * longint'(ch_coh[k]) + 1000;
+            do
+                ch_read(k, CH_DUMP_COUNT, count);
+            while (count != target && 32'(count - target) > 32'h8000_0000 && vif.cycle < limit);
+            if (count != target)
+                fail($sformatf("channel %0d DUMP_COUNT %0d while waiting for %0d", k, count, target));
+        endtask
+
+        // CARR_RATE and CODE_RATE after each of a run of dumps, from a written
+        // rate and the DISC of every dump, so the integrator and both gains
+        // are followed bit for bit. A run goes on past its length until an
+        // odd e_p has been seen, which a K1 of 0 needs.
+        task check_carrier_loop(input int k, input int updates, input logic [31:0] rate);
+            rte_loop_filter filter;
+            loop_settings_t settings;
+            logic [31:0]    first;
+            logic [31:0]    count;
+            logic [31:0]    seen;
+            logic [31:0]    disc;
+            logic [31:0]    carr;
+            logic [31:0]    code;
+            bit             odd;
+            bit             placed;
+
+            filter   = new();
+            settings = loop_settings(ch_ctrl[k], ch_gains[k], ch_nom[k], ch_aid[k]);
+
+            // Write the rate just after a dump's update, with no dump in between
+            placed = 1'b0;
+            for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+                ch_read(k, CH_DUMP_COUNT, first);
+                wait_dump_count(k, first + 32'd1, count);
+                wait_cycles(LOOP_SETTLE);
+                ch_write(k, CH_CARR_RATE, rate);
+                ch_read(k, CH_DUMP_COUNT, seen);
+                placed = (seen == count);
+            end
+            if (!placed) begin
+                fail($sformatf("channel %0d: no window to write CARR_RATE between dumps", k));
+                return;
+            end
+            filter.write_carr_rate(rate);
+
+            odd = 1'b0;
+            for (int n = 1; n <= updates || (!odd && n <= updates + 6); n++) begin
+                wait_dump_count(k, count + 32'(n), seen);
+                wait_cycles(LOOP_SETTLE);
+                ch_read(k, CH_DISC, disc);
+                ch_read(k, CH_CARR_RATE, carr);
+                ch_read(k, CH_CODE_RATE, code);
+                ch_read(k, CH_DUMP_COUNT, seen);
+                if (seen != count + 32'(n)) begin
+                    fail($sformatf("channel %0d: dump %0d came before the loop registers were read", k, seen));
+                    return;
+                end
+                filter.update(disc[31:16], disc[15:0], settings);
+                odd = odd || disc[0];
+                if (carr !== filter.carr_rate)
+                    fail($sformatf("channel %0d CARR_RATE 0x%08h after update %0d, expected 0x%08h (DISC 0x%08h, gains 0x%05h)",
+                                   k, carr, n, filter.carr_rate, disc, ch_gains[k]));
+                if (code !== filter.code_rate)
+                    fail($sformatf("channel %0d CODE_RATE 0x%08h after update %0d, expected 0x%08h (DISC 0x%08h, gains 0x%05h)",
+                                   k, code, n, filter.code_rate, disc, ch_gains[k]));
+            end
+            if (!odd)
+                $display("channel %0d: no odd e_p in the closed-loop run", k);
+        endtask
+
+        // ========================================================================
         // MBIST
         // ========================================================================
         longint mbist_cycles;
@@ -898,6 +974,14 @@ package rte_top_bench_pkg;
                 ch_expect(k, CH_CHIP_INIT, 32'h00AB_CDEF ^ k, "CHIP_INIT");
                 ch_write(k, CH_CODE_G2_INIT, 32'h0000_0155 + k);
                 ch_expect(k, CH_CODE_G2_INIT, 32'h0000_0155 + k, "CODE_G2_INIT");
+
+                // Second reads, after the first ones offered their noise as write data
+                ch_expect(k, CH_CARR_RATE, pattern, "CARR_RATE read again");
+                ch_expect(k, CH_CODE_RATE_NOM, ~pattern, "CODE_RATE_NOM read again");
+                ch_expect(k, CH_CODE_AID, 32'h0000_A5C3 ^ k, "CODE_AID read again");
+                ch_expect(k, CH_GAINS, 32'h000F_0F0F ^ (32'h0001_0203 * k), "GAINS read again");
+                ch_expect(k, CH_CHIP_INIT, 32'h00AB_CDEF ^ k, "CHIP_INIT read again");
+                ch_expect(k, CH_CODE_G2_INIT, 32'h0000_0155 + k, "CODE_G2_INIT read again");
 
                 ch_write(k, CH_COH_LEN, 32'd64);
                 ch_expect(k, CH_COH_LEN, 32'd64, "COH_LEN 64");
@@ -1287,8 +1371,12 @@ package rte_top_bench_pkg;
             ch_write(2, CH_CTRL, 32'd1);
             ch_expect(2, CH_STATUS, 32'd0, "STATUS after a new enable");
 
-            // Minimum coherent period, and 63 refused while running
+            // Minimum coherent period, and 63 refused while running. The
+            // samples turn to their complements, so every input bit of every
+            // channel has now been seen both high and low.
             for (int k = 0; k < 4; k++) begin
+                smp_const_i[k] = ~smp_const_i[k];
+                smp_const_q[k] = ~smp_const_q[k];
                 ch_write(k, CH_CTRL, 32'd0);
                 ch_write(k, CH_COH_LEN, 32'd64);
                 ch_write(k, CH_COH_LEN, 32'd63);
@@ -1379,6 +1467,24 @@ package rte_top_bench_pkg;
                 end
                 if (!done)
                     fail("no clean window for the split history read");
+            end
+
+            // Closed carrier loop on noise: a K1 of 0, then a K1 of 8 or more,
+            // with aiding and, in the second setting, the code loop closed
+            for (int k = 0; k < 4; k++) begin
+                ch_write(k, CH_CTRL, 32'd0);
+                ch_write(k, CH_COH_LEN, 32'd1024);
+                ch_write(k, CH_CODE_RATE_NOM, 32'h1C00_0000 + 32'h0013_5790 * k);
+                ch_write(k, CH_CODE_AID, 32'h0000_4321 + 32'h0000_2222 * k);
+                ch_write(k, CH_GAINS, {12'd0, 4'(k), 4'd0, 4'(3 + k), 8'd0});
+                ch_write(k, CH_CTRL, 32'd3);
+            end
+            for (int k = 0; k < 4; k++) begin
+                check_carrier_loop(k, 2, 32'h0234_5678 * (k + 1));
+                ch_write(k, CH_GAINS, {12'd0, 4'd2, 4'd0, 4'(k), 4'd0, 4'(8 + 2 * k + k % 2)});
+                ch_write(k, CH_CTRL, 32'd7);
+                check_carrier_loop(k, 2, 32'hFF00_0000 - 32'h0011_0000 * k);
+                ch_write(k, CH_CTRL, 32'd0);
             end
         endtask
 
@@ -1573,7 +1679,23 @@ package rte_top_bench_pkg;
                 pair_epoch(epoch_now, 4'h5);
             end
             wait_remote_idle();
+
+            // A remote record stored ahead of its local one, in the slot that
+            // the last pair emptied 32 epochs before, once that slot has aged
+            ch_write(1, CH_CTRL, 32'd1);
+            while (epoch_now < 1053)
+                next_epoch();
+            pair_epoch(1053, 4'b0010);
+            wait_remote_idle();
+            while (epoch_now < 1053 + 17)
+                next_epoch();
+            send_remote(2'd1, 1053 + 32, predicted_phase(1, 1053 + 32) - 40'd400);
+            wait_remote_idle();
+            while (epoch_now < 1053 + 32)
+                next_epoch();
             settle_results("aging");
+            if (sb.results_checked < 10)
+                fail($sformatf("aging: only %0d results checked", sb.results_checked));
         endtask
 
         // ========================================================================
@@ -1600,8 +1722,14 @@ package rte_top_bench_pkg;
             reg_expect(TOP_STATUS, 32'h8, "STATUS after clearing done");
             reg_write(TOP_STATUS, 32'h8);
             reg_expect(TOP_STATUS, 32'h0, "STATUS after clearing pass");
-            for (int a = 0; a < 8; a++)
+            // March C- ends on a write of 0 to every word
+            for (int a = 0; a < 8; a++) begin
                 reg_expect(TOP_LOCAL_TAG + 16'(37 * a), 32'd0, "LOCAL_TAG after MBIST");
+                reg_expect(TOP_REMOTE_TAG + 16'(255 - 29 * a), 32'd0, "REMOTE_TAG after MBIST");
+            end
+            for (int k = 0; k < 4; k++)
+                for (int a = 0; a < 3; a++)
+                    ch_expect(k, 12'(history_address(5 * a + k, 7 * a + k, 1'(a))), 32'd0, "HISTORY after MBIST");
 
             // Traffic with pairs
             exact_channels(1024);
