@@ -57,3 +57,21 @@ the first clock edge, so every asynchronous clear acts from any start
 state. The port buffers of the sample inputs are not fixed: rows in the
 west margin would need supply stripes of their own there, and the item
 stays open.
+
+3 Checks of the fixes
+=====================
+
+A run of the crossing, electrical and gate-level checks on the top rebuilt
+with these fixes (about 5 minutes) gave the figures below.
+
+==================================  ==================  ==================
+Item                                First run           After the fixes
+==================================  ==================  ==================
+electrical, fanout                  9 pins on clk_reg   pass
+electrical, port_buffers            32 ports            32 ports
+crossings                           1 item fails        9 of 9 pass
+gatesim                             0 of 16 pass        16 of 16 pass
+==================================  ==================  ==================
+
+The port buffers of the sample inputs remain the one open item of the
+layout.
