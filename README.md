@@ -53,11 +53,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench groups at both
-levels, synthesis and equivalence of both levels, the partition through
-placement with its equivalence proof and floorplan check, and the early
-sign-off runs of both levels. `make signoff` rebuilds every level from a
-clean checkout and runs the whole sign-off. Build results go to `build/`.
+It runs the sign-off command's lock, design, bench and mutant groups at
+both levels, synthesis and equivalence of both levels, the partition
+through placement with its equivalence proof and floorplan check, and the
+early sign-off runs of both levels. `make -k signoff` rebuilds every level
+to GDS, runs the whole sign-off of the partition and then of the top, and
+runs the project's own checks (`checks/`, `tests/scan`, `tests/reset`).
+Its rebuild from a clean checkout has not been run yet. Build results go
+to `build/`.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the IHP SG13G2 PDK. The synthesis, layout, simulation and
@@ -71,9 +74,10 @@ in `tools/README.rst`.
 | `doc/` | design and interface specification, design review |
 | `rtl/` | RTL of the channel, the top and the shared wrappers |
 | `model/` | bit-exact reference model |
-| `tb/`, `tests/` | testbenches, model vectors and their generator |
+| `tb/`, `tests/` | testbenches, model vectors and their generator, scan and reset simulations |
+| `checks/` | the project's own floorplan, clock, flat-timing and power-grid checks |
 | `constraints/` | constraints of both levels by mode |
-| `flow/` | floorplan, power grid, scan and placement stages |
+| `flow/` | layout stages of both levels, from floorplan to GDS |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | tool layer: make include, synthesis script, versions |
