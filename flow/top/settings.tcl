@@ -157,7 +157,9 @@ set repair_corners         {slow fast}
 # ============================================================================
 # Repair after the tree
 # ============================================================================
-set setup_margin           0.05
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules; at 0.05 ns one register-bus path missed by 3.6 ps.
+set setup_margin           0.15
 set hold_margin            0.10
 set max_buffer_percent     15
 set port_buffer            sg13g2_buf_2
