@@ -27,6 +27,7 @@ P4      2473f5e  channel    routed     +1.040    0         +0.087    0         0
 P5      a663674  channel    signed     +1.147    0         +0.085    0         0      328,555      channel_signoff_1
 T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
 T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0      417,020      top_signoff_1
+T6      (below)  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -51,3 +52,9 @@ over the reserve.
 T5 is the top's first whole sign-off run, on the layout whose port buffers
 keep the ports' own net names; every layout, timing and deck check passed,
 and the open items are listed in ``top_signoff_1``.
+
+T6 is the top's last whole run, made with ``--record`` on the layout of the
+commit that repairs setup with 0.15 ns of margin, after the crossing,
+fanout and reset fixes. It passed 28 checks; the slack check failed by
+4 ps at one endpoint and the sample inputs' port buffers stayed open
+(excerpt in ``runs/excerpts/top_signoff_3.txt``).

@@ -75,3 +75,24 @@ gatesim                             0 of 16 pass        16 of 16 pass
 
 The port buffers of the sample inputs remain the one open item of the
 layout.
+
+4 Last whole run
+================
+
+The last whole run of the session, made with ``--record`` after these
+fixes, passed 28 checks, gate-level simulation and mutants among them. Two
+items stayed open (excerpt in ``runs/excerpts/top_signoff_3.txt``):
+
+.. code-block:: text
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -0.004305 ns, u_reg_port.acc_addr[0]
+                to u_reg_bus.acc_rdata[3]; 1 of 7573 endpoints miss
+   OPEN  electrical  port_buffers: 32 ports meet logic with no buffer
+   SIGNOFF FAIL rte_top (not signed off): 28 passed; failed: slack; open: electrical
+
+The setup miss comes from the flow's repair on nominal parasitics before
+detailed routing: sign-off's slow extraction carries 12% more capacitance.
+Raising the repair margin from 0.05 to 0.15 ns moved the miss from one
+register-bus path (-3.6 ps) to another (-4.3 ps), so the fix is a repair
+stage after detailed routing on the sign-off parasitics, which has not been
+written yet.
