@@ -27,7 +27,7 @@ P4      2473f5e  channel    routed     +1.040    0         +0.087    0         0
 P5      a663674  channel    signed     +1.147    0         +0.085    0         0      328,555      channel_signoff_1
 T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
 T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0      417,020      top_signoff_1
-T6      (below)  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
+T6      1858746  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before

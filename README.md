@@ -31,8 +31,8 @@ activity, not on the bench's workload.
 | Channels between partitions | 25 um | 20.16 um | own checks, runs/owncheck.rst |
 | Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P5, a663674 |
 | Channel setup and hold | 0 ns | +1.147 ns slow, +0.085 ns fast | P5, a663674 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; setup misses by 4 ps at one endpoint, and 32 sample inputs have no port buffer | T6, see runs/runs.rst |
-| Top setup and hold | 0 ns | -0.004 ns slow (one endpoint), +0.117 ns fast | T6 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; setup misses by 4 ps at one endpoint, and 32 sample inputs have no port buffer | T6, 1858746 |
+| Top setup and hold | 0 ns | -0.004 ns slow (one endpoint), +0.117 ns fast | T6, 1858746 |
 | Top power at the workload | peak of two workloads | 73.0 mW (MBIST workload not measured) | T5, a36a061 |
 | Static IR drop, top at peak (sign-off) | 1.0% | 0.476% VDD, 0.436% VSS | T5, a36a061 |
 | Flat timing, func | 0 ns | +0.744 ns setup slow, +0.068 ns hold fast | own checks, runs/owncheck.rst |
