@@ -5,6 +5,11 @@
 include = "signoff/rte_channel.limits.toml"
 design  = "designs/rte_channel.json"
 
+# Bench run for power and drop: the larger of the power plan's two
+# workloads. Another run is measured with -D workload=...
+[vars]
+workload = "test=track_noisy"
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -93,3 +98,9 @@ reason = "in the shift mode the reset synchronizer passes rst_n straight to ever
 what   = "constant_output"
 names  = ["ms_data[62]", "ms_data[63]"]
 reason = "the link field of a measurement record leaves the channel as 0 and the top fills it in, as the interface specification, section 4.1, states"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "$workload"

@@ -5,6 +5,11 @@
 include = "signoff/rte_top.limits.toml"
 design  = "designs/rte_top.json"
 
+# Bench run for power and drop: the larger of the power plan's two
+# workloads. Another run is measured with -D workload=...
+[vars]
+workload = "test=workload"
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -100,3 +105,9 @@ scheme = "qualified"
 from   = ["u_reg_bus.acc_rdata"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "the read data, held in clk_smp from the access until the request falls, and sampled in clk_reg only on the synchronized acknowledge"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "$workload"
