@@ -152,8 +152,8 @@ endef
 SIGNOFF_JOBS   := 3
 
 # Groups run in CI at each level; mutants join once the level's bench passes
-GROUPS_channel := lock,design,bench,mutants
-GROUPS_top     := lock,design,bench,mutants
+GROUPS_channel := lock,design,bench,coverage,mutants
+GROUPS_top     := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-groups-channel signoff-groups-top
 signoff-groups-channel signoff-groups-top: signoff-groups-%:
