@@ -46,9 +46,9 @@ set tree_nets  {}
 # ============================================================================
 # Port buffers
 # ============================================================================
-# Every switching port gets a buffer of its own next to it, but for the
-# sample inputs on the west edge. No rows stand in the west margin, and their
-# budget plans them straight across it to the partition pins.
+# Every switching port gets a buffer of its own next to it, legalized into
+# the nearest row: the sample inputs' buffers into the west margin, the
+# others into the top column.
 set core [$block getCoreArea]
 set rows_x0 1e12
 foreach row [$block getRows] {
@@ -64,9 +64,6 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set box [$bterm getBBox]
-    if {[$box xMax] < $rows_x0} {
-        continue
-    }
 
     # The port keeps its own net name, and the logic's net is renamed, so a
     # netlist written from the layout does not join the two by name.
@@ -149,7 +146,9 @@ for {set index 0} {$index < 4} {incr index} {
 # partition pins, so that each of the four branches is the same length.
 set column_x0 1e12
 foreach row [$block getRows] {
-    set column_x0 [expr {min($column_x0, [[$row getBBox] xMin] / double($dbu))}]
+    if {![string match MARGIN_ROW_* [$row getName]]} {
+        set column_x0 [expr {min($column_x0, [[$row getBBox] xMin] / double($dbu))}]
+    }
 }
 set trunk_x  [expr {$column_x0 + $trunk_column_offset}]
 set center_y [expr {([lindex $pin_y 0] + [lindex $pin_y 3]) / 2.0}]
@@ -577,7 +576,7 @@ report_corner_slack matched
 # Repair
 # ============================================================================
 # The case ports are included so that scan_en and the resets get buffer trees
-repair_design -case_ports
+repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement

@@ -146,12 +146,18 @@ puts [format "tag SRAMs at x %.2f, y %.2f to %.2f" $sram_x $sram_y0 $sram_top]
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Rows stay in the top column alone, so the partitions' margins and
-# channels carry only wires.
-set removed 0
+# Rows stand in the top column and in the west margin, whose rows take the
+# sample inputs' port buffers and the diodes at the partitions' sample pins.
+# The partitions' channels carry only wires. The margin rows are laid anew at
+# every row height, since cut_rows keeps the partitions' halo.
 set column_x0_dbu [to_dbu $column_x0]
+set margin_x0_dbu [to_dbu $core_x0]
+set margin_x1_dbu [to_dbu [expr {$partition_x - $margin_row_gap}]]
+set removed 0
+set heights [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
+    dict set heights [$box yMin] [list [$row getSite] [$row getOrient]]
     if {[$box xMax] <= $column_x0_dbu} {
         odb::dbRow_destroy $row
         incr removed
@@ -167,6 +173,17 @@ foreach row [$block getRows] {
     }
 }
 puts "removed or trimmed $removed row pieces west of the top column"
+
+set margin_rows 0
+foreach y [lsort -integer [dict keys $heights]] {
+    lassign [dict get $heights $y] site orient
+    set sites [expr {($margin_x1_dbu - $margin_x0_dbu) / [$site getWidth]}]
+    odb::dbRow_create $block MARGIN_ROW_$margin_rows $site $margin_x0_dbu $y $orient HORIZONTAL \
+        $sites [$site getWidth]
+    incr margin_rows
+}
+puts [format "%d margin rows from x %.2f to %.2f um" $margin_rows \
+    [expr {$margin_x0_dbu / double($dbu)}] [expr {$margin_x1_dbu / double($dbu)}]]
 
 # ============================================================================
 # Pins

@@ -18,25 +18,21 @@ set diode [[ord::get_db] findMaster $diode_master]
 # The antenna check sees a partition through its abstract, not its wires, so
 # a net that crosses a partition edge is guarded on the top's side: one diode
 # beside each partition input and one beside each top gate that a partition
-# drives. Rows stand only in the top column, so a diode goes to the nearest
-# row. The H-tree nets are left alone; the partition guards its clock pin.
-set column_x0 1e12
-foreach row [$block getRows] {
-    set column_x0 [expr {min($column_x0, [[$row getBBox] xMin])}]
-}
-
+# drives. Each diode is legalized into the nearest row: the top column for
+# the east pins, the west margin for the sample pins. The H-tree nets are
+# left alone; the partition guards its clock pin.
 set diode_count 0
 proc add_diode {net x y} {
     set inst [odb::dbInst_create $::block $::diode "partition_diode_$::diode_count"]
     [$inst findITerm $::diode_pin] connect $net
-    $inst setLocation [expr {max($x, $::column_x0)}] $y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr ::diode_count
 }
 
 set guarded_inputs 0
 set guarded_gates  0
-set skipped_west   0
+set guarded_west   0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} {
         continue
@@ -49,10 +45,10 @@ foreach inst [$block getInsts] {
         }
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
-            # West sample pins face the die edge across 20 um with no rows;
-            # the partition guards them with its own diodes
             if {[$box xMax] < $east} {
-                incr skipped_west
+                # A west sample pin: the diode goes into the margin
+                add_diode $net [expr {[$box xMin] - [$diode getWidth]}] [$box yMin]
+                incr guarded_west
                 continue
             }
             add_diode $net [$box xMax] [$box yMin]
@@ -70,7 +66,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Partition diodes: $guarded_inputs at inputs, $guarded_gates at gates driven, $skipped_west west inputs left to the partition"
+puts "Partition diodes: $guarded_inputs at inputs, $guarded_gates at gates driven, $guarded_west at west sample pins"
 
 global_connect
 detailed_placement
@@ -94,7 +90,7 @@ report_corner_slack grt_first
 # Repair on global routes
 # ============================================================================
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement

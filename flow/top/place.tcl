@@ -12,6 +12,7 @@ read_constraints
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -35,6 +36,31 @@ improve_placement
 check_placement
 
 estimate_parasitics -placement
+
+# The west margin's rows are kept for the sample inputs' port buffers and
+# diodes, which join after placement; no logic cell may have drifted there.
+set margin_x1 0
+set column_x0 1e12
+foreach row [$block getRows] {
+    if {[string match MARGIN_ROW_* [$row getName]]} {
+        set margin_x1 [expr {max($margin_x1, [[$row getBBox] xMax])}]
+    } else {
+        set column_x0 [expr {min($column_x0, [[$row getBBox] xMin])}]
+    }
+}
+if {$margin_x1 == 0 || $margin_x1 >= $column_x0} {
+    error "no margin rows west of the top column"
+}
+set strays {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getBBox] xMin] < $margin_x1} {
+        lappend strays [$inst getName]
+    }
+}
+if {[llength $strays] > 0} {
+    error "[llength $strays] cells placed in the west margin: [lrange $strays 0 9]"
+}
+puts "west margin empty after placement"
 
 # ============================================================================
 # Reports

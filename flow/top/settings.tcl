@@ -63,7 +63,10 @@ set partition_height_plan   725.76
 
 set partition_channel      20.0
 set column_width          520.0
-set margin_west            20.16
+# The west margin holds the sample inputs' port buffers and diodes in rows
+# of its own, with one VDD and one VSS TopMetal1 stripe over them
+set margin_west            30.24
+set margin_row_gap          0.96
 set margin_north           40.0
 set margin_south           40.0
 
@@ -100,7 +103,8 @@ set strap_tm2_pitch        40.0
 
 set stripe_tm1_width        8.0
 set stripe_tm1_pitch       30.0
-set stripe_tm1_offset       6.0
+# The first VDD stripe and the VSS stripe after it lie in the west margin
+set stripe_tm1_offset       1.0
 
 set rail_width              0.44
 
@@ -161,6 +165,11 @@ set repair_corners         {slow fast}
 # flow's nominal rules; at 0.05 ns one register-bus path missed by 3.6 ps.
 set setup_margin           0.15
 set hold_margin            0.10
+
+# The same extraction leaves slow-corner loads about 7% over their limits
+# when repaired to the limit itself
+set cap_margin             20
+set slew_margin            15
 set max_buffer_percent     15
 set port_buffer            sg13g2_buf_2
 
