@@ -92,6 +92,7 @@ include flow/channel.mk
 include flow/top.mk
 include tests/checks.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Synthesis
