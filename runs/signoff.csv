@@ -1,5 +1,5 @@
 name,figure,value
-rte_channel,bench_cycles,1498
+rte_channel,bench_cycles,23079
 rte_channel,cell_area_um2,328555
 rte_channel,core_area_um2,1.04797e+06
 rte_channel,die_area_um2,1.06454e+06
@@ -8,7 +8,7 @@ rte_channel,exceptions,8
 rte_channel,hold_slack_ns,0.084751
 rte_channel,max_delays_ns,57.518
 rte_channel,period_ns,7.518
-rte_channel,power_mw,12.8484
+rte_channel,power_mw,24.0645
 rte_channel,setup_slack_ns,1.14737
 rte_channel,synth_cells,16912
 rte_channel,timed_endpoints,16113
