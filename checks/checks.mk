@@ -63,20 +63,59 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 check-timing-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
     check-timing-flat-$(mode)-$(corner)))
 
-check-power-channel: $(OWNCHECK_DIR)/channel/final.spef $(CHANNEL_FINAL_DEF) $(TOP_PLACED_DEF)
-	$(call own_check,power_grid_channel,LEVEL=channel LAYOUT=$(CHANNEL_FINAL_DEF) TOP_DEF=$(TOP_PLACED_DEF) \
-	    $(OPENROAD_RUN) checks/power_grid.tcl)
+# ============================================================================
+# Power grid
+# ============================================================================
+# Each level is solved on its own power runs of the two peak workloads, the
+# same bench run measured on the layout. The top counts each partition copy
+# at the partition's run of the same workload.
+POWER_DIR        := $(OWNCHECK_DIR)/power
+POWER_WORKLOADS  := tracking mbist
+POWER_TEST_channel_tracking := track_noisy
+POWER_TEST_channel_mbist    := mbist
+POWER_TEST_top_tracking     := workload
+POWER_TEST_top_mbist        := mbist
 
-check-power-top: check-power-channel $(TOP_FINAL_DEF)
-	$(call own_check,power_grid_top,LEVEL=top LAYOUT=$(TOP_FINAL_DEF) $(OPENROAD_RUN) checks/power_grid.tcl)
+# The top's run reads each partition's power from the partition's whole
+# sign-off run, so that run must exist first.
+CHANNEL_SIGNOFF_REPORT := $(BUILD)/signoff/rte_channel/report.json
+
+$(POWER_DIR)/channel_%/report.json: $(CHANNEL_FINAL_DEF) signoff/rte_channel.toml
+	$(SIGNOFF) run signoff/rte_channel.toml --only power -j $(SIGNOFF_JOBS) \
+	    -D workload=test=$(POWER_TEST_channel_$*) --out $(@D)
+
+$(POWER_DIR)/top_%/report.json: $(TOP_FINAL_DEF) signoff/rte_top.toml $(CHANNEL_SIGNOFF_REPORT)
+	$(SIGNOFF) run signoff/rte_top.toml --only power -j $(SIGNOFF_JOBS) \
+	    -D workload=test=$(POWER_TEST_top_$*) --out $(@D)
+
+# $(call power_grid_rule,WORKLOAD)
+define power_grid_rule
+.PHONY: check-power-channel-$(1) check-power-top-$(1)
+check-power-channel-$(1): $(POWER_DIR)/channel_$(1)/report.json $(CHANNEL_FINAL_DEF) $(TOP_PLACED_DEF)
+	$$(call own_check,power_grid_channel_$(1),LEVEL=channel WORKLOAD=$(1) \
+	    POWER_RUN=$(POWER_DIR)/channel_$(1) BENCH_RUN=test=$(POWER_TEST_channel_$(1)) \
+	    LAYOUT=$(CHANNEL_FINAL_DEF) TOP_DEF=$(TOP_PLACED_DEF) $$(OPENROAD_RUN) checks/power_grid.tcl)
+
+check-power-top-$(1): $(POWER_DIR)/top_$(1)/report.json $(POWER_DIR)/channel_$(1)/report.json \
+        $(TOP_FINAL_DEF) $(CHANNEL_FINAL_DEF)
+	$$(call own_check,power_grid_top_$(1),LEVEL=top WORKLOAD=$(1) \
+	    POWER_RUN=$(POWER_DIR)/top_$(1) BENCH_RUN=test=$(POWER_TEST_top_$(1)) \
+	    PARTITION_RUN=$(POWER_DIR)/channel_$(1) PARTITION_BENCH_RUN=test=$(POWER_TEST_channel_$(1)) \
+	    LAYOUT=$(TOP_FINAL_DEF) CHANNEL_DEF=$(CHANNEL_FINAL_DEF) $$(OPENROAD_RUN) checks/power_grid.tcl)
+endef
+$(foreach workload,$(POWER_WORKLOADS),$(eval $(call power_grid_rule,$(workload))))
+
+check-power-channel: $(foreach workload,$(POWER_WORKLOADS),check-power-channel-$(workload))
+check-power-top: $(foreach workload,$(POWER_WORKLOADS),check-power-top-$(workload))
 
 # Drop and current density come from the same solution of each grid
-check-ir check-em: check-power-top
+check-ir check-em: check-power-channel check-power-top
 
 check-own: check-floorplan-top check-clock-channel check-power-channel \
            check-clock-flat check-timing-flat check-power-top
 
 # Each check on a deliberately broken copy of its input, which it must fail
-check-fail-cases: $(TOP_PLACED_DEF) $(OWNCHECK_DIR)/channel/final.spef $(CHANNEL_FINAL_DEF)
+check-fail-cases: $(TOP_PLACED_DEF) $(OWNCHECK_DIR)/channel/final.spef $(CHANNEL_FINAL_DEF) \
+                  $(POWER_DIR)/channel_tracking/report.json
 	OWNCHECK_DIR=$(OWNCHECK_DIR) TOP_DEF=$(TOP_PLACED_DEF) CHANNEL_DEF=$(CHANNEL_FINAL_DEF) \
 	    OPENROAD_RUN="$(OPENROAD_RUN)" STA_RUN="$(STA_RUN)" bash checks/fail_cases.sh

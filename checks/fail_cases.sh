@@ -78,11 +78,37 @@ expect fast_clock 'func slow setup' \
     FLAT_TOP_SPEF="$channel/final.spef" FLAT_PARTITIONS= FLAT_SDC="$out/fast_clock.sdc" \
     REPORT_DIR="$out" $STA_RUN checks/timing_flat.tcl
 
-# Every net switching eight times a cycle, on one copy of the partition
-expect overdriven_grid 'estimate: VDD static drop' \
-    LEVEL=channel LAYOUT="$CHANNEL_DEF" TOP_DEF="$TOP_DEF" POWER_ACTIVITY=8 POWER_COPIES=u_ch0 \
-    OUT_DIR="$out/power" $OPENROAD_RUN checks/power_grid.tcl
-grep -E '^FAIL  estimate: .*(Metal|Via)' "$out/overdriven_grid.log" | head -3
+# Power runs altered from the partition's own tracking run
+power=$OWNCHECK_DIR/power/channel_tracking
+grid=(LEVEL=channel LAYOUT="$CHANNEL_DEF" TOP_DEF="$TOP_DEF" WORKLOAD=tracking
+      BENCH_RUN=test=track_noisy POWER_COPIES=u_ch0 OUT_DIR="$out/power")
+rm -rf "$out/raised_power" "$out/no_table" "$out/renamed_row"
+
+# One clock buffer drawing 5 mW more, with the report's total to match
+mkdir -p "$out/raised_power/power"
+awk -F'\t' -v OFS='\t' 'NR > 1 && $2 == "sg13g2_buf_16" && !done { $6 += 0.005; done = 1 } { print }' \
+    "$power/power/instances.tsv" > "$out/raised_power/power/instances.tsv"
+python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["figures"]["power_mw"] += 5
+json.dump(report, open(sys.argv[2], "w"))' "$power/report.json" "$out/raised_power/report.json"
+expect raised_power 'tracking [0-9.]+ mW: VDD static drop' \
+    "${grid[@]}" POWER_RUN="$out/raised_power" $OPENROAD_RUN checks/power_grid.tcl
+grep -E '^FAIL  tracking .*(Metal|Via)' "$out/raised_power.log" | head -3
+
+# The run's instance table missing
+mkdir -p "$out/no_table"
+cp "$power/report.json" "$out/no_table/"
+expect no_table 'power_grid_channel_tracking: cannot run, instance power table' \
+    "${grid[@]}" POWER_RUN="$out/no_table" $OPENROAD_RUN checks/power_grid.tcl
+
+# One row of the table renamed
+mkdir -p "$out/renamed_row/power"
+cp "$power/report.json" "$out/renamed_row/"
+awk -F'\t' -v OFS='\t' 'NR == 2 { $1 = $1 "_renamed" } { print }' \
+    "$power/power/instances.tsv" > "$out/renamed_row/power/instances.tsv"
+expect renamed_row 'power_grid_channel_tracking: cannot run, 1 instances of the layout have no row' \
+    "${grid[@]}" POWER_RUN="$out/renamed_row" $OPENROAD_RUN checks/power_grid.tcl
 
 # A missing input
 expect missing_input 'timing_flat_func_slow: cannot run' \

@@ -4,37 +4,28 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set level [input LEVEL channel]
-set check power_grid_$level
-set out   [input OUT_DIR $root_dir/build/owncheck/$level]
+set level    [input LEVEL channel]
+set workload [input WORKLOAD tracking]
+set check    power_grid_${level}_$workload
+set out      [input OUT_DIR $root_dir/build/owncheck/grid/${level}_$workload]
 file mkdir $out
 
-# Peak power is not yet measured on the top bench's workloads, so every
-# net switches at the estimated rate below and all figures are estimates.
-set activity      [input POWER_ACTIVITY 0.25]
-set supply_volts  1.20
-set power_corner  typical
+set supply_volts 1.20
 
 if {$level eq "channel"} {
     set layout     [input LAYOUT $root_dir/build/channel/final.def]
-    set sdc_file   $root_dir/constraints/$partition_design.func.sdc
     set top_layout [input TOP_DEF $root_dir/build/top/placed.def]
     set lefs       [list $tech_lef $cell_lef {*}$sram_lefs]
     set ir_limit   $limit(ir_partition_pct)
     require_file $check $top_layout "top layout for the partition's feeds"
 } elseif {$level eq "top"} {
     set layout     [input LAYOUT $root_dir/build/top/final.def]
-    set sdc_file   $root_dir/constraints/$top_design.func.sdc
     set lefs       [list $tech_lef $cell_lef {*}$sram_lefs \
                         [input PARTITION_LEF $root_dir/build/channel/views/$partition_design.lef]]
     set ir_limit   $limit(ir_top_pct)
-    set partition_power [input PARTITION_POWER $root_dir/build/owncheck/channel/power.txt]
-    require_file $check $partition_power "partition power estimate"
 } else {
     cannot_run power_grid "unknown level $level"
 }
-require_file $check $rcx_rules "extraction rules"
-require_file $check $sdc_file constraints
 load_layout $check $layout $lefs
 puts "Layout $layout"
 
@@ -43,46 +34,177 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
 # ============================================================================
-# Estimated power
+# Measured power
 # ============================================================================
-foreach lib [dict get $corner_libs $power_corner] {
-    read_liberty $lib
-}
-# Port budgets count from the tree's mean arrival once the tree is built
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
-set_power_activity -global -activity $activity -duty 0.5
-report_power > $out/power.rpt
-report_power -format json > $out/power.json
+# A power run counts only if its bench run is the expected one and it
+# annotated the activity of the pins and ran the signed-off period. Returns
+# the run's total in mW, the hashes of the files it read and its notes.
 package require json
-set file [open $out/power.json r]
-set report [json::json2dict [read $file]]
-close $file
-if {![dict exists $report Total total]} {
-    cannot_run $check "no total in $out/power.json"
-}
-set power_watts [dict get $report Total total]
-puts [format "Estimated power %.2f mW at %s, every net at %.2f toggles a cycle" \
-          [expr {1000 * $power_watts}] $power_corner $activity]
 
-# The top counts each partition at the partition's own estimate
-if {$level eq "top"} {
-    set file [open $partition_power r]
-    set partition_watts [string trim [read $file]]
+proc power_run {check run bench_run} {
+    set path $run/report.json
+    require_file $check $path "power run report"
+    set file [open $path r]
+    set text [read $file]
     close $file
-    if {![string is double -strict $partition_watts]} {
-        cannot_run $check "no figure in $partition_power"
+    if {[catch {json::json2dict $text} report]} {
+        cannot_run $check "unreadable $path"
     }
-    foreach name $partition_insts {
-        psm::set_inst_power [$block findInst $name] [sta::cmd_scene] $partition_watts
+    if {![dict exists $report checks power items] ||
+        ![dict exists $report figures power_mw] ||
+        ![string is double -strict [dict get $report figures power_mw]]} {
+        cannot_run $check "no power check or power_mw in $path"
     }
-} else {
-    set file [open $out/power.txt w]
-    puts $file $power_watts
-    close $file
+    set found ""
+    set annotated 0
+    foreach item [dict get $report checks power items] {
+        set name   [dict get $item name]
+        set status [dict get $item status]
+        if {$name eq "annotated" && $status eq "pass"} {
+            set annotated 1
+        } elseif {[string match period/* $name] && $status ne "pass"} {
+            cannot_run $check "$path: $name [dict get $item text]"
+        } elseif {$name eq "total"} {
+            regexp {on the run (\S+),} [dict get $item text] -> found
+        }
+    }
+    if {!$annotated} {
+        cannot_run $check "$path does not pass its annotated item"
+    }
+    if {$found ne $bench_run} {
+        cannot_run $check "$path measured the bench run '$found', not '$bench_run'"
+    }
+    set hashes {}
+    if {[dict exists $report inputs]} {
+        set hashes [dict values [dict get $report inputs]]
+    }
+    set notes {}
+    if {[dict exists $report checks power notes]} {
+        set notes [dict get $report checks power notes]
+    }
+    return [list [dict get $report figures power_mw] $hashes $notes]
 }
+
+set power_dir [input POWER_RUN $root_dir/build/owncheck/power/${level}_$workload]
+set bench_run [input BENCH_RUN ""]
+if {$bench_run eq ""} {
+    cannot_run $check "no BENCH_RUN named for the $workload workload"
+}
+lassign [power_run $check $power_dir $bench_run] run_mw run_hashes run_notes
+
+# The run must have measured this very layout, or its instances may differ
+set layout_hash [lindex [exec sha256sum $layout] 0]
+if {$layout_hash ni $run_hashes} {
+    cannot_run $check "$power_dir/report.json did not read $layout as it stands"
+}
+
+# Each partition copy counts at the partition's own run of the same workload,
+# on the partition layout as it stands. The top's run adds each copy to its
+# total at the partition's whole sign-off run, as its notes state, so the
+# copies' rows are left out of the table's sum.
+set whole_run_mw 0.0
+set whole_run_unit 0.0
+if {$level eq "top"} {
+    set partition_dir [input PARTITION_RUN $root_dir/build/owncheck/power/channel_$workload]
+    set partition_bench [input PARTITION_BENCH_RUN ""]
+    if {$partition_bench eq ""} {
+        cannot_run $check "no PARTITION_BENCH_RUN named for the $workload workload"
+    }
+    lassign [power_run $check $partition_dir $partition_bench] partition_mw partition_hashes
+    set partition_layout [input CHANNEL_DEF $root_dir/build/channel/final.def]
+    require_file $check $partition_layout "partition layout"
+    if {[lindex [exec sha256sum $partition_layout] 0] ni $partition_hashes} {
+        cannot_run $check "$partition_dir/report.json did not read $partition_layout as it stands"
+    }
+    foreach note $run_notes {
+        if {[regexp "^each $partition_design counts with the (\\d+)\\.?(\\d*) mW of its own run" \
+                 $note -> whole fraction]} {
+            set whole_run_mw "$whole.$fraction"
+            set whole_run_unit [expr {0.5 * 10.0 ** -[string length $fraction]}]
+        }
+    }
+    if {$whole_run_mw == 0} {
+        cannot_run $check "$power_dir/report.json states no power for $partition_design"
+    }
+}
+
+# Instance names in the table are unescaped
+set table $power_dir/power/instances.tsv
+require_file $check $table "instance power table"
+set file [open $table r]
+gets $file header
+if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    close $file
+    cannot_run $check "unexpected header in $table: $header"
+}
+# Liberty's negative internal power leaves a few rows slightly below zero,
+# which count as they stand.
+set rows [dict create]
+set table_mw 0.0
+set partition_rows 0
+set negative_rows 0
+while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    lassign $fields name cell
+    set watts [lindex $fields 5]
+    if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+        close $file
+        cannot_run $check "unparsed line in $table: $line"
+    }
+    if {[dict exists $rows $name]} {
+        close $file
+        cannot_run $check "$name appears twice in $table"
+    }
+    dict set rows $name [list $cell $watts]
+    if {$cell eq $partition_design} {
+        incr partition_rows
+        continue
+    }
+    set table_mw [expr {$table_mw + 1000 * $watts}]
+    if {$watts < 0} {
+        incr negative_rows
+    }
+}
+close $file
+set expected_mw [expr {$table_mw + $partition_rows * $whole_run_mw}]
+set tolerance [expr {0.001 * $run_mw + $partition_rows * $whole_run_unit}]
+if {$table_mw <= 0 || abs($expected_mw - $run_mw) > $tolerance} {
+    cannot_run $check [format "%s adds up to %.3f mW, its report to %.3f mW" $table $expected_mw $run_mw]
+}
+puts "Rows below zero in $table: $negative_rows"
+
+set scene [sta::cmd_scene]
+set missing {}
+set used_watts 0.0
+foreach inst [$block getInsts] {
+    set name [regsub -all {\\(.)} [$inst getName] {\1}]
+    if {![dict exists $rows $name]} {
+        lappend missing $name
+        continue
+    }
+    lassign [dict get $rows $name] cell watts
+    dict unset rows $name
+    if {$cell ne [[$inst getMaster] getName]} {
+        cannot_run $check "$name is a [[$inst getMaster] getName] in the layout, a $cell in $table"
+    }
+    if {$level eq "top" && $cell eq $partition_design} {
+        puts [format "%s at %.3f mW from %s, the top's run counted %.3f mW" \
+                  $name $partition_mw $partition_dir [expr {1000 * $watts}]]
+        set watts [expr {$partition_mw / 1000.0}]
+    }
+    set used_watts [expr {$used_watts + $watts}]
+    psm::set_inst_power $inst $scene [expr {$watts * $limit(power_factor)}]
+}
+if {[llength $missing] > 0} {
+    cannot_run $check "[llength $missing] instances of the layout have no row in $table, as [lrange $missing 0 2]"
+}
+if {[dict size $rows] > 0} {
+    cannot_run $check "[dict size $rows] rows of $table name no instance of the layout, as [lrange [dict keys $rows] 0 2]"
+}
+set used_mw [expr {1000 * $used_watts}]
+set label [format "%s %.2f mW" $workload $used_mw]
+puts [format "Measured power %.2f mW on %s (%s), %.2f mW used, solved at %.2f x" \
+          $run_mw $bench_run $power_dir $used_mw $limit(power_factor)]
 
 # ============================================================================
 # Feed points
@@ -311,8 +433,8 @@ proc supply_shapes {net_name} {
     return [list $wires $vias]
 }
 
-# Share of the allowed density taken by each resistor of the solver's output,
-# at the power factor. Returns {worst worst_text counts_by_layer unmatched}.
+# Share of the allowed density taken by each resistor of the solver's output.
+# Returns {worst_by_layer unmatched rows}.
 proc current_density {em_file wires_name vias_name} {
     upvar $wires_name wires $vias_name vias
     global current_limit limit dbu tech
@@ -333,7 +455,7 @@ proc current_density {em_file wires_name vias_name} {
         }
         lassign $fields layer_a x_a y_a layer_b x_b y_b amps
         incr rows
-        set milliamps [expr {abs($amps) * 1000.0 * $limit(power_factor)}]
+        set milliamps [expr {abs($amps) * 1000.0}]
         set x_a [expr {round($x_a * $dbu)}]
         set y_a [expr {round($y_a * $dbu)}]
         set x_b [expr {round($x_b * $dbu)}]
@@ -462,7 +584,7 @@ foreach item $cases {
     require_file $check $voltage_file "voltage report"
     require_file $check $em_file "current report"
 
-    # Drop at the cells' supply pins, scaled to the power factor
+    # Drop at the cells' supply pins
     set file [open $voltage_file r]
     gets $file header
     set drop 0.0
@@ -486,7 +608,7 @@ foreach item $cases {
     if {$pins == 0} {
         cannot_run $check "no supply pin in $voltage_file"
     }
-    set percent [expr {100.0 * $drop * $limit(power_factor) / $supply_volts}]
+    set percent [expr {100.0 * $drop / $supply_volts}]
     puts [format "%s %s: %d feeds, %d pins, worst drop %.2f mV at %s, %.3f %% at %.2f x" \
               $name $net [llength $points] $pins [expr {1000 * $drop}] $where $percent $limit(power_factor)]
     if {$percent > [dict get $worst_drop $net]} {
@@ -496,7 +618,7 @@ foreach item $cases {
 
     lassign [current_density $em_file wires($net) vias($net)] worst unmatched rows
     if {$unmatched > 0} {
-        verdict 0 "$name $net: $unmatched of $rows resistors match no supply shape, as [lrange $::unmatched_examples 0 2]"
+        verdict 0 "$label: $name $net: $unmatched of $rows resistors match no supply shape, as [lrange $::unmatched_examples 0 2]"
         incr em_faults
     }
     dict for {layer values} $worst {
@@ -511,19 +633,20 @@ foreach item $cases {
 # ============================================================================
 foreach net {VDD VSS} {
     verdict [expr {[dict get $worst_drop $net] <= $ir_limit}] \
-        [format "estimate: %s static drop %.3f %% at %.2f x peak (%s), at most %.2f %%" \
-             $net [dict get $worst_drop $net] $limit(power_factor) [dict get $worst_where $net] $ir_limit]
+        [format "%s: %s static drop %.3f %% at %.2f x (%s), at most %.2f %%" \
+             $label $net [dict get $worst_drop $net] $limit(power_factor) [dict get $worst_where $net] $ir_limit]
 }
 
 foreach key [lsort [dict keys $em_worst]] {
     lassign [dict get $em_worst $key] share density unit line where
+    lassign [split $line ,] -> x y
     verdict [expr {$share <= 1.0}] \
-        [format "estimate: %s worst %.3f %s at %.2f x peak current (%s), %.0f %% of half the LEF limit %s" \
-             $key $density $unit $limit(power_factor) $where [expr {100 * $share}] \
+        [format "%s: %s worst %.3f %s at %.2f x (%s at %.1f %.1f), %.0f %% of half the LEF limit %s" \
+             $label $key $density $unit $limit(power_factor) $where $x $y [expr {100 * $share}] \
              [dict get $current_limit [lindex $key 0]]]
 }
 puts "Pin links judged at minimum width: $pin_links"
 verdict [expr {[dict size $em_worst] > 0 && $em_faults == 0}] \
-    "current density judged on [dict size $em_worst] layers with every resistor matched"
+    "$label: current density judged on [dict size $em_worst] layers with every resistor matched"
 
 finish $check

@@ -102,45 +102,122 @@ Total negative slack was 0 in every case. Worst paths are in
 5 IR drop and current density
 =============================
 
-These figures are estimates. No workload activity exists yet, so every net
-switches 0.25 times a cycle at 133 MHz, at the typical corner (1.20 V). That
-gives 48.5 mW for one partition and 52.4 mW for the top's own logic. Each
-partition copy is fed at the TopVia2 arrays that the top places over its
+The grid check solves each level on measured power. For every level and
+each of the two peak workloads, ``make check-ir`` first runs the sign-off
+command's power check alone (``--only power -j 3``) on the named bench run,
+into ``build/owncheck/power/LEVEL_WORKLOAD``, and then loads that run's
+``power/instances.tsv`` into the solver instance by instance at 1.25 times
+its figure. Power is read at the typical corner (1.20 V), with extracted
+parasitics and without glitches. It was run as ``make -j 2
+check-power-channel`` and ``make -j 2 check-power-top``, the two halves of
+``make check-ir``, with ``-o`` on the layouts as in section 1.
+
+The check stops without a verdict if the run measured another bench run or
+another layout, if its total and table disagree, or if an instance of the
+layout has no row or a row names no instance. Each partition copy is fed at the TopVia2 arrays that the top places over its
 TopMetal1 stripes (252 to 285 feeds a rail), read from the top DEF. The top
-is fed at its five taps a rail and carries each partition at 48.5 mW.
+is fed at its five taps a rail and carries each partition copy at the
+partition's measured total of the same workload, in place of the whole
+sign-off run's 24.06 mW that the top's own run counts.
 
-=================================  ==============  ==============  ===============
-Figure at 1.25 x peak              Partition       Top             Limit
-=================================  ==============  ==============  ===============
-VDD static drop                    0.180%          1.627% (FAIL)   0.75% and 1.25%
-VSS static drop                    0.130%          1.533% (FAIL)   0.75% and 1.25%
-Metal1 rails                       36%             37%             100% of half
-Metal1 links to cell pins          87%             57%             100% of half
-Metal4, Metal5                     5%, 7%          36%, 28%        100% of half
-TopMetal1, TopMetal2               2%, n/a         40%, 35%        100% of half
-Via1 to Via4                       9%              12%             100% of half
-TopVia1, TopVia2                   11%, n/a        7%, 8%          100% of half
-=================================  ==============  ==============  ===============
+The power runs gave the following totals.
 
-The top misses its share of the drop at this estimate. Its worst point is
-the supply pin of ``u_ch2``, whose current comes in from taps that stand
-only on the north and south edges of the top column. The estimate of
-48.5 mW a partition lies well above the 13.0 mW that the sign-off run of the
-partition on its own bench read at the typical corner earlier the same day. The top
-check has not been run at a figure from the workloads, so whether the grid
-needs more straps or taps is open.
+=======  ========  ================  ==========  ==========  ==============
+Level    Workload  Bench run         Run (mW)    Used (mW)   At 1.25 x (mW)
+=======  ========  ================  ==========  ==========  ==============
+channel  tracking  test=track_noisy  24.06       24.06       30.08
+channel  MBIST     test=mbist        22.93       22.93       28.66
+top      tracking  test=workload     118.49      118.49      148.11
+top      MBIST     test=mbist        118.97      114.42      143.03
+=======  ========  ================  ==========  ==========  ==============
+
+The top's own cells and SRAMs drew 22.23 mW in the tracking run and
+22.71 mW in the MBIST run. The tracking workload is the larger at both
+levels. In the channel's tracking run the two history SRAMs drew only
+0.036 mW together, against 7.4 mW in its MBIST run, so the Metal4 and Metal5
+straps over the SRAMs carry almost nothing in tracking.
+
+The static drop, worst over both nets' pins and, in the partition, over the
+four copies, is given below at 1.25 times the power used.
+
+=======  ========  =============================  =============================  ========
+Level    Workload  VDD drop                       VSS drop                       Limit
+=======  ========  =============================  =============================  ========
+channel  tracking  0.119% (u_ch3 FILLER_118_850)  0.111% (u_ch0 FILLER_89_1635)  0.75%
+channel  MBIST     0.105% (u_ch1 FILLER_90_1679)  0.108% (u_ch1 _17114_)         0.75%
+top      tracking  0.789% (u_ch2 supply pin)      0.852% (FILLER_501_3120)       1.25%
+top      MBIST     0.760% (FILLER_404_3120)       0.827% (FILLER_501_3120)       1.25%
+=======  ========  =============================  =============================  ========
+
+Both levels meet their share. The worst partition and top drops add to
+0.96% on VSS, within the 2% a rail.
 
 Current density is judged on every resistor of the solution against half
 of DCCURRENTDENSITY, in mA per um of width for wires and per cut for vias.
 A resistor that lies on no supply wire joins the grid to a cell pin and is
-judged at the layer's minimum width, which overstates it.
+judged at the layer's minimum width (0.16 um on Metal1), which overstates
+it. The table gives the worst share of half the limit on each layer.
+
+=================  ==========  ==========  ==========  ==========
+Layer              Channel     Channel     Top         Top
+                   tracking    MBIST       tracking    MBIST
+=================  ==========  ==========  ==========  ==========
+Metal1 rails       36%         42%         46%         46%
+Metal1 pin links   75%         70%         122% FAIL   122% FAIL
+Metal4             0%          2%          18%         17%
+Metal5             0%          3%          16%         15%
+TopMetal1          1%          1%          19%         18%
+TopMetal2          n/a         n/a         10%         10%
+Via1 to Via4       8%          7%          27%         24%
+TopVia1            5%          5%          8%          7%
+TopVia2            n/a         n/a         4%          3%
+=================  ==========  ==========  ==========  ==========
+
+The worst items lie at the places below, in um from the origin of the
+partition or of the top.
+
+=======  ========  ================  ======================================
+Level    Workload  Worst item        Place
+=======  ========  ================  ======================================
+channel  tracking  pin link, 75%     u_ch1 VSS at 227.8, 328.9
+channel  MBIST     pin link, 70%     u_ch0 VSS at 542.7, 344.0
+top      tracking  pin link, 122%    VSS at 1544.2, 1904.6
+top      MBIST     pin link, 122%    VSS at 1544.2, 1904.6
+=======  ========  ================  ======================================
+
+The partition passed every item in both workloads. The top failed one item
+in each, the same Metal1 link on VSS:
+
+.. code-block:: text
+
+   FAIL  tracking 118.49 mW: Metal1 pin links worst 0.612 mA/um at 1.25 x (top VSS at 1544.2 1904.6), 122 % of half the LEF limit 1
+   FAIL  mbist 114.42 mW: Metal1 pin links worst 0.611 mA/um at 1.25 x (top VSS at 1544.2 1904.6), 122 % of half the LEF limit 1
+
+The link runs from 1544.20, 1904.63 to 1544.43, 1905.56 beside the clock
+feed buffers ``clk_smp_gate_feed0`` and ``clk_smp_gate_feed1``, off every
+VSS shape that the check holds, and carries 98 uA at 1.25 times the power.
+On the 0.44 um width of the VSS rail at y = 1905.12 that current would be
+45% of half the limit. Which layout shape the solver's link stands for was
+not found, so the failure stands until the link is traced or the grid near
+the clock feeds is strengthened. The earlier estimate, with every net at
+0.25 toggles a cycle, put the top's worst link at 57%. A clock net toggles
+twice a cycle, which may explain the rise beside the clock feeds, but this
+was not verified.
+
+The runs are in ``build/owncheck/power/`` and the solver's voltage and
+current files in ``build/owncheck/grid/``. The top's DEF was written again
+while its power runs were going. Its hash still matched the one that both
+runs read, so the check accepted them. The top's runs took the partition's
+figure from the whole sign-off run in ``build/signoff/rte_channel``, whose
+verdict was PASS.
 
 6 Checks seen to fail
 =====================
 
 ``make check-fail-cases`` runs each check on a broken copy of its input in
 ``build/owncheck/bad/`` and passes only if the check fails with the
-expected line. All eight did.
+expected line. All ten did. The three power cases start from the
+partition's tracking run and solve one copy, ``u_ch0``.
 
 .. code-block:: text
 
@@ -160,8 +237,14 @@ expected line. All eight did.
    partition SDC with a 5 ns period
    FAIL  func slow setup worst slack -1.394 ns, total -651.052 ns, at least 0
 
-   every net at 8 toggles a cycle
-   FAIL  estimate: VDD static drop 2.700 % at 1.25 x peak (u_ch0 output3223/VDD), at most 0.75 %
+   one clock buffer's power raised by 5 mW, with the report's total to match
+   FAIL  tracking 29.06 mW: VDD static drop 3.247 % at 1.25 x (u_ch0 clkbuf_0__00179_/VDD), at most 0.75 %
+
+   the run's instance table missing
+   FAIL  power_grid_channel_tracking: cannot run, instance power table build/owncheck/bad/no_table/power/instances.tsv does not exist
+
+   the first row of the instance table renamed
+   FAIL  power_grid_channel_tracking: cannot run, 1 instances of the layout have no row in build/owncheck/bad/renamed_row/power/instances.tsv, as FILLER_0_0
 
    a parasitics file that does not exist
    FAIL  timing_flat_func_slow: cannot run, parasitics build/owncheck/bad/none.spef does not exist
@@ -173,9 +256,14 @@ build/top/final.def does not exist``.
 7 Open items
 ============
 
-- Power rests on an estimated activity. The top bench's two workloads
-  (tracking with every tap active, MBIST on all ten SRAMs) must replace it,
-  from a VCD or SAIF, before the IR and EM figures count.
+- The top fails current density on one Metal1 link beside the clock feed
+  buffers (section 5), judged at minimum width. The link must be traced in
+  the layout, and the grid there strengthened if it is real.
+- In the partition's tracking run the history SRAMs draw 0.036 mW in all.
+  Whether ``test=track_noisy`` writes them as often as the power plan's
+  tracking workload assumes was not checked.
+- Power comes from the typical corner without glitches, and the drop is
+  solved at 1.20 V only. No other corner was run.
 - One nominal extraction serves both corners. Sign-off scales capacitance
   for the slow and fast corners, so its slack will differ a little.
 - In the top SPEF, 481 coupling entries name nodes of the nets
