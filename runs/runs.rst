@@ -28,6 +28,8 @@ P5      a663674  channel    signed     +1.147    0         +0.085    0         0
 T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
 T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0      417,020      top_signoff_1
 T6      1858746  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
+P6      f2a1807  channel    signed     +1.147    0         +0.085    n/a       0      328,555      top_signoff_2
+T7      6d4fd67  top        signed     +0.451    0         +0.119    n/a       0      417,680      top_signoff_2
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -58,3 +60,10 @@ commit that repairs setup with 0.15 ns of margin, after the crossing,
 fanout and reset fixes. It passed 28 checks; the slack check failed by
 4 ps at one endpoint and the sample inputs' port buffers stayed open
 (excerpt in ``runs/excerpts/top_signoff_3.txt``).
+
+P6 and T7 were built from an empty build folder. P6 is the partition's
+whole run with its power on the tracking workload; its layout equals P5's.
+T7 is the top with a 30.24 um west margin whose rows hold the sample
+inputs' port buffers, and with load and slew margins in the repair. Both
+gave SIGNOFF PASS (excerpts in ``runs/excerpts/channel_signoff_4.txt`` and
+``runs/excerpts/top_signoff_4.txt``).

@@ -14,16 +14,16 @@ rte_channel,synth_cells,16912
 rte_channel,timed_endpoints,16113
 rte_channel,wire_length_um,918250
 rte_top,bench_samples_per_cycle,1
-rte_top,cell_area_um2,416751
-rte_top,core_area_um2,1.53699e+06
-rte_top,die_area_um2,6.12262e+06
+rte_top,cell_area_um2,417680
+rte_top,core_area_um2,6.0997e+06
+rte_top,die_area_um2,6.15348e+06
 rte_top,excepted_endpoints,7410
 rte_top,exceptions,20
-rte_top,hold_slack_ns,0.116828
+rte_top,hold_slack_ns,0.118855
 rte_top,max_delays_ns,82.518
 rte_top,period_ns,7.518
-rte_top,power_mw,73.0317
-rte_top,setup_slack_ns,-0.004305
+rte_top,power_mw,118.485
+rte_top,setup_slack_ns,0.450759
 rte_top,synth_cells,19350
 rte_top,timed_endpoints,22442
-rte_top,wire_length_um,2.17163e+06
+rte_top,wire_length_um,2.35284e+06
