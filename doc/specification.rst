@@ -415,7 +415,10 @@ The four partitions form one column along the west edge, ``u_ch0`` at the
 north, each a 2:1 landscape rectangle at 52% utilization with 20 um
 channels between them. Each partition's sample pins face the die's west
 edge and its east edge faces the top column, so no signal crosses a
-partition.
+partition. A margin of 30.24 um between the die's west edge and the
+partitions holds rows for the sample inputs' port buffers and the antenna
+diodes at the partitions' sample pins, under one VDD and one VSS
+TopMetal1 stripe.
 
 The outline of a partition follows from its first synthesized area with
 scan flops, plus 15 to 20% for the clock tree and repair, at 52%
@@ -434,6 +437,22 @@ planned at about 2,000 x 3,040 um.
 
 Partitions route Metal1 to Metal5, with their supply grid on Metal5 and
 TopMetal1. The top routes up to TopMetal1, and TopMetal2 carries power.
+
+7.1 Frozen outlines
+-------------------
+
+The RTL is frozen, and with it the outlines below. The partition outline
+was derived from the first synthesized area with scan flops at 52%
+utilization, and the die from four partitions, three channels, the west
+margin and the 520 um top column. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+==========================  ======================  ==============
+Outline                     Width x height (um)     Area (mm2)
+==========================  ======================  ==============
+partition ``rte_channel``   1,459.20 x 729.54       1.065
+die ``rte_top``             2,009.76 x 3,061.80     6.153
+==========================  ======================  ==============
 
 8 Clocking
 ==========
