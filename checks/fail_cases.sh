@@ -82,19 +82,33 @@ expect fast_clock 'func slow setup' \
 power=$OWNCHECK_DIR/power/channel_tracking
 grid=(LEVEL=channel LAYOUT="$CHANNEL_DEF" TOP_DEF="$TOP_DEF" WORKLOAD=tracking
       BENCH_RUN=test=track_noisy POWER_COPIES=u_ch0 OUT_DIR="$out/power")
-rm -rf "$out/raised_power" "$out/no_table" "$out/renamed_row"
+rm -rf "$out/raised_power" "$out/pin_link" "$out/no_table" "$out/renamed_row"
 
-# One clock buffer drawing 5 mW more, with the report's total to match
-mkdir -p "$out/raised_power/power"
-awk -F'\t' -v OFS='\t' 'NR > 1 && $2 == "sg13g2_buf_16" && !done { $6 += 0.005; done = 1 } { print }' \
-    "$power/power/instances.tsv" > "$out/raised_power/power/instances.tsv"
-python3 -c 'import json, sys
+# raise_power NAME CELL MW: a copy of the run in which the first CELL of the
+# table draws MW more, with the report's total to match
+raise_power() {
+    local name=$1 cell=$2 milliwatts=$3
+    mkdir -p "$out/$name/power"
+    awk -F'\t' -v OFS='\t' -v cell="$cell" -v milliwatts="$milliwatts" \
+        'NR > 1 && $2 == cell && !done { $6 += milliwatts / 1000; done = 1 } { print }' \
+        "$power/power/instances.tsv" > "$out/$name/power/instances.tsv"
+    python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
-report["figures"]["power_mw"] += 5
-json.dump(report, open(sys.argv[2], "w"))' "$power/report.json" "$out/raised_power/report.json"
+report["figures"]["power_mw"] += float(sys.argv[3])
+json.dump(report, open(sys.argv[2], "w"))' "$power/report.json" "$out/$name/report.json" "$milliwatts"
+}
+
+# One clock buffer drawing 5 mW more
+raise_power raised_power sg13g2_buf_16 5
 expect raised_power 'tracking [0-9.]+ mW: VDD static drop' \
     "${grid[@]}" POWER_RUN="$out/raised_power" $OPENROAD_RUN checks/power_grid.tcl
 grep -E '^FAIL  tracking .*(Metal|Via)' "$out/raised_power.log" | head -3
+
+# One clock buffer drawing 0.2 mW more, which overloads a pin link beside it
+# at the width of its pin shapes while the rails and the drop still pass
+raise_power pin_link sg13g2_buf_8 0.2
+expect pin_link 'tracking [0-9.]+ mW: Metal1 pin links worst' \
+    "${grid[@]}" POWER_RUN="$out/pin_link" $OPENROAD_RUN checks/power_grid.tcl
 
 # The run's instance table missing
 mkdir -p "$out/no_table"

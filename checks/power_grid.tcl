@@ -365,6 +365,25 @@ proc via_cuts {sbox} {
     return $cuts
 }
 
+# Master pin shape placed by the instance's outline and orientation
+proc placed_rect {inst box orient geometry} {
+    set x0 [$geometry xMin]
+    set x1 [$geometry xMax]
+    set y0 [$geometry yMin]
+    set y1 [$geometry yMax]
+    switch $orient {
+        R0 { return [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                          [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]] }
+        MX { return [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] \
+                          [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]] }
+        MY { return [list [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] \
+                          [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]] }
+        R180 { return [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] \
+                            [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]] }
+        default { error "[$inst getName] in $orient is not handled" }
+    }
+}
+
 proc supply_shapes {net_name} {
     global block dbu
     set wires [dict create]
@@ -410,21 +429,7 @@ proc supply_shapes {net_name} {
                     if {$layer eq "NULL"} {
                         continue
                     }
-                    set x0 [$geometry xMin]
-                    set x1 [$geometry xMax]
-                    set y0 [$geometry yMin]
-                    set y1 [$geometry yMax]
-                    switch $orient {
-                        R0 { set rect [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
-                                            [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]] }
-                        MX { set rect [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] \
-                                            [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]] }
-                        MY { set rect [list [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] \
-                                            [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]] }
-                        R180 { set rect [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] \
-                                              [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]] }
-                        default { error "[$inst getName] in $orient is not handled" }
-                    }
+                    set rect [placed_rect $inst $box $orient $geometry]
                     add_shape wires [$layer getName] {*}$rect 0
                 }
             }
@@ -433,9 +438,123 @@ proc supply_shapes {net_name} {
     return [list $wires $vias]
 }
 
+# ============================================================================
+# Cell supply pins
+# ============================================================================
+# Cells are kept in tiles by their outline, so that a resistor off the grid's
+# shapes finds the supply pins of the cells at its ends. A cell's rails reach
+# 0.22 um past its outline, so the outline is taken 1 um wider. Pin shapes
+# are placed when a cell is first looked at.
+set cell_tile   [expr {5 * $dbu}]
+set cell_margin [expr {1 * $dbu}]
+set cell_tiles  [dict create]
+set cell_pins   [dict create]
+
+proc index_cells {} {
+    global block cell_tile cell_margin cell_tiles
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $cell_margin}]
+        set y0 [expr {[$box yMin] - $cell_margin}]
+        set x1 [expr {[$box xMax] + $cell_margin}]
+        set y1 [expr {[$box yMax] + $cell_margin}]
+        for {set i [expr {int(floor($x0 / $cell_tile))}]} {$i <= int(floor($x1 / $cell_tile))} {incr i} {
+            for {set j [expr {int(floor($y0 / $cell_tile))}]} {$j <= int(floor($y1 / $cell_tile))} {incr j} {
+                dict lappend cell_tiles "$i $j" [list $inst $x0 $y0 $x1 $y1]
+            }
+        }
+        incr count
+    }
+    return $count
+}
+
+proc cell_supply_pins {inst net_name} {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [$geometry getTechLayer]
+                if {$layer ne "NULL"} {
+                    lappend shapes [list [$layer getName] {*}[placed_rect $inst $box $orient $geometry]]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Pin shapes on one layer of the cells whose outline holds a point
+proc cell_pins_at {net_name layer x y} {
+    global cell_tile cell_tiles cell_pins
+    set key "[expr {int(floor($x / $cell_tile))}] [expr {int(floor($y / $cell_tile))}]"
+    if {![dict exists $cell_tiles $key]} {
+        return {}
+    }
+    set shapes {}
+    foreach entry [dict get $cell_tiles $key] {
+        lassign $entry inst x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        if {![dict exists $cell_pins "$inst $net_name"]} {
+            dict set cell_pins "$inst $net_name" [cell_supply_pins $inst $net_name]
+        }
+        foreach shape [dict get $cell_pins "$inst $net_name"] {
+            if {[lindex $shape 0] eq $layer} {
+                lappend shapes [lrange $shape 1 4]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Width of the cell pin shape that holds a resistor, or else of the narrower
+# of the shapes at its two ends, where a grid wire may hold one end. Zero if
+# no cell pin holds it.
+proc cell_pin_width {wires_name net_name layer x_a y_a x_b y_b} {
+    upvar $wires_name wires
+    set pins [concat [cell_pins_at $net_name $layer $x_a $y_a] [cell_pins_at $net_name $layer $x_b $y_b]]
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    set width 0
+    foreach shape $pins {
+        lassign $shape x0 y0 x1 y1
+        if {min($x_a, $x_b) >= $x0 && max($x_a, $x_b) <= $x1 &&
+            min($y_a, $y_b) >= $y0 && max($y_a, $y_b) <= $y1} {
+            set width [expr {max($width, min($x1 - $x0, $y1 - $y0))}]
+        }
+    }
+    if {$width > 0} {
+        return $width
+    }
+    set ends {}
+    foreach {x y} [list $x_a $y_a $x_b $y_b] {
+        set best 0
+        foreach shape [concat $pins [shapes_at wires $layer $x $y]] {
+            lassign $shape x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set best [expr {max($best, min($x1 - $x0, $y1 - $y0))}]
+            }
+        }
+        lappend ends $best
+    }
+    return [tcl::mathfunc::min {*}$ends]
+}
+
 # Share of the allowed density taken by each resistor of the solver's output.
 # Returns {worst_by_layer unmatched rows}.
-proc current_density {em_file wires_name vias_name} {
+proc current_density {em_file net_name wires_name vias_name} {
     upvar $wires_name wires $vias_name vias
     global current_limit limit dbu tech
     set file [open $em_file r]
@@ -489,18 +608,25 @@ proc current_density {em_file wires_name vias_name} {
                 }
                 set width [tcl::mathfunc::min {*}$ends]
             }
+            set link ""
             if {$width == 0} {
-                # Off the grid's own shapes the resistor joins the grid to a
-                # cell's pin. It is judged at the layer's minimum width, which
-                # is pessimistic.
-                set width [[$tech findLayer $layer] getWidth]
-                incr ::pin_links
-                set link " pin links"
-            } else {
-                set link ""
+                # Off the grid's own shapes the solver joins a cell's pin
+                # shape to the rail or to the overlapping pin shape of the
+                # next cell, node to node. Where no cell pin holds the link
+                # it is judged at the layer's minimum width.
+                set width [cell_pin_width wires $net_name $layer $x_a $y_a $x_b $y_b]
+                if {$width > 0} {
+                    incr ::pin_links
+                    set link " pin links"
+                } else {
+                    set width [[$tech findLayer $layer] getWidth]
+                    incr ::off_pin_links
+                    set link " links off cell pins"
+                }
             }
             set density [expr {$milliamps / ($width / double($dbu))}]
             set unit "mA/um"
+            set size [format "%.2f um wide" [expr {$width / double($dbu)}]]
         } else {
             # The solver's via nodes sit on the grid lines, which may lie
             # a little outside the array: the nearest array within reach of
@@ -528,6 +654,7 @@ proc current_density {em_file wires_name vias_name} {
             }
             set density [expr {$milliamps / $cuts}]
             set unit "mA/cut"
+            set size "$cuts cuts"
             set layer [cut_layer $layer_a]
             set link ""
         }
@@ -538,7 +665,7 @@ proc current_density {em_file wires_name vias_name} {
         set share [expr {$density / ($limit(em_share) * [dict get $current_limit $layer])}]
         set key $layer$link
         if {![dict exists $worst $key] || $share > [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $share $density $unit $line]
+            dict set worst $key [list $share $density $unit $line $size]
         }
     }
     close $file
@@ -560,9 +687,11 @@ set em_worst [dict create]
 set em_faults 0
 set unmatched_examples {}
 set pin_links 0
+set off_pin_links 0
 foreach net {VDD VSS} {
     lassign [supply_shapes $net] wires($net) vias($net)
 }
+puts "Cells indexed for pin links: [index_cells]"
 
 foreach item $cases {
     lassign $item name net points
@@ -616,7 +745,7 @@ foreach item $cases {
         dict set worst_where $net "$name $where"
     }
 
-    lassign [current_density $em_file wires($net) vias($net)] worst unmatched rows
+    lassign [current_density $em_file $net wires($net) vias($net)] worst unmatched rows
     if {$unmatched > 0} {
         verdict 0 "$label: $name $net: $unmatched of $rows resistors match no supply shape, as [lrange $::unmatched_examples 0 2]"
         incr em_faults
@@ -638,15 +767,17 @@ foreach net {VDD VSS} {
 }
 
 foreach key [lsort [dict keys $em_worst]] {
-    lassign [dict get $em_worst $key] share density unit line where
+    lassign [dict get $em_worst $key] share density unit line size where
     lassign [split $line ,] -> x y
     verdict [expr {$share <= 1.0}] \
-        [format "%s: %s worst %.3f %s at %.2f x (%s at %.1f %.1f), %.0f %% of half the LEF limit %s" \
-             $label $key $density $unit $limit(power_factor) $where $x $y [expr {100 * $share}] \
+        [format "%s: %s worst %.3f %s at %.2f x (%s at %.1f %.1f, %s), %.0f %% of half the LEF limit %s" \
+             $label $key $density $unit $limit(power_factor) $where $x $y $size [expr {100 * $share}] \
              [dict get $current_limit [lindex $key 0]]]
 }
-puts "Pin links judged at minimum width: $pin_links"
-verdict [expr {[dict size $em_worst] > 0 && $em_faults == 0}] \
-    "$label: current density judged on [dict size $em_worst] layers with every resistor matched"
+puts "Links off the grid judged at their cell pin's width: $pin_links"
+puts "Links off the grid and off every cell pin, judged at minimum width: $off_pin_links"
+set layers [lsort -unique [lmap key [dict keys $em_worst] {lindex $key 0}]]
+verdict [expr {[llength $layers] > 0 && $em_faults == 0}] \
+    "$label: current density judged on [llength $layers] layers with every resistor matched"
 
 finish $check

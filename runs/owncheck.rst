@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================
-Own checks: first run on both levels
+Own checks on both levels
 =====================================
 
 1 Run
@@ -28,8 +28,10 @@ netlists and parasitics         own extraction of both final DEFs with the
                                 kit's nominal rules (``checks/extract.tcl``)
 ==============================  ===========================================
 
-The top's routed layout appeared while the checks were being written, so the
-flat clock, flat timing and top grid checks ran on it the same day.
+The figures below are from the layouts of runs P6 and T7 (commit
+6d4fd67), which both passed the whole sign-off. Every check was run again
+on them through the top-level Makefile, the floorplan, clock, flat timing,
+scan and reset checks on 3 threads, and the grid checks as section 5 says.
 
 2 Floorplan
 ===========
@@ -68,16 +70,16 @@ Figure, slow corner                          Result      Limit
 ===========================================  ==========  ==========
 partition insertion from clk, nominal        1.864 ns    2.2 ns
 partition spread, nominal                    0.075 ns    0.15 ns
-flat insertion from clk_smp, late-derated    2.591 ns    5.1 ns
-flat skew, common path removed               0.426 ns    0.6 ns
-flat spread, nominal (2.317 to 2.467 ns)     0.150 ns    0.2 ns
-clk_smp to partition pins, nominal           0.609 to    1.5 ns
-                                             0.622 ns
+flat insertion from clk_smp, late-derated    2.636 ns    5.1 ns
+flat skew, common path removed               0.453 ns    0.6 ns
+flat spread, nominal (2.324 to 2.510 ns)     0.186 ns    0.2 ns
+clk_smp to partition pins, nominal           0.585 to    1.5 ns
+                                             0.625 ns
 ===========================================  ==========  ==========
 
 ``clk_smp`` reaches 13,616 of the 13,707 flop and SRAM clock pins; the rest
 are on ``clk_reg``. Before the common path is removed the extreme arrivals
-are 0.441 ns apart. The trunk check found the partition's ``clk`` net and
+are 0.469 ns apart. The trunk check found the partition's ``clk`` net and
 its two levels below, and the twelve top nets from ``clk_smp`` to the four
 partition pins, all under ``clock_double`` at twice the minimum width on
 every layer.
@@ -90,10 +92,10 @@ every layer.
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ns)    Hold WNS (ns)
 =======  ======  ================  ===============
-func     slow    +0.744            +0.274
-func     fast    +2.345            +0.068
-shift    slow    +22.129           +0.274
-shift    fast    +23.627           +0.068
+func     slow    +0.554            +0.274
+func     fast    +2.251            +0.079
+shift    slow    +21.751           +0.274
+shift    fast    +23.533           +0.079
 =======  ======  ================  ===============
 
 Total negative slack was 0 in every case. Worst paths are in
@@ -108,9 +110,10 @@ command's power check alone (``--only power -j 3``) on the named bench run,
 into ``build/owncheck/power/LEVEL_WORKLOAD``, and then loads that run's
 ``power/instances.tsv`` into the solver instance by instance at 1.25 times
 its figure. Power is read at the typical corner (1.20 V), with extracted
-parasitics and without glitches. It was run as ``make -j 2
-check-power-channel`` and ``make -j 2 check-power-top``, the two halves of
-``make check-ir``, with ``-o`` on the layouts as in section 1.
+parasitics and without glitches. The grid checks were last run as ``make
+-j 2 THREADS=2 check-power-channel check-power-top``, the two halves of
+``make check-ir``, with ``-o`` on the layouts as in section 1. Make found the
+four power runs up to date and did not run them again.
 
 The check stops without a verdict if the run measured another bench run or
 another layout, if its total and table disagree, or if an instance of the
@@ -154,16 +157,45 @@ Both levels meet their share. The worst partition and top drops add to
 
 Current density is judged on every resistor of the solution against half
 of DCCURRENTDENSITY, in mA per um of width for wires and per cut for vias.
-A resistor that lies on no supply wire joins the grid to a cell pin and is
-judged at the layer's minimum width (0.16 um on Metal1), which overstates
-it. The table gives the worst share of half the limit on each layer.
+A resistor on a supply wire, on a supply pin of the partition or an SRAM, or
+at a via array of the grid is judged at that shape's width or cut count.
+
+The solver also models the cells' supply pin shapes on Metal1. Its rail
+nodes lie at the x edges of the pin fingers that meet the rail. Where a
+finger of one cell overlaps, across the shared rail, a finger of the cell in
+the next row, it adds a node in each finger, at the finger's middle in y and
+at an x edge of the overlap, and joins the two to each other and to the rail
+nodes. These pin links lie on no shape of the grid. Each is judged at the
+width of the cell pin shape that holds it, or, where it joins the fingers of
+two cells, at the narrower of the two. The pin shapes are read from the cell
+LEF, placed by each instance's origin and orientation, and looked up among
+the instances whose outline, taken 1 um wider, holds an end of the link. A
+link that no cell pin holds is judged at the layer's minimum width (0.16 um
+on Metal1), as every link was before, and is reported as an item of its own.
+The links were judged as follows, summed over both nets and, in the
+partition, over the four copies.
+
+=======  ========  ==================  ==================
+Level    Workload  At the pin's width  At minimum width
+=======  ========  ==================  ==================
+channel  tracking  87,672              0
+channel  MBIST     87,672              0
+top      tracking  23,402              0
+top      MBIST     23,402              0
+=======  ========  ==================  ==================
+
+A traced run of the top's tracking case found 16,555 of its links within one
+pin shape and 6,847 joining the fingers of two cells. The top's check took
+1 min 41 s with the lookup and 1 min 43 s without it.
+
+The table gives the worst share of half the limit on each layer.
 
 =================  ==========  ==========  ==========  ==========
 Layer              Channel     Channel     Top         Top
                    tracking    MBIST       tracking    MBIST
 =================  ==========  ==========  ==========  ==========
 Metal1 rails       36%         42%         46%         46%
-Metal1 pin links   75%         70%         122% FAIL   122% FAIL
+Metal1 pin links   46%         43%         75%         75%
 Metal4             0%          2%          18%         17%
 Metal5             0%          3%          16%         15%
 TopMetal1          1%          1%          19%         18%
@@ -179,30 +211,67 @@ partition or of the top.
 =======  ========  ================  ======================================
 Level    Workload  Worst item        Place
 =======  ========  ================  ======================================
-channel  tracking  pin link, 75%     u_ch1 VSS at 227.8, 328.9
-channel  MBIST     pin link, 70%     u_ch0 VSS at 542.7, 344.0
-top      tracking  pin link, 122%    VSS at 1544.2, 1904.6
-top      MBIST     pin link, 122%    VSS at 1544.2, 1904.6
+channel  tracking  pin link, 46%     u_ch1 VSS at 227.8, 328.9
+channel  MBIST     pin link, 43%     u_ch0 VSS at 542.7, 344.0
+top      tracking  pin link, 75%     VSS at 1544.2, 1904.6
+top      MBIST     pin link, 75%     VSS at 1544.2, 1904.6
 =======  ========  ================  ======================================
 
-The partition passed every item in both workloads. The top failed one item
-in each, the same Metal1 link on VSS:
+Both levels passed every item in both workloads. The top's worst link is the
+one that failed at 122% when every link was judged at minimum width:
 
 .. code-block:: text
 
-   FAIL  tracking 118.49 mW: Metal1 pin links worst 0.612 mA/um at 1.25 x (top VSS at 1544.2 1904.6), 122 % of half the LEF limit 1
-   FAIL  mbist 114.42 mW: Metal1 pin links worst 0.611 mA/um at 1.25 x (top VSS at 1544.2 1904.6), 122 % of half the LEF limit 1
+   PASS  tracking 118.49 mW: Metal1 pin links worst 0.377 mA/um at 1.25 x (top VSS at 1544.2 1904.6, 0.26 um wide), 75 % of half the LEF limit 1
+   PASS  mbist 114.42 mW: Metal1 pin links worst 0.376 mA/um at 1.25 x (top VSS at 1544.2 1904.6, 0.26 um wide), 75 % of half the LEF limit 1
 
-The link runs from 1544.20, 1904.63 to 1544.43, 1905.56 beside the clock
-feed buffers ``clk_smp_gate_feed0`` and ``clk_smp_gate_feed1``, off every
-VSS shape that the check holds, and carries 98 uA at 1.25 times the power.
-On the 0.44 um width of the VSS rail at y = 1905.12 that current would be
-45% of half the limit. Which layout shape the solver's link stands for was
-not found, so the failure stands until the link is traced or the grid near
-the clock feeds is strengthened. The earlier estimate, with every net at
-0.25 toggles a cycle, put the top's worst link at 57%. A clock net toggles
-twice a cycle, which may explain the rise beside the clock feeds, but this
-was not verified.
+That link runs from 1544.20, 1904.63 to 1544.43, 1905.56 and carries 98 uA
+at 1.25 times the power. It joins two VSS fingers that overlap across the
+VSS rail at y = 1905.12, as the table below shows.
+
+==================  ==============  ================  ======  =====================  ===============================
+Instance            Cell            Origin (um)       Orient  LEF VSS rect           Placed (um)
+==================  ==============  ================  ======  =====================  ===============================
+clk_smp_gate_feed0  sg13g2_buf_8    1538.40, 1901.34  FS      5.77 -0.22 6.03 1.21   1544.17 1903.91 1544.43 1905.34
+_24461_             sg13g2_a22oi_1  1541.76, 1905.12  N       2.44 -0.22 2.70 1.10   1544.20 1904.90 1544.46 1906.22
+==================  ==============  ================  ======  =====================  ===============================
+
+The link's first node lies at the middle of the buffer's finger (y =
+1904.625), the second at the middle of ``_24461_``'s finger (y = 1905.56),
+and their x coordinates are the edges of the fingers' overlap. Both fingers
+are 0.26 um wide, so the link is judged at 0.26 um. The buffer's finger at
+x = 1542.13 and ``_24461_``'s other finger form a second such link nearby,
+and ``clk_smp_gate_feed1``'s east finger forms a third with a finger of the
+flop ``u_meas_collect.local_data[120]$_DFFE_PP0P_`` at x = 1537.45.
+
+The current file lists no resistor between a pin's nodes and its instance,
+so the 98 uA start at the link's first node without a listed source. The
+currents balance only through the buffer's pin: 72.8 uA arrive along the
+rail from the west and end at 1539.07, 1905.12, the buffer pin's first node
+on the rail, and the 98 uA leave at the link. The difference, 25 uA, is the
+buffer's own current at 1.25 times its 24.07 uW. The solver thus carries
+rail current through the cell's pin and across the link, while its rail
+resistors between those nodes carry less than 0.3 uA. In the layout this
+current flows in the 0.44 um rail, where it would take 45% of half the
+limit, so the judgement at the finger's width still overstates it.
+
+A fail case (``pin_link`` in ``make check-fail-cases``) adds 0.2 mW to
+``clkbuf_10_0_0_clk`` in the partition's tracking run. It fails the pin link
+beside that buffer at its real width while the rails (88%) and the drop
+(0.22%) pass:
+
+.. code-block:: text
+
+   FAIL  tracking 24.26 mW: Metal1 pin links worst 0.583 mA/um at 1.25 x (u_ch0 VSS at 1209.6 261.1, 0.26 um wide), 117 % of half the LEF limit 1
+
+Some things were not checked. The width of a pin link is the narrower side
+of its pin rectangle, not the metal across the link's direction, and only
+pin shapes on the link's own layer count. The current between a pin's nodes
+and its instance is not in the solver's file and is not judged. No link fell
+back to the minimum width in the runs above or in the fail cases. That path
+was seen only in a trial on the ``pin_link`` input with the buffer left out
+of the index, where 4 links were reported as ``Metal1 links off cell pins``
+at 0.16 um (190%).
 
 The runs are in ``build/owncheck/power/`` and the solver's voltage and
 current files in ``build/owncheck/grid/``. The top's DEF was written again
@@ -216,7 +285,7 @@ verdict was PASS.
 
 ``make check-fail-cases`` runs each check on a broken copy of its input in
 ``build/owncheck/bad/`` and passes only if the check fails with the
-expected line. All ten did. The three power cases start from the
+expected line. All eleven did. The four power cases start from the
 partition's tracking run and solve one copy, ``u_ch0``.
 
 .. code-block:: text
@@ -240,6 +309,9 @@ partition's tracking run and solve one copy, ``u_ch0``.
    one clock buffer's power raised by 5 mW, with the report's total to match
    FAIL  tracking 29.06 mW: VDD static drop 3.247 % at 1.25 x (u_ch0 clkbuf_0__00179_/VDD), at most 0.75 %
 
+   0.2 mW added to one clock buffer, with the report's total to match
+   FAIL  tracking 24.26 mW: Metal1 pin links worst 0.583 mA/um at 1.25 x (u_ch0 VSS at 1209.6 261.1, 0.26 um wide), 117 % of half the LEF limit 1
+
    the run's instance table missing
    FAIL  power_grid_channel_tracking: cannot run, instance power table build/owncheck/bad/no_table/power/instances.tsv does not exist
 
@@ -256,9 +328,6 @@ build/top/final.def does not exist``.
 7 Open items
 ============
 
-- The top fails current density on one Metal1 link beside the clock feed
-  buffers (section 5), judged at minimum width. The link must be traced in
-  the layout, and the grid there strengthened if it is real.
 - In the partition's tracking run the history SRAMs draw 0.036 mW in all.
   Whether ``test=track_noisy`` writes them as often as the power plan's
   tracking workload assumes was not checked.
@@ -272,5 +341,3 @@ build/top/final.def does not exist``.
   capacitances on those clock feeds are missing from the flat figures.
 - The trunk check judges each net's routing rule, not its tapered stubs at
   pins, which the router draws at default width.
-- The checks were not yet run through the top-level Makefile, which does
-  not include ``checks/checks.mk`` yet.
