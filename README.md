@@ -16,9 +16,8 @@ P6 and the top with its four partitions in run T7 (SIGNOFF PASS, excerpts
 in `runs/excerpts/`). The RTL is frozen (commit dd3b845), with the outlines
 given in the design specification, section 7.1: the partition is
 1,459.20 x 729.54 um and the die 2,009.76 x 3,061.80 um. Later RTL changes
-need a reason from a report, a review or a failing test. What is still open
-is listed in `signoff/pending`: one item of the project's own
-current-density check.
+need a reason from a report, a review or a failing test. Nothing is open
+in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,7 +41,7 @@ commit of its inputs.
 | Static IR drop, top at peak (sign-off) | 1.0% | 0.617% VDD, 0.668% VSS | T7, 6d4fd67 |
 | Static IR drop, partition share at 1.25 x peak, both workloads | 0.75% | 0.119% | own checks, 996acf6 |
 | Static IR drop, top share at 1.25 x peak, both workloads | 1.25% | 0.852% | own checks, 996acf6 |
-| Supply electromigration at 1.25 x peak, both workloads | 50% of LEF limit | 46% on rails and 27% on vias at the top; one Metal1 pin link 122% when judged at minimum width (open) | own checks, 996acf6 |
+| Supply electromigration at 1.25 x peak, both workloads | 50% of LEF limit | 75% of that half-limit at worst (a Metal1 pin link at the top), 46% on rails, 27% on vias | own checks, 003d310 |
 | Flat timing, func | 0 ns | +0.554 ns setup slow, +0.079 ns hold fast | own checks, 6d4fd67 |
 | Clock insertion, flat, late-derated | 5.1 ns | 2.636 ns | own checks, 6d4fd67 |
 | Clock skew, flat | 0.6 ns | 0.453 ns | own checks, 6d4fd67 |
