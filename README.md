@@ -64,7 +64,8 @@ through placement with its equivalence proof and floorplan check, and the
 early sign-off runs of both levels. `make -k signoff` rebuilds every level
 to GDS, runs the whole sign-off of the partition and then of the top, and
 runs the project's own checks (`checks/`, `tests/scan`, `tests/reset`).
-Its rebuild from a clean checkout has not been run yet. `make handoff`
+From a clean checkout it gave SIGNOFF PASS at both levels and passed every
+own check (`runs/clean_rebuild.rst`). `make handoff`
 collects the views for chip integration (GDS, LEF, Liberty and SPEF by
 corner, netlists and SDC), as the integration notes describe. Build
 results go to `build/`.
