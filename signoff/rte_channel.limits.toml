@@ -22,3 +22,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0                   # 20 MHz scan shift
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: a 2:1 rectangle at 52% utilization (cells and
+# both SRAMs over the core) of the frozen netlist, within half a point
+[[goal]]
+figure = "die_area_um2"
+max = 1016000

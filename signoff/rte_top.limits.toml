@@ -63,3 +63,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Die fixed at RTL freeze: four partitions at 52% utilization, the channels
+# between them, the edge margins and the top column
+[[goal]]
+figure = "die_area_um2"
+max = 5920000
