@@ -5,10 +5,11 @@
 include = "signoff/rte_channel.limits.toml"
 design  = "designs/rte_channel.json"
 
-# Bench run for power and drop: the larger of the power plan's two
-# workloads. Another run is measured with -D workload=...
+# Bench run and corner for power and drop: the larger of the power plan's
+# workloads. Another run is measured with -D workload=... -D power_corner=...
 [vars]
 workload = "test=track_noisy"
+power_corner = "typ_1p20V_25C"
 
 # ============================================================================
 # Files
@@ -104,3 +105,4 @@ reason = "the link field of a measurement record leaves the channel as 0 and the
 # ============================================================================
 [power]
 workload = "$workload"
+corner   = "$power_corner"

@@ -5,10 +5,11 @@
 include = "signoff/rte_top.limits.toml"
 design  = "designs/rte_top.json"
 
-# Bench run for power and drop: the larger of the power plan's two
-# workloads. Another run is measured with -D workload=...
+# Bench run and corner for power and drop: the larger of the power plan's
+# workloads. Another run is measured with -D workload=... -D power_corner=...
 [vars]
 workload = "test=workload"
+power_corner = "typ_1p20V_25C"
 
 # ============================================================================
 # Files
@@ -111,3 +112,4 @@ reason = "the read data, held in clk_smp from the access until the request falls
 # ============================================================================
 [power]
 workload = "$workload"
+corner   = "$power_corner"
