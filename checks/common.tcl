@@ -51,7 +51,8 @@ set partition_clock  clk
 # Limits from the design specification, sections 7 to 9
 # ============================================================================
 # Floorplan
-set limit(partition_utilization) 0.52
+set limit(partition_utilization) {0.515 0.525}
+set limit(top_die_area_um2)     5920000
 set limit(partition_ratio)       2.0
 set limit(ratio_tolerance)       0.01
 set limit(channel_um)            25.0

@@ -107,15 +107,21 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "Partition core %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2, %d fill and decap left out" \
           [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $cell_area $macro_area $skipped]
-verdict [expr {$utilization <= $limit(partition_utilization)}] \
-    [format "partition utilization %.1f %%, at most %.0f %%" \
-         [expr {100 * $utilization}] [expr {100 * $limit(partition_utilization)}]]
+lassign $limit(partition_utilization) window_low window_high
+verdict [expr {$utilization >= $window_low && $utilization <= $window_high}] \
+    [format "partition utilization %.2f %%, window %.1f to %.1f %%" \
+         [expr {100 * $utilization}] [expr {100 * $window_low}] [expr {100 * $window_high}]]
 
 lassign $die_box x0 y0 x1 y1
 set def_width  [expr {($x1 - $x0) / $def_units}]
 set def_height [expr {($y1 - $y0) / $def_units}]
 verdict [expr {abs($def_width - $width) < 0.01 && abs($def_height - $height) < 0.01}] \
     [format "partition layout %.2f x %.2f um matches its abstract" $def_width $def_height]
+
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict [expr {$die_area <= $limit(top_die_area_um2)}] \
+    [format "die %.2f x %.2f um, %.0f um2, at most %.0f" [um [$die dx]] [um [$die dy]] \
+         $die_area $limit(top_die_area_um2)]
 
 # ============================================================================
 # Column and channels

@@ -25,8 +25,11 @@ Kalman filter of clock offset and drift a link, the result stream, memory
 BIST for all ten SRAMs and the register port. Ports, registers and record
 formats are given in the interface specification.
 
-The planned size is 16,000 cells a channel and 12,000 at the top, with ten
-SRAMs.
+The planned size is 16,000 cells a channel and 18,300 at the top, with ten
+SRAMs. The channel synthesizes to 16,040 cells at ``TAPS`` = 21. The top was
+planned at 12,000 cells and synthesizes to 18,314, because the two-state
+Kalman filter of section 5.5, with its multiplier, divider and four link
+states, takes about 6,400 cells.
 
 2 Clocks, modes and resets
 ==========================
@@ -420,20 +423,40 @@ partitions holds rows for the sample inputs' port buffers and the antenna
 diodes at the partitions' sample pins, under one VDD and one VSS
 TopMetal1 stripe.
 
-The outline of a partition follows from its first synthesized area with
-scan flops, plus 15 to 20% for the clock tree and repair, at 52%
-utilization including the two SRAMs. The planning figure is 1,450 x 725 um.
-The two SRAMs lie at the east end, one along the north edge (R0, pins facing
-south) and one along the south edge (MX, pins facing north), leaving a logic
-band of about 450 um between them. The east-edge pins lie in that band,
-with the clock pin at its middle.
+The outline of a partition is a 2:1 rectangle at 52% utilization, counting
+the routed partition's cells and both SRAMs over the core. It was sized
+from the routed netlist of the frozen RTL: 328,555 um2 of cells and
+186,361 um2 of SRAM need a core of 990,223 um2, which on the 3.78 um row
+and 0.48 um site grid gives an outline of 1,416.48 x 710.64 um (186 rows)
+with a 3.84 um and 3.78 um core inset. The two SRAMs lie at the east end,
+one along the north edge (R0, pins facing south) and one along the south
+edge (MX, pins facing north), leaving a logic band of about 430 um between
+them. The east-edge pins lie in that band, with the clock pin at its
+middle.
 
-The top column, about 520 um wide, runs the full die height east of the
-partitions. The register port and its synchronizers lie at the south end
-(``reg_*`` pins on the south edge), the time base and the clock root at
-mid-height, and the tag SRAMs back to back near the stream logic, with the
-``rmt_*`` and ``res_*`` pins on the east edge beside them. The die is
-planned at about 2,000 x 3,040 um.
+The top column runs the full die height east of the partitions. The
+register port and its synchronizers lie at the south end (``reg_*`` pins on
+the south edge), the time base and the clock root at mid-height, and the
+tag SRAMs back to back near the south end, with the ``rmt_*`` and ``res_*``
+pins on the east edge. The column's width is set by the tag SRAM pair,
+which it must hold whole, as the table below shows. The top's own cells
+(417,680 um2 in run T7) would fill a column of about 335 um at 50%
+utilization, and fill about a third of this one. The clock spine and the
+TopMetal1 supply stripes run over the rows and take no width of their own.
+
+The column width is made up as follows.
+
+=========================================================  ==========
+Part                                                       Width (um)
+=========================================================  ==========
+halo east of the partitions                                12.00
+passage west of the SRAM pair for the 57 east pins of
+``u_ch3`` that face it                                     30.00
+tag SRAM ``RM_IHPSG13_1P_256x32_c2_bm_bist``               416.64
+clearance east of the SRAM pair (its row halo)             10.00
+core inset at the die's east edge                          3.84
+**top column**                                             **472.48**
+=========================================================  ==========
 
 Partitions route Metal1 to Metal5, with their supply grid on Metal5 and
 TopMetal1. The top routes up to TopMetal1, and TopMetal2 carries power.

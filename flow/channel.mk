@@ -20,7 +20,7 @@ CHANNEL_CORNER_VIEWS   := $(CHANNEL_VIEW_DIR)/rte_channel_typical.lib \
 CHANNEL_FINAL          := $(CHANNEL_FINAL_DEF) $(CHANNEL_FINAL_GDS) \
                           $(CHANNEL_VIEWS) $(CHANNEL_CORNER_VIEWS)
 
-CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl
+CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl flow/parasitics.tcl
 CHANNEL_ENV            := CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
                           CHANNEL_SDC=$(SDC_channel) \
                           CHANNEL_BUILD=$(CHANNEL_DIR)
@@ -61,8 +61,14 @@ $(CHANNEL_DIR)/grt.odb: $(CHANNEL_DIR)/cts.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)
 $(CHANNEL_DIR)/route.odb: $(CHANNEL_DIR)/grt.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/route.tcl
 	$(call channel_stage,route)
 
+# Repair on the routed database, with extraction scaled as sign-off reads it
+$(CHANNEL_DIR)/eco.odb: $(CHANNEL_DIR)/route.odb $(CHANNEL_COMMON) flow/eco.tcl
+	@mkdir -p $(CHANNEL_DIR)/logs
+	ECO_LEVEL=channel $(CHANNEL_ENV) $(PNR_RUN) flow/eco.tcl > $(CHANNEL_DIR)/logs/eco.log 2>&1 \
+	    || { tail -30 $(CHANNEL_DIR)/logs/eco.log; exit 1; }
+
 $(CHANNEL_DIR)/final.odb $(CHANNEL_FINAL_DEF) $(CHANNEL_DIR)/final.v &: \
-        $(CHANNEL_DIR)/route.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/finish.tcl
+        $(CHANNEL_DIR)/eco.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/finish.tcl
 	$(call channel_stage,finish)
 
 # ============================================================================
@@ -125,13 +131,15 @@ $(CHANNEL_DIR)/routed.png: $(CHANNEL_FINAL_DEF) $(CHANNEL_FLOW)/picture.tcl
 	    || { tail -20 $(CHANNEL_DIR)/logs/routed_picture.log; exit 1; }
 	magick $(CHANNEL_DIR)/routed_full.png -colors 16 $@
 
-.PHONY: channel-floorplan channel-place channel-cts channel-grt channel-route channel-final
+.PHONY: channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final
 .PHONY: channel-gds channel-views channel-picture channel-routed-picture check-floorplan-channel
+.PHONY: check-floorplan-channel-final
 channel-floorplan: $(CHANNEL_DIR)/pdn.odb
 channel-place: $(CHANNEL_PLACED_DEF)
 channel-cts: $(CHANNEL_DIR)/cts.odb
 channel-grt: $(CHANNEL_DIR)/grt.odb
 channel-route: $(CHANNEL_DIR)/route.odb
+channel-eco: $(CHANNEL_DIR)/eco.odb
 channel-final: $(CHANNEL_FINAL)
 channel-gds: $(CHANNEL_FINAL_GDS)
 channel-views: $(CHANNEL_VIEWS) $(CHANNEL_CORNER_VIEWS)
@@ -140,3 +148,8 @@ channel-routed-picture: $(CHANNEL_DIR)/routed.png
 
 check-floorplan-channel: $(CHANNEL_PLACED_DEF) flow/check_floorplan.tcl $(CHANNEL_COMMON)
 	$(CHANNEL_ENV) $(PNR_RUN) flow/check_floorplan.tcl
+
+# The routed partition against the same targets and the utilization window
+check-floorplan-channel-final: $(CHANNEL_FINAL_DEF) flow/check_floorplan.tcl $(CHANNEL_COMMON)
+	$(CHANNEL_ENV) CHANNEL_DEF=$(CHANNEL_FINAL_DEF) CHECK_STAGE=final \
+	    $(PNR_RUN) flow/check_floorplan.tcl

@@ -7,14 +7,16 @@ set settings_file [expr {[info exists ::env(CHANNEL_SETTINGS)] ?
 source $settings_file
 
 set placed_def [expr {[info exists ::env(CHANNEL_DEF)] ? $::env(CHANNEL_DEF) : "$build_dir/placed.def"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 
 # ============================================================================
 # Targets from the design specification, sections 3, 7, 9 and 10
 # ============================================================================
 set target(utilization)     0.52
+set target(window)          {0.515 0.525}
+set target(outline)         {1421.28 710.64}
 set target(ratio)           2.0
-set target(growth_min)      0.15
-set target(growth_max)      0.20
+set target(die_area_max)    1016000
 set target(north_orient)    R0
 set target(south_orient)    MX
 set target(chains)          8
@@ -43,8 +45,7 @@ verdict [expr {abs($target_utilization - $target(utilization)) < 1e-6}] \
     "settings: utilization $target_utilization, target $target(utilization)"
 verdict [expr {abs($outline_ratio - $target(ratio)) < 1e-6}] \
     "settings: outline ratio $outline_ratio, target $target(ratio)"
-verdict [expr {$growth_margin >= $target(growth_min) && $growth_margin <= $target(growth_max)}] \
-    "settings: growth margin $growth_margin within $target(growth_min) to $target(growth_max)"
+verdict [expr {$outline eq $target(outline)}] "settings: outline $outline um, target $target(outline)"
 verdict [expr {$sram_north_orient eq $target(north_orient)}] \
     "settings: north SRAM orientation $sram_north_orient, target $target(north_orient)"
 verdict [expr {$sram_south_orient eq $target(south_orient)}] \
@@ -100,15 +101,31 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend srams $inst
-    } else {
+    } elseif {[lsearch -exact $fill_cells [$master getName]] < 0} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 verdict [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
-verdict [expr {$utilization <= $target(utilization) && $utilization >= $target(utilization) - 0.15}] \
-    [format "placed utilization %.1f %% (cells and SRAMs over the core), at most %.0f %%" \
-         [expr {100 * $utilization}] [expr {100 * $target(utilization)}]]
+verdict [expr {abs($die_width - [lindex $target(outline) 0]) < 0.005 &&
+               abs($die_height - [lindex $target(outline) 1]) < 0.005}] \
+    [format "die %.2f x %.2f um, frozen outline %s" $die_width $die_height $target(outline)]
+verdict [expr {$die_width * $die_height <= $target(die_area_max)}] \
+    [format "die area %.0f um2, at most %.0f" [expr {$die_width * $die_height}] $target(die_area_max)]
+
+# The routed partition must lie in the window. Its cells grew by 5.9% from
+# placement to routing in run P7, so a placement is judged by that forecast.
+lassign $target(window) window_low window_high
+if {$stage eq "final"} {
+    set judged $utilization
+    set label "routed utilization"
+} else {
+    set judged [expr {(1.059 * $cell_area + $macro_area) / $core_area}]
+    set label [format "placed utilization %.1f %%, forecast after routing" [expr {100 * $utilization}]]
+}
+verdict [expr {$judged >= $window_low && $judged <= $window_high}] \
+    [format "%s %.2f %% (cells and SRAMs over the core), window %.1f to %.1f %%" \
+         $label [expr {100 * $judged}] [expr {100 * $window_low}] [expr {100 * $window_high}]]
 
 verdict [expr {[llength $srams] == 2}] "[llength $srams] SRAMs, target 2"
 set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
@@ -300,19 +317,27 @@ verdict [expr {$clock_y ne "" && abs($clock_y - $band_middle) <= $target(clock_o
 # Routing layers
 # ----------------------------------------------------------------------------
 set top_level [[$tech findLayer $target(top_layer)] getRoutingLevel]
+# Routed wires are read from the DEF's regular nets, whose layer names are
+# plain words there
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+if {$stage eq "final"} {
+    set high_layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            lappend high_layers [$layer getName]
+        }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
-            break
+    set file [open $placed_def]
+    set text [read $file]
+    close $file
+    set start [string first "\nNETS " $text]
+    set end [string first "\nEND NETS" $text]
+    foreach statement [split [string range $text $start $end] ";"] {
+        foreach layer $high_layers {
+            if {[regexp "\\m$layer\\M" $statement]} {
+                incr high_wires
+                break
+            }
         }
     }
 }

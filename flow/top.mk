@@ -12,7 +12,7 @@ TOP_PLACED_DEF     := $(TOP_DIR)/placed.def
 TOP_STUB_VIEWS     := $(TOP_STUB_DIR)/rte_channel.lef $(TOP_STUB_DIR)/rte_channel_slow.lib
 TOP_PARTITION_VIEWS ?= $(if $(CHANNEL_VIEWS),$(CHANNEL_VIEWS),$(TOP_STUB_VIEWS))
 
-TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl
+TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl flow/parasitics.tcl
 TOP_ENV            := TOP_NETLIST=$(TOP_NETLIST) \
                       SDC_TOP=$(SDC_top) \
                       TOP_LAYOUT_DIR=$(TOP_DIR) \
@@ -86,8 +86,14 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) $(TOP_FLOW)/global_route.tc
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
 	$(call top_stage,route)
 
+# Repair on the routed database, with extraction scaled as sign-off reads it
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_COMMON) flow/eco.tcl
+	@mkdir -p $(TOP_DIR)/logs
+	ECO_LEVEL=top $(TOP_ENV) $(PNR_RUN) flow/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/eco.log; exit 1; }
+
 $(TOP_DIR)/final.odb $(TOP_FINAL_DEF) $(TOP_DIR)/final.v &: \
-        $(TOP_DIR)/route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
+        $(TOP_DIR)/eco.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
 	$(call top_stage,finish)
 
 # ============================================================================
@@ -116,7 +122,7 @@ $(TOP_DIR)/routed.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/routed_picture.tcl
 	magick $(TOP_DIR)/routed_full.png -colors 16 $@
 
 .PHONY: top-stub top-floorplan top-pdn top-place top-picture
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-picture
 top-stub: $(TOP_STUB_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
@@ -125,6 +131,7 @@ top-picture: $(TOP_DIR)/placed.png
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_FINAL_GDS)
 top-routed-picture: $(TOP_DIR)/routed.png

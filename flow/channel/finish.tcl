@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage route $repair_corners
+load_stage eco $repair_corners
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -43,7 +43,7 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted_parasitics finish
 report_corner_slack final
 
 foreach corner $loaded_corners {

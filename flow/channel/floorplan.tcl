@@ -11,7 +11,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # ============================================================================
 # Outline and rows
 # ============================================================================
-lassign [derive_outline] die_width die_height
+lassign $outline die_width die_height
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$die_width - $core_margin_x}]

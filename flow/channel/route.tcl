@@ -27,5 +27,5 @@ write_db $build_dir/route.odb
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted_parasitics route
 report_corner_slack route

@@ -45,15 +45,13 @@ set placement_wns_limit -0.38
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Utilization counts standard cells and both SRAMs over the core. The growth
-# term is the room kept for the clock tree and timing repair.
+# Frozen 2:1 outline on the row and site grid. The routed netlist, with
+# its estimates scaled by corner, holds 332,721 um2 of cells and 186,361 um2
+# of SRAM, 52.2% of this core (cells and both SRAMs over the core).
+set outline             {1421.28 710.64}
 set target_utilization  0.52
-set growth_margin       0.18
+set utilization_window  {0.515 0.525}
 set outline_ratio       2.0
-
-# Width and height of the outline in um once frozen; empty while it is still
-# derived from the netlist
-set outline_frozen      {}
 
 set site_name           CoreSite
 set site_width          0.48
@@ -162,6 +160,8 @@ set repair_corners      {slow fast}
 # Extraction rules of the kit, the set that sign-off extracts with
 set rcx_rules           $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+source [file join [file dirname [info script]] .. parasitics.tcl]
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -202,7 +202,7 @@ set insertion_limit     2.2
 set spread_limit        0.15
 
 # Saved stages that hold the tree
-set tree_stages         {cts grt route final}
+set tree_stages         {cts grt route eco final}
 
 # ============================================================================
 # Routing
@@ -227,6 +227,17 @@ set antenna_margin      10
 set detail_route_seed   0
 
 # ============================================================================
+# ECO on the routed database
+# ============================================================================
+# The rounds time the same scaled extraction as sign-off, so their margins
+# cover only what fill and the router's later passes change
+set eco_rounds          3
+set eco_setup_margin    [setting_from_env ECO_SETUP_MARGIN 0.02]
+set eco_hold_margin     [setting_from_env ECO_HOLD_MARGIN 0.03]
+set eco_cap_margin      5
+set eco_slew_margin     5
+
+# ============================================================================
 # Fill
 # ============================================================================
 # Decap cells break M1.b beside routed Metal1, so the gaps take fill only
@@ -241,82 +252,6 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 set view_source         final
 set view_corners        {slow typical fast}
 set view_sdc            [setting_from_env CHANNEL_VIEW_SDC $view_dir/view.sdc]
-
-# ============================================================================
-# Outline derivation
-# ============================================================================
-# Sums the linked netlist's standard-cell area with every flop counted as its
-# scan twin, adds the growth margin and both SRAMs, and sizes a 2:1 outline at
-# the target utilization on the row and site grid. Returns {width height}.
-proc derive_outline {} {
-    global scan_twins growth_margin target_utilization outline_ratio
-    global site_width row_height core_margin_x core_margin_y outline_frozen
-
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set db [ord::get_db]
-
-    set cell_area 0.0
-    set cell_count 0
-    set flop_count 0
-    set scan_extra 0.0
-    set macro_area 0.0
-    set macro_count 0
-
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-            incr macro_count
-            continue
-        }
-        set cell_area [expr {$cell_area + $area}]
-        incr cell_count
-        set name [$master getName]
-        if {[dict exists $scan_twins $name]} {
-            set twin [$db findMaster [dict get $scan_twins $name]]
-            set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-            set scan_extra [expr {$scan_extra + $twin_area - $area}]
-            incr flop_count
-        }
-    }
-
-    set scan_area [expr {$cell_area + $scan_extra}]
-    set grown_area [expr {$scan_area * (1.0 + $growth_margin)}]
-    set core_area [expr {($grown_area + $macro_area) / $target_utilization}]
-
-    set core_height_raw [expr {sqrt($core_area / $outline_ratio)}]
-    set rows [expr {int(ceil(($core_height_raw + 2 * $core_margin_y) / $row_height)) - 2}]
-    set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
-    set die_width [expr {round($outline_ratio * $die_height / $site_width) * $site_width}]
-
-    puts "Outline derivation"
-    puts [format "  standard cells as synthesized   %10.0f um2  %6d cells" $cell_area $cell_count]
-    puts [format "  scan flops in place of plain    %+10.0f um2  %6d flops" $scan_extra $flop_count]
-    puts [format "  cells with scan                 %10.0f um2" $scan_area]
-    puts [format "  tree and repair at %3.0f%%         %+10.0f um2" \
-              [expr {100 * $growth_margin}] [expr {$grown_area - $scan_area}]]
-    puts [format "  SRAMs                           %10.0f um2  %6d macros" $macro_area $macro_count]
-    puts [format "  core at %2.0f%% utilization         %10.0f um2" \
-              [expr {100 * $target_utilization}] $core_area]
-    puts [format "  outline on the row grid         %10.2f x %.2f um (%d rows)" \
-              $die_width $die_height $rows]
-
-    if {[llength $outline_frozen] == 2} {
-        lassign $outline_frozen die_width die_height
-        puts [format "  frozen outline in use           %10.2f x %.2f um" $die_width $die_height]
-    }
-
-    set core_width [expr {$die_width - 2 * $core_margin_x}]
-    set core_height [expr {$die_height - 2 * $core_margin_y}]
-    set expected [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]
-    puts [format "  utilization after growth        %10.1f %%" [expr {100 * $expected}]]
-    puts [format "  utilization as synthesized      %10.1f %%" \
-              [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
-
-    return [list $die_width $die_height]
-}
 
 # ============================================================================
 # Stage loading and reports
@@ -346,25 +281,7 @@ proc load_stage {from corners {sdc ""}} {
     source $rc_script
     file mkdir $report_dir
     set loaded_corners $corners
-}
-
-# Prints setup and hold WNS and TNS at each loaded corner, and keeps them in
-# the stage's report
-proc report_corner_slack {stage} {
-    global loaded_corners report_dir
-    set lines [list [format "%-10s %-8s %10s %10s %10s %10s" \
-                         stage corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
-    foreach corner $loaded_corners {
-        lappend lines [format "%-10s %-8s %10.3f %10.3f %10.3f %10.3f" $stage $corner \
-                           [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-                           [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-    }
-    set file [open $report_dir/${stage}_slack.txt w]
-    foreach line $lines {
-        puts $line
-        puts $file $line
-    }
-    close $file
+    scale_corner_estimates $rc_script $corners
 }
 
 # Runs the router's own check and returns the count of markers it reports

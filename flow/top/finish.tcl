@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] views.tcl]
 set_thread_count $thread_count
 
-load_stage route $repair_corners
+load_stage eco $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -43,7 +43,7 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted_parasitics finish
 report_corner_slack final
 
 foreach corner $loaded_corners {

@@ -85,14 +85,20 @@ set row_count    [expr {int([snap_up [expr {$stack_height + $margin_north + $mar
                      - 2 * $core_inset}] $row_height] / $row_height + 0.5)}]
 set die_height   [expr {$row_count * $row_height + 2 * $core_inset}]
 
+set sram_master  [[lindex $srams 0] getMaster]
+set sram_width   [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height  [expr {[$sram_master getHeight] / double($dbu)}]
+
+set core_x0      [expr {8 * $site_width}]
+set column_width [expr {$partition_halo_east + $sram_west_passage + $sram_width \
+                      + $sram_east_clearance + $core_x0}]
 set column_x0    [snap_up [expr {$margin_west + $partition_width + $partition_halo_east}] $site_width]
 set die_width    [snap_up [expr {$margin_west + $partition_width + $column_width}] $site_width]
-set core_x0      [expr {8 * $site_width}]
 set site_count   [expr {int(($die_width - 2 * $core_x0) / $site_width + 0.5)}]
 set core_x1      [expr {$core_x0 + $site_count * $site_width}]
 
-puts [format "die %.2f x %.2f um, top column x %.2f to %.2f, %d rows" \
-    $die_width $die_height $column_x0 $core_x1 $row_count]
+puts [format "die %.2f x %.2f um, top column %.2f um wide, x %.2f to %.2f, %d rows" \
+    $die_width $die_height $column_width $column_x0 $core_x1 $row_count]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -129,9 +135,6 @@ for {set index 0} {$index < 4} {incr index} {
 # ============================================================================
 # Back to back with their pins facing away from each other: the first by
 # name faces south (R0), the second north (MX).
-set sram_master [[lindex $srams 0] getMaster]
-set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
-set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_x      [snap [expr {$core_x1 - $sram_east_clearance - $sram_width}] $site_width]
 set sram_y0     [expr {$core_inset + [snap [expr {$sram_pair_base_share * $die_height - $core_inset}] $row_height]}]
 set sram_y1     [expr {$sram_y0 + $sram_height + $sram_pair_gap}]

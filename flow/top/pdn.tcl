@@ -126,7 +126,12 @@ if {$tap_depth < $strap_tm2_width} {
 }
 
 set die        [$block getDieArea]
-set column_x0  [expr {[$core xMax] - [to_dbu $column_width]}]
+set column_x0  0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set column_x0 [expr {max($column_x0, [[$inst getBBox] xMax] + [to_dbu $partition_halo_east])}]
+    }
+}
 set tap_step   [expr {([$core xMax] - $column_x0) / 5}]
 
 # A tap spans three stripes of its own net, centred on the middle one

@@ -28,6 +28,7 @@ set cell_lib_slow   [setting_from_env CELL_LIB_SLOW \
 set sram_lef        $kit_dir/libs.ref/sg13g2_sram/lef/$tag_sram.lef
 set sram_lib_slow   $kit_dir/libs.ref/sg13g2_sram/lib/${tag_sram}_slow_1p08V_125C.lib
 set rcx_rules       $kit_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source [file join [file dirname [info script]] .. parasitics.tcl]
 
 # The partition's own abstract and slow view replace the provisional ones
 # as soon as they exist.
@@ -58,11 +59,17 @@ set thread_count    [setting_from_env THREADS 3]
 # Floorplan
 # ============================================================================
 # Partition outline planned until the abstract gives the real one
-set partition_width_plan   1450.08
-set partition_height_plan   725.76
+set partition_width_plan   1416.48
+set partition_height_plan   710.64
 
 set partition_channel      20.0
-set column_width          520.0
+
+# The top column is as wide as the tag SRAM pair needs: the partitions' east
+# halo, a passage west of the pair for the 57 east pins of the south
+# partition that face it, the SRAM itself, its east clearance and the core
+# inset. The cells alone would fill a third of that width.
+set sram_west_passage      30.0
+set sram_east_clearance    10.0
 # The west margin holds the sample inputs' port buffers and diodes in rows
 # of its own, with one VDD and one VSS TopMetal1 stripe over them
 set margin_west            30.24
@@ -88,7 +95,6 @@ set sram_pair_gap           0.0
 # mid-height 742 nets had to cross there; at the south end only the rows
 # below it do.
 set sram_pair_base_share    0.02
-set sram_east_clearance    30.0
 
 # Pin layers
 set pin_layer_horizontal   Metal3
@@ -163,13 +169,13 @@ set repair_corners         {slow fast}
 # ============================================================================
 # Sign-off extracts the slow corner with 12% more capacitance than the
 # flow's nominal rules; at 0.05 ns one register-bus path missed by 3.6 ps.
-set setup_margin           0.15
+set setup_margin           [setting_from_env TOP_SETUP_MARGIN 0.15]
 set hold_margin            0.10
 
 # The same extraction leaves slow-corner loads about 7% over their limits
 # when repaired to the limit itself
-set cap_margin             20
-set slew_margin            15
+set cap_margin             [setting_from_env TOP_CAP_MARGIN 20]
+set slew_margin            [setting_from_env TOP_SLEW_MARGIN 15]
 set max_buffer_percent     15
 set port_buffer            sg13g2_buf_2
 
@@ -209,7 +215,7 @@ set port_to_sink_limit      5.1
 set spread_limit            0.2
 set skew_limit              0.6
 
-set tree_stages            {cts grt route final}
+set tree_stages            {cts grt route eco final}
 
 # ============================================================================
 # Global route and antennas
@@ -235,6 +241,17 @@ set antenna_margin         10
 # Detailed route and fill
 # ============================================================================
 set detail_route_seed      0
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+# The rounds time the same scaled extraction as sign-off, so their margins
+# cover only what fill and the router's later passes change
+set eco_rounds          3
+set eco_setup_margin    [setting_from_env ECO_SETUP_MARGIN 0.02]
+set eco_hold_margin     [setting_from_env ECO_HOLD_MARGIN 0.03]
+set eco_cap_margin      5
+set eco_slew_margin     5
 
 # Decap cells break M1.b beside routed Metal1, so the gaps take fill only
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
