@@ -1,5 +1,5 @@
 # ============================================================================
-# simchecks.mk : simulator and netlist calls of the scan and reset checks
+# simchecks.mk : simulator and netlist calls of the simulation checks
 # ============================================================================
 
 # Two threads, pinned to two cores
@@ -20,3 +20,12 @@ define netlist_from_db
 	$(SIMCHECK_PIN) $(PNR) -exit -no_init -no_splash -threads $(SIMCHECK_THREADS) $(2).tcl \
 	    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# Three threads for the flat netlist of the whole block
+FLATSIM_CPUS     ?= 0-2
+FLATSIM_THREADS  := 3
+
+# $(call flat_sim,LIST,TOP,DEFINES,LOG): runs a bench as sim_check does, with
+# the given macros defined
+flat_sim = taskset -c $(FLATSIM_CPUS) $(SIM) --threads $(FLATSIM_THREADS) --seed 1 -nospecify \
+    -f $(abspath $(1)) --top $(2) $(addprefix -D ,$(3)) > $(4) 2>&1
