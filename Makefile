@@ -91,6 +91,7 @@ include tools/tools.mk
 include flow/channel.mk
 include flow/top.mk
 include tests/checks.mk
+include tests/mbist.mk
 include checks/checks.mk
 include checks/antenna.mk
 include flow/handoff.mk
@@ -183,6 +184,7 @@ signoff: signoff-channel signoff-top signoff-scripts
 # The project's own checks of what the sign-off command does not measure
 signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-reset-channel check-reset-top check-reset-channel-netlist \
+                 check-reset-bypass-selftest check-mbist-flat check-mbist-flat-selftest \
                  check-antenna-channel check-antenna-top check-antenna-fail-case
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS)

@@ -55,11 +55,23 @@ scan_shift = $(call sim_list,$(1)/shift.f,$(SIM_CELLS) $(call sim_srams,$(4)) $(
         || status=$$?; \
     grep -q '^SCAN SHIFT PASS' $(1)/shift.log || [ $$status -ne 0 ] || status=1
 
-# $(call reset_run,DIR,BENCH,SOURCE_LIST,MACROS): shell lines that run the
-# reset bench and set status likewise
+# $(call reset_run,DIR,BENCH,SOURCE_LIST,MACROS,MODE): shell lines that run
+# the reset bench from X in MODE (func or test) into DIR/reset_MODE.log and
+# set status likewise
 reset_run = $(call sim_list,$(1)/reset.f,$(SIM_CELLS) $(call sim_srams,$(4)) $(RESET_TESTS)/$(2).sv,$(3)); \
-    status=0; $(call sim_check,$(1)/reset.f,$(2),,,$(1)/reset.log) || status=$$?; \
-    grep -q '^RESET CHECK PASS' $(1)/reset.log || [ $$status -ne 0 ] || status=1
+    status=0; $(call sim_check,$(1)/reset.f,$(2),TEST_MODE=$(if $(filter test,$(5)),1,0),,$(1)/reset_$(5).log) \
+        || status=$$?; \
+    grep -q '^RESET CHECK PASS' $(1)/reset_$(5).log || [ $$status -ne 0 ] || status=1
+
+# $(call reset_check,DIR,BENCH,SOURCE_LIST,MACROS,WHAT): recipe lines that
+# run the reset bench from X in both modes
+define reset_check
+	@$(call reset_run,$(1),$(2),$(3),$(4),func); \
+	$(call verdict,$(1)/reset_func.log,$(5) from X in the functional mode)
+	@$(call reset_run,$(1),$(2),$(3),$(4),test); \
+	$(call verdict,$(1)/reset_test.log,$(5) from X in test mode)
+	@tail -q -n 3 $(1)/reset_func.log $(1)/reset_test.log
+endef
 
 # $(call verdict,LOG,WHAT): fails the recipe unless status is 0
 verdict = if [ $$status -ne 0 ]; then tail -60 $(1); echo "FAIL: $(2), see $(1)"; exit 1; fi
@@ -93,34 +105,30 @@ check-scan-top: $(SCAN_NETLIST_top) $(SCAN_NETLIST_channel) $(SIMCHECK_DIR)/top/
 	@tail -1 $(SIMCHECK_DIR)/top/scan/shift.log
 
 # ============================================================================
-# Reset from X
+# Reset from X and release
 # ============================================================================
+# Each bench starts from X once with test_mode low and once with it high,
+# then releases the reset in both modes.
 .PHONY: check-reset-channel check-reset-top check-reset-channel-netlist
 
 check-reset-channel: $(FILES_channel)
-	@$(call reset_run,$(SIMCHECK_DIR)/channel/reset,reset_channel_tb,$(FILES_channel),$(MACROS_channel)); \
-	$(call verdict,$(SIMCHECK_DIR)/channel/reset/reset.log,reset of rte_channel)
-	@tail -2 $(SIMCHECK_DIR)/channel/reset/reset.log
+	$(call reset_check,$(SIMCHECK_DIR)/channel/reset,reset_channel_tb,$(FILES_channel),$(MACROS_channel),reset of rte_channel)
 
 # The top's RTL holds the partition's, and so both SRAMs
 check-reset-top: $(FILES_top)
-	@$(call reset_run,$(SIMCHECK_DIR)/top/reset,reset_top_tb,$(FILES_top),$(SRAM_64) $(SRAM_32)); \
-	$(call verdict,$(SIMCHECK_DIR)/top/reset/reset.log,reset of rte_top)
-	@tail -2 $(SIMCHECK_DIR)/top/reset/reset.log
+	$(call reset_check,$(SIMCHECK_DIR)/top/reset,reset_top_tb,$(FILES_top),$(SRAM_64) $(SRAM_32),reset of rte_top)
 
 check-reset-channel-netlist: $(SCAN_NETLIST_channel)
 	@mkdir -p $(SIMCHECK_DIR)/channel/reset_netlist
 	@echo $(SCAN_NETLIST_channel) > $(SIMCHECK_DIR)/channel/reset_netlist/netlist.f
-	@$(call reset_run,$(SIMCHECK_DIR)/channel/reset_netlist,reset_channel_tb,$(SIMCHECK_DIR)/channel/reset_netlist/netlist.f,$(MACROS_channel)); \
-	$(call verdict,$(SIMCHECK_DIR)/channel/reset_netlist/reset.log,reset of the rte_channel netlist)
-	@tail -2 $(SIMCHECK_DIR)/channel/reset_netlist/reset.log
+	$(call reset_check,$(SIMCHECK_DIR)/channel/reset_netlist,reset_channel_tb,$(SIMCHECK_DIR)/channel/reset_netlist/netlist.f,$(MACROS_channel),reset of the rte_channel netlist)
 
 # ============================================================================
 # Self-tests on bad inputs
 # ============================================================================
 # Each passes only when its check fails on the bad input, for the bad input's
 # own reason.
-.PHONY: check-scan-selftest check-reset-selftest
+.PHONY: check-scan-selftest check-reset-selftest check-reset-bypass-selftest
 
 SCAN_BROKEN_DIR      := $(SIMCHECK_DIR)/channel/scan_broken
 RESET_MUTANT_DIR     := $(SIMCHECK_DIR)/channel/reset_mutant
@@ -154,10 +162,52 @@ check-reset-selftest: $(FILES_channel)
 	sed 's|^$(RESET_MUTANT_FILE)$$|$(RESET_MUTANT_COPY)|' $(FILES_channel) > $(RESET_MUTANT_DIR)/rtl.f
 	@grep -qx '$(RESET_MUTANT_COPY)' $(RESET_MUTANT_DIR)/rtl.f \
 	    || { echo "FAIL: the mutant is not in the file list"; exit 1; }
-	@$(call reset_run,$(RESET_MUTANT_DIR),reset_channel_tb,$(RESET_MUTANT_DIR)/rtl.f,$(MACROS_channel)); \
-	if [ $$status -eq 0 ] || ! grep -q "$(RESET_MUTANT_OUTPUT) is unknown" $(RESET_MUTANT_DIR)/reset.log; then \
-	    tail -20 $(RESET_MUTANT_DIR)/reset.log; echo "FAIL: the reset check missed the removed reset"; exit 1; \
+	@$(call reset_run,$(RESET_MUTANT_DIR),reset_channel_tb,$(RESET_MUTANT_DIR)/rtl.f,$(MACROS_channel),func); \
+	if [ $$status -eq 0 ] || ! grep -q "$(RESET_MUTANT_OUTPUT) is unknown" $(RESET_MUTANT_DIR)/reset_func.log; then \
+	    tail -20 $(RESET_MUTANT_DIR)/reset_func.log; echo "FAIL: the reset check missed the removed reset"; exit 1; \
 	fi
-	@grep -m 2 "$(RESET_MUTANT_OUTPUT) is unknown" $(RESET_MUTANT_DIR)/reset.log
-	@tail -1 $(RESET_MUTANT_DIR)/reset.log
+	@grep -m 2 "$(RESET_MUTANT_OUTPUT) is unknown" $(RESET_MUTANT_DIR)/reset_func.log
+	@tail -1 $(RESET_MUTANT_DIR)/reset_func.log
 	@echo "reset self-test: $(RESET_MUTANT_OUTPUT) without its reset was caught"
+
+# Test-mode bypass broken in a copy of the synchronizer, for both levels
+BYPASS_MUTANT_FILE   := rtl/common/rte_reset_sync.sv
+BYPASS_MUTANT_LINE   := assign rst_n_out = test_mode ? rst_n_in : stage2;
+BYPASS_BROKEN_LINE   := assign rst_n_out = stage2;
+BYPASS_MUTANT_DIR    := $(SIMCHECK_DIR)/bypass_mutant
+BYPASS_MUTANT_COPY   := $(BYPASS_MUTANT_DIR)/$(notdir $(BYPASS_MUTANT_FILE))
+BYPASS_FAILS_channel := 'test_mode 1 reset cycle 0: rb_ack is unknown' \
+                        'test_mode 1: first request served at edge 3, expected 1'
+BYPASS_FAILS_top     := 'test_mode 1 reset cycle 0: rmt_ready is unknown' \
+                        'test_mode 1 reset cycle 0: reg_ack is unknown' \
+                        'test_mode 1: rmt_ready rose at edge 3 after release, expected 1' \
+                        'with test_mode 1, not fewer than the'
+
+# $(call bypass_mutant_run,LEVEL,MACROS): runs the level's bench on the
+# mutant and fails unless every expected message, and no other error, is seen
+define bypass_mutant_run
+	@mkdir -p $(BYPASS_MUTANT_DIR)/$(1)
+	sed 's|^$(BYPASS_MUTANT_FILE)$$|$(BYPASS_MUTANT_COPY)|' $(FILES_$(1)) > $(BYPASS_MUTANT_DIR)/$(1)/files.f
+	@grep -qx '$(BYPASS_MUTANT_COPY)' $(BYPASS_MUTANT_DIR)/$(1)/files.f \
+	    || { echo "FAIL: the mutant is not in the file list of $(1)"; exit 1; }
+	@$(call reset_run,$(BYPASS_MUTANT_DIR)/$(1),reset_$(1)_tb,$(BYPASS_MUTANT_DIR)/$(1)/files.f,$(2),test); \
+	log=$(BYPASS_MUTANT_DIR)/$(1)/reset_test.log; \
+	if [ $$status -eq 0 ]; then tail -20 $$log; echo "FAIL: the $(1) reset check passed with the bypass broken"; exit 1; fi; \
+	for message in $(BYPASS_FAILS_$(1)); do \
+	    grep -qF "$$message" $$log || { tail -20 $$log; echo "FAIL: $(1): not reported: $$message"; exit 1; }; \
+	done; \
+	if grep '^ERROR' $$log | grep -vq 'test_mode 1'; then \
+	    grep '^ERROR' $$log; echo "FAIL: $(1): errors outside test mode"; exit 1; \
+	fi
+	@grep '^ERROR' $(BYPASS_MUTANT_DIR)/$(1)/reset_test.log | sed 's/^ERROR: [^ ]* //'
+	@tail -1 $(BYPASS_MUTANT_DIR)/$(1)/reset_test.log
+endef
+
+check-reset-bypass-selftest: $(FILES_channel) $(FILES_top)
+	@mkdir -p $(BYPASS_MUTANT_DIR)
+	sed 's/^\(\s*\)$(BYPASS_MUTANT_LINE)$$/\1$(BYPASS_BROKEN_LINE)/' $(BYPASS_MUTANT_FILE) > $(BYPASS_MUTANT_COPY)
+	@changed=$$(diff $(BYPASS_MUTANT_FILE) $(BYPASS_MUTANT_COPY) | grep -c '^>' || true); \
+	if [ $$changed -ne 1 ]; then echo "FAIL: $$changed lines changed in $(BYPASS_MUTANT_FILE), not one"; exit 1; fi
+	$(call bypass_mutant_run,channel,$(MACROS_channel))
+	$(call bypass_mutant_run,top,$(SRAM_64) $(SRAM_32))
+	@echo "bypass self-test: both levels caught the synchronizer that ignores test_mode"
