@@ -438,9 +438,14 @@ The top column runs the full die height east of the partitions. The
 register port and its synchronizers lie at the south end (``reg_*`` pins on
 the south edge), the time base and the clock root at mid-height, and the
 tag SRAMs back to back near the south end, with the ``rmt_*`` and ``res_*``
-pins on the east edge. The column's width is set by the tag SRAM pair,
-which it must hold whole, as the table below shows. The top's own cells
-(417,680 um2 in run T7) would fill a column of about 335 um at 50%
+pins on the east edge. The column's width is set by the tag SRAM pair and
+the nets that pass it, as the table below shows. About 340 nets cross the
+pair's north edge, from the register port and the SRAMs' own registers
+south of it, and the 57 east pins of ``u_ch3`` that face the pair leave
+through the west passage. With passages of 30 and 10 um global routing
+overflowed, with 45 and 20 um it was still crowded at those pins, and with
+60 and 30 um it routed clean (records of runs T8 to T10). The top's own
+cells (417,680 um2 in run T7) would fill a column of about 335 um at 50%
 utilization, and fill about a third of this one. The clock spine and the
 TopMetal1 supply stripes run over the rows and take no width of their own.
 
@@ -450,12 +455,11 @@ The column width is made up as follows.
 Part                                                       Width (um)
 =========================================================  ==========
 halo east of the partitions                                12.00
-passage west of the SRAM pair for the 57 east pins of
-``u_ch3`` that face it                                     30.00
+passage west of the SRAM pair                              60.00
 tag SRAM ``RM_IHPSG13_1P_256x32_c2_bm_bist``               416.64
-clearance east of the SRAM pair (its row halo)             10.00
+passage east of the SRAM pair                              30.00
 core inset at the die's east edge                          3.84
-**top column**                                             **472.48**
+**top column**                                             **522.48**
 =========================================================  ==========
 
 Partitions route Metal1 to Metal5, with their supply grid on Metal5 and

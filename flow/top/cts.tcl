@@ -303,6 +303,16 @@ proc sinks_below {net gates_var} {
     return $found
 }
 
+# Arrival at the output of a net's driver
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
 # Nets from the tap to the quarter root's output, in the order of the chain
 proc chain_nets {index} {
     set net [$::block findNet clk_smp_branch$index]
@@ -414,6 +424,12 @@ for {set round 0} {$round <= $chain_rounds} {incr round} {
         puts [format "chain step %.3f ns a cell" $step]
     }
 
+    # A chain grows or shrinks at its root end, which shifts the index of
+    # every net below, so feeds move only in rounds that leave the chains
+    # alone
+    set needed_cells [lmap gap $gaps {expr {int(round($gap / $step))}}]
+    set chains_settled [expr {[lsearch -not -exact $needed_cells 0] < 0}]
+
     set changed 0
     dict for {feed record} $feeds {
         lassign $record gate index gated_pins
@@ -421,10 +437,22 @@ for {set round 0} {$round <= $chain_rounds} {incr round} {
         set current [lsearch -exact $nets [[$feed findITerm A] getNet]]
         set mean [mean_arrival $gated_pins]
         set gap [expr {[lindex $target $index] - $mean}]
-        set wanted [expr {max(0, min([llength $nets] - 2, $current + int(round($gap / $step))))}]
+
+        # The chain's steps are uneven, so the feed takes the net whose own
+        # arrival, plus what the gate's branch adds below it, meets the target
+        set below [expr {$mean - [net_arrival [lindex $nets $current]]}]
+        set wanted $current
+        set best [expr {abs($gap)}]
+        for {set candidate 0} {$candidate <= [llength $nets] - 2} {incr candidate} {
+            set miss [expr {abs([net_arrival [lindex $nets $candidate]] + $below - [lindex $target $index])}]
+            if {$miss < $best - 0.005} {
+                set best $miss
+                set wanted $candidate
+            }
+        }
         puts [format "round %d %s: %d registers at %.3f ns mean, short by %+.3f ns, chain net %d" \
             $round [$gate getName] [llength $gated_pins] $mean $gap $current]
-        if {$wanted != $current && $round < $chain_rounds} {
+        if {$wanted != $current && $round < $chain_rounds && $chains_settled} {
             [$feed findITerm A] disconnect
             [$feed findITerm A] connect [lindex $nets $wanted]
             incr changed
@@ -437,8 +465,7 @@ for {set round 0} {$round <= $chain_rounds} {incr round} {
     set last_gaps $gaps
     set last_added {}
     for {set index 0} {$index < 4} {incr index} {
-        set gap [lindex $gaps $index]
-        set needed [expr {int(round($gap / $step))}]
+        set needed [lindex $needed_cells $index]
         lappend last_added $needed
         for {set cell $needed} {$cell < 0} {incr cell} {
             incr changed [drop_chain_cell $index]

@@ -43,11 +43,12 @@ set strap_keep    [expr {$tap_depth + 5.0 - [$core yMin] / double($dbu)}]
 set strap_count   [expr {int(($core_height - 2 * $strap_keep - $strap_tm2_width) / $strap_step) + 1}]
 
 # The grid lays the straps in VDD and VSS pairs, so an odd count leaves a
-# spare VSS strap over the north taps
+# spare VSS strap over the north taps. The offset is that of the first
+# strap's centre line, and the grid adds a strap wherever a centre line
+# still falls inside the core, so the straps are checked once laid.
 set strap_count   [expr {$strap_count - $strap_count % 2}]
-set strap_span    [expr {($strap_count - 1) * $strap_step + $strap_tm2_width}]
-set strap_offset  [expr {round(($core_height - $strap_span) / 2.0 / 0.01) * 0.01}]
-puts [format "%d TopMetal2 straps from %.2f um above the core" $strap_count $strap_offset]
+set strap_offset  [expr {round(($core_height - ($strap_count - 1) * $strap_step) / 2.0 / 0.01) * 0.01}]
+puts [format "%d TopMetal2 straps, the first centred %.2f um above the core" $strap_count $strap_offset]
 
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_tm1_width \
@@ -77,6 +78,27 @@ add_pdn_connect -grid tag_srams -layers {Metal4 Metal5}
 add_pdn_connect -grid tag_srams -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# No strap may come within the wide-metal spacing of the taps
+set die_box   [$block getDieArea]
+set keep_low  [expr {[$die_box yMin] + round(($tap_depth + 5.0) * $dbu)}]
+set keep_high [expr {[$die_box yMax] - round(($tap_depth + 5.0) * $dbu)}]
+set straps    0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            incr straps
+            if {[$sbox yMin] < $keep_low || [$sbox yMax] > $keep_high} {
+                error [format "a %s TopMetal2 strap at y %.2f to %.2f um reaches the taps" $net_name \
+                           [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+puts "$straps TopMetal2 strap pieces, clear of the taps"
 
 # ============================================================================
 # Supply taps

@@ -64,12 +64,15 @@ set partition_height_plan   710.64
 
 set partition_channel      20.0
 
-# The top column is as wide as the tag SRAM pair needs: the partitions' east
-# halo, a passage west of the pair for the 57 east pins of the south
-# partition that face it, the SRAM itself, its east clearance and the core
-# inset. The cells alone would fill a third of that width.
-set sram_west_passage      30.0
-set sram_east_clearance    10.0
+# The top column is as wide as the tag SRAM pair and the nets around it
+# need: the partitions' east halo, a passage west of the pair, the SRAM
+# itself, a passage east of it and the core inset. About 340 nets cross the
+# pair's north edge, from the register port and the SRAMs' own registers
+# south of it. With passages of 30 and 10 um global routing overflowed, with
+# 45 and 20 it was crowded at the south partition's pins, and 60 and 30 route
+# clean. The cells alone would fill a third of the column.
+set sram_west_passage      [setting_from_env TOP_SRAM_WEST_PASSAGE 60.0]
+set sram_east_clearance    [setting_from_env TOP_SRAM_EAST_CLEARANCE 30.0]
 # The west margin holds the sample inputs' port buffers and diodes in rows
 # of its own, with one VDD and one VSS TopMetal1 stripe over them
 set margin_west            30.24
@@ -167,15 +170,14 @@ set repair_corners         {slow fast}
 # ============================================================================
 # Repair after the tree
 # ============================================================================
-# Sign-off extracts the slow corner with 12% more capacitance than the
-# flow's nominal rules; at 0.05 ns one register-bus path missed by 3.6 ps.
-set setup_margin           [setting_from_env TOP_SETUP_MARGIN 0.15]
+# The ECO stage repairs on the extraction that sign-off reads, so repair
+# before routing keeps only the partition's setup margin and no load or
+# slew margin. Built so in run T12, routing left -0.096 ns and two slew
+# misses, which one ECO round closed.
+set setup_margin           [setting_from_env TOP_SETUP_MARGIN 0.05]
 set hold_margin            0.10
-
-# The same extraction leaves slow-corner loads about 7% over their limits
-# when repaired to the limit itself
-set cap_margin             [setting_from_env TOP_CAP_MARGIN 20]
-set slew_margin            [setting_from_env TOP_SLEW_MARGIN 15]
+set cap_margin             [setting_from_env TOP_CAP_MARGIN 0]
+set slew_margin            [setting_from_env TOP_SLEW_MARGIN 0]
 set max_buffer_percent     15
 set port_buffer            sg13g2_buf_2
 
@@ -199,7 +201,7 @@ set quarter_root_buffer    sg13g2_buf_8
 set partition_insertion    1.80
 set partition_insertion_span {1.78 1.84}
 set chain_step_guess       0.12
-set chain_rounds           8
+set chain_rounds           10
 
 set cts_cluster_size       8
 set cts_cluster_span       60.0
