@@ -30,6 +30,14 @@ T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0
 T6      1858746  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
 P6      f2a1807  channel    signed     +1.147    0         +0.085    n/a       0      328,555      top_signoff_2
 T7      6d4fd67  top        signed     +0.451    0         +0.119    n/a       0      417,680      top_signoff_2
+P7      1dd647c  channel    routed     +0.992    0         +0.057    0         0      332,721      closure_52
+P8      1dd647c  channel    routed     +1.082    0         +0.089    0         0      330,796      closure_52
+T8      1dd647c  top        global rt  n/a       n/a       n/a       1,867     n/a    n/a          closure_52
+T9      df6f139  top        global rt  +0.713    0         +0.100    140       n/a    n/a          closure_52
+T10     df6f139  top        routed     n/a       n/a       n/a       9         353    n/a          closure_52
+T11     df6f139  top        ECO        +0.090    0         +0.086    n/a       0      n/a          closure_52
+T12     df6f139  top        ECO        +0.234    0         +0.077    n/a       0      n/a          closure_52
+T13     df6f139  top        routed     +0.062    0         +0.114    n/a       0      418,715      closure_52
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -67,3 +75,11 @@ T7 is the top with a 30.24 um west margin whose rows hold the sample
 inputs' port buffers, and with load and slew margins in the repair. Both
 gave SIGNOFF PASS (excerpts in ``runs/excerpts/channel_signoff_4.txt`` and
 ``runs/excerpts/top_signoff_4.txt``).
+
+P7 and P8 are the partition at the frozen outline of 52% utilization, and
+T8 to T13 the top at the derived column width, with the ECO stage and
+corner-scaled extraction (record ``closure_52``). P7's figures are the
+flow's own; P8's and T13's setup and hold are the sign-off command's
+timing group (``--only slack,electrical,clocks,placement``). T11 and T12
+ran on inputs that ``df6f139`` commits, T11 with the old repair margins and
+T12 without them; their figures are the flow's after the ECO round.
