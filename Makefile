@@ -153,6 +153,7 @@ endef
 # Sign-off
 # ============================================================================
 SIGNOFF_JOBS   := 3
+SIGNOFF_FLAGS  ?=
 
 # Groups run in CI at each level; mutants join once the level's bench passes
 GROUPS_channel := lock,design,bench,coverage,mutants
@@ -174,7 +175,8 @@ early-top: $(TOP_NETLIST)
 	    --out $(BUILD)/signoff/rte_top.early
 
 # Whole sign-off of every level from a clean checkout. The layout makefiles
-# add their final databases and views to CHANNEL_FINAL and TOP_FINAL.
+# add their final databases and views to CHANNEL_FINAL and TOP_FINAL. A
+# release run gives SIGNOFF_FLAGS="--release --record".
 CHANNEL_FINAL  ?=
 TOP_FINAL      ?=
 
@@ -185,11 +187,12 @@ signoff: signoff-channel signoff-top signoff-scripts
 signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-reset-channel check-reset-top check-reset-channel-netlist \
                  check-reset-bypass-selftest check-mbist-flat check-mbist-flat-selftest \
+                 check-floorplan-channel-final \
                  check-antenna-channel check-antenna-top check-antenna-fail-case
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
-	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
-	$(SIGNOFF) run signoff/rte_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Continuous integration
