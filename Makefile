@@ -187,7 +187,7 @@ signoff: signoff-channel signoff-top signoff-scripts
 signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-reset-channel check-reset-top check-reset-channel-netlist \
                  check-reset-bypass-selftest check-mbist-flat check-mbist-flat-selftest \
-                 check-floorplan-channel-final \
+                 check-floorplan-channel-final ir-em-reports check-fail-cases \
                  check-antenna-channel check-antenna-top check-antenna-fail-case
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

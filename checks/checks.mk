@@ -67,41 +67,89 @@ check-timing-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNER
 # Power grid
 # ============================================================================
 # Each level is solved on its own power runs of the two peak workloads, the
-# same bench run measured on the layout. The top counts each partition copy
-# at the partition's run of the same workload.
+# same bench run measured on the layout at the typical and the slow corner.
+# The top counts each partition copy at the partition's run of the same
+# workload and corner. Setting OWNCHECK_DIR moves runs, grids and reports.
 POWER_DIR        := $(OWNCHECK_DIR)/power
+GRID_DIR         := $(OWNCHECK_DIR)/grid
+IR_EM_DIR        := $(OWNCHECK_DIR)/reports
 POWER_WORKLOADS  := tracking mbist
 POWER_TEST_channel_tracking := track_noisy
 POWER_TEST_channel_mbist    := mbist
 POWER_TEST_top_tracking     := workload
 POWER_TEST_top_mbist        := mbist
 
-# The top's run reads each partition's power from the partition's whole
-# sign-off run, so that run must exist first.
-CHANNEL_SIGNOFF_REPORT := $(BUILD)/signoff/rte_channel/report.json
+# Corner of each run by folder suffix; typical runs keep the plain name
+POWER_CORNERS         := typ slow
+POWER_CORNER_typ      := typ_1p20V_25C
+POWER_CORNER_slow     := slow_1p08V_125C
+POWER_SUFFIX_typ      :=
+POWER_SUFFIX_slow     := _slow
+power_runs             = $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(1)_$(2)$(POWER_SUFFIX_$(corner)))
 
-$(POWER_DIR)/channel_%/report.json: $(CHANNEL_FINAL_DEF) signoff/rte_channel.toml
-	$(SIGNOFF) run signoff/rte_channel.toml --only power -j $(SIGNOFF_JOBS) \
-	    -D workload=test=$(POWER_TEST_channel_$*) --out $(@D)
+# The top's run counts each partition at the partition's whole sign-off run
+# or, as its notes then say, at the partition's Liberty power. The grid
+# check puts in the partition's own runs either way.
+POWER_LAYOUT_channel    = $(CHANNEL_FINAL_DEF)
+POWER_LAYOUT_top        = $(TOP_FINAL_DEF)
 
-$(POWER_DIR)/top_%/report.json: $(TOP_FINAL_DEF) signoff/rte_top.toml $(CHANNEL_SIGNOFF_REPORT)
-	$(SIGNOFF) run signoff/rte_top.toml --only power -j $(SIGNOFF_JOBS) \
-	    -D workload=test=$(POWER_TEST_top_$*) --out $(@D)
+# Bench run of a level and workload, rewritten only when its name changes
+$(POWER_DIR)/%.bench: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ "$$(cat $@)" != '$(POWER_TEST_$*)' ]; then echo '$(POWER_TEST_$*)' > $@; fi
+
+# $(call power_run_rule,LEVEL,WORKLOAD,CORNER): one power run, made again
+# when the layout, the configuration or the bench run's name changes
+define power_run_rule
+$(POWER_DIR)/$(1)_$(2)$(POWER_SUFFIX_$(3))/report.json: $$(POWER_LAYOUT_$(1)) signoff/rte_$(1).toml \
+        $(POWER_DIR)/$(1)_$(2).bench
+	$$(SIGNOFF) run signoff/rte_$(1).toml --only power -j $$(SIGNOFF_JOBS) \
+	    -D workload=test=$$(POWER_TEST_$(1)_$(2)) -D power_corner=$(POWER_CORNER_$(3)) --out $$(@D)
+endef
+$(foreach level,channel top,$(foreach workload,$(POWER_WORKLOADS),$(foreach corner,$(POWER_CORNERS),\
+    $(eval $(call power_run_rule,$(level),$(workload),$(corner))))))
+
+# $(call grid_solve,NAME,COMMAND): solves one grid with its log. A verdict
+# of either kind leaves the summary for the reports, and the check targets
+# judge it; a run that stops before its verdict fails here.
+define grid_solve
+	@mkdir -p $(OWNCHECK_DIR)/logs
+	@status=0; $(2) > $(OWNCHECK_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+	 if [ $$status -gt 1 ] || ! grep -q '^verdict' $@ 2>/dev/null; then \
+	     grep -E '^FAIL  ' $(OWNCHECK_DIR)/logs/$(1).log || true; \
+	     echo "FAIL  $(1): stopped with status $$status before its verdict, see $(OWNCHECK_DIR)/logs/$(1).log"; \
+	     rm -f $@; exit 1; \
+	 fi
+endef
+
+# $(call grid_verdict,NAME,SUMMARY)
+define grid_verdict
+	@grep -E '^(PASS|FAIL)  ' $(OWNCHECK_DIR)/logs/$(1).log
+	@grep -qP '^verdict\tPASS\t' $(2)
+endef
+
+GRID_SCRIPTS := checks/power_grid.tcl checks/common.tcl
 
 # $(call power_grid_rule,WORKLOAD)
 define power_grid_rule
-.PHONY: check-power-channel-$(1) check-power-top-$(1)
-check-power-channel-$(1): $(POWER_DIR)/channel_$(1)/report.json $(CHANNEL_FINAL_DEF) $(TOP_PLACED_DEF)
-	$$(call own_check,power_grid_channel_$(1),LEVEL=channel WORKLOAD=$(1) \
-	    POWER_RUN=$(POWER_DIR)/channel_$(1) BENCH_RUN=test=$(POWER_TEST_channel_$(1)) \
+$(GRID_DIR)/channel_$(1)/summary.tsv: $(foreach run,$(call power_runs,channel,$(1)),$(run)/report.json) \
+        $(CHANNEL_FINAL_DEF) $(TOP_PLACED_DEF) $(GRID_SCRIPTS)
+	$$(call grid_solve,power_grid_channel_$(1),LEVEL=channel WORKLOAD=$(1) OUT_DIR=$$(@D) \
+	    POWER_RUNS="$(call power_runs,channel,$(1))" BENCH_RUN=test=$$(POWER_TEST_channel_$(1)) \
 	    LAYOUT=$(CHANNEL_FINAL_DEF) TOP_DEF=$(TOP_PLACED_DEF) $$(OPENROAD_RUN) checks/power_grid.tcl)
 
-check-power-top-$(1): $(POWER_DIR)/top_$(1)/report.json $(POWER_DIR)/channel_$(1)/report.json \
-        $(TOP_FINAL_DEF) $(CHANNEL_FINAL_DEF)
-	$$(call own_check,power_grid_top_$(1),LEVEL=top WORKLOAD=$(1) \
-	    POWER_RUN=$(POWER_DIR)/top_$(1) BENCH_RUN=test=$(POWER_TEST_top_$(1)) \
-	    PARTITION_RUN=$(POWER_DIR)/channel_$(1) PARTITION_BENCH_RUN=test=$(POWER_TEST_channel_$(1)) \
+$(GRID_DIR)/top_$(1)/summary.tsv: $(foreach run,$(call power_runs,top,$(1)) $(call power_runs,channel,$(1)),$(run)/report.json) \
+        $(TOP_FINAL_DEF) $(CHANNEL_FINAL_DEF) $(GRID_SCRIPTS)
+	$$(call grid_solve,power_grid_top_$(1),LEVEL=top WORKLOAD=$(1) OUT_DIR=$$(@D) \
+	    POWER_RUNS="$(call power_runs,top,$(1))" BENCH_RUN=test=$$(POWER_TEST_top_$(1)) \
+	    PARTITION_RUNS="$(call power_runs,channel,$(1))" PARTITION_BENCH_RUN=test=$$(POWER_TEST_channel_$(1)) \
 	    LAYOUT=$(TOP_FINAL_DEF) CHANNEL_DEF=$(CHANNEL_FINAL_DEF) $$(OPENROAD_RUN) checks/power_grid.tcl)
+
+.PHONY: check-power-channel-$(1) check-power-top-$(1)
+check-power-channel-$(1): $(GRID_DIR)/channel_$(1)/summary.tsv
+	$$(call grid_verdict,power_grid_channel_$(1),$$<)
+check-power-top-$(1): $(GRID_DIR)/top_$(1)/summary.tsv
+	$$(call grid_verdict,power_grid_top_$(1),$$<)
 endef
 $(foreach workload,$(POWER_WORKLOADS),$(eval $(call power_grid_rule,$(workload))))
 
@@ -110,6 +158,23 @@ check-power-top: $(foreach workload,$(POWER_WORKLOADS),check-power-top-$(workloa
 
 # Drop and current density come from the same solution of each grid
 check-ir check-em: check-power-channel check-power-top
+
+# Reports of each level and of the block, made from the four summaries
+GRID_SUMMARIES := $(foreach level,channel top,$(foreach workload,$(POWER_WORKLOADS),\
+                      $(GRID_DIR)/$(level)_$(workload)/summary.tsv))
+IR_EM_REPORTS  := $(foreach name,channel top block,$(IR_EM_DIR)/ir_em_$(name).txt)
+
+# The reports are kept when a level fails (status 1), and the target judges
+$(IR_EM_REPORTS) &: $(GRID_SUMMARIES) checks/ir_em_report.py
+	python3 checks/ir_em_report.py --out $(IR_EM_DIR) $(GRID_SUMMARIES) || [ $$? -eq 1 ]
+
+.PHONY: ir-em-reports
+ir-em-reports: $(IR_EM_REPORTS)
+	@grep -H '^Verdict' $^
+	@! grep -q '^Verdict *FAIL' $^
+
+# The power fail cases start from the partition's tracking runs
+check-fail-cases: $(addsuffix /report.json,$(call power_runs,channel,tracking))
 
 check-own: check-floorplan-top check-clock-channel check-power-channel \
            check-clock-flat check-timing-flat check-power-top

@@ -78,43 +78,117 @@ expect fast_clock 'func slow setup' \
     FLAT_TOP_SPEF="$channel/final.spef" FLAT_PARTITIONS= FLAT_SDC="$out/fast_clock.sdc" \
     REPORT_DIR="$out" $STA_RUN checks/timing_flat.tcl
 
-# Power runs altered from the partition's own tracking run
+# Power runs altered from the partition's own tracking runs. The typical
+# run is altered and the slow run read as it stands.
 power=$OWNCHECK_DIR/power/channel_tracking
+power_slow=$OWNCHECK_DIR/power/channel_tracking_slow
+bench=$(python3 -c 'import json, re, sys
+items = json.load(open(sys.argv[1]))["checks"]["power"]["items"]
+print(next(re.search(r"on the run (\S+),", item["text"]).group(1) for item in items if item["name"] == "total"))' \
+    "$power/report.json")
 grid=(LEVEL=channel LAYOUT="$CHANNEL_DEF" TOP_DEF="$TOP_DEF" WORKLOAD=tracking
-      BENCH_RUN=test=track_noisy POWER_COPIES=u_ch0 OUT_DIR="$out/power")
-rm -rf "$out/raised_power" "$out/pin_link" "$out/no_table" "$out/renamed_row"
+      BENCH_RUN="$bench" POWER_COPIES=u_ch0 OUT_DIR="$out/power")
+rm -rf "$out/raised_power" "$out/pin_link" "$out/rail_load" "$out/rail_load_grid" "$out/no_table" \
+    "$out/renamed_row"
 
-# raise_power NAME CELL MW: a copy of the run in which the first CELL of the
-# table draws MW more, with the report's total to match
+# raise_power NAME MW: a copy of the typical run in which the instances
+# listed in NAME.txt draw MW more in all, with the report's total to match
 raise_power() {
-    local name=$1 cell=$2 milliwatts=$3
+    local name=$1 milliwatts=$2
     mkdir -p "$out/$name/power"
-    awk -F'\t' -v OFS='\t' -v cell="$cell" -v milliwatts="$milliwatts" \
-        'NR > 1 && $2 == cell && !done { $6 += milliwatts / 1000; done = 1 } { print }' \
-        "$power/power/instances.tsv" > "$out/$name/power/instances.tsv"
+    awk -F'\t' -v OFS='\t' -v milliwatts="$milliwatts" '
+        NR == FNR { picked[$1] = 1; count++; next }
+        FNR > 1 && ($1 in picked) { $6 += milliwatts / 1000 / count }
+        { print }' "$out/$name.txt" "$power/power/instances.tsv" > "$out/$name/power/instances.tsv"
     python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
 report["figures"]["power_mw"] += float(sys.argv[3])
 json.dump(report, open(sys.argv[2], "w"))' "$power/report.json" "$out/$name/report.json" "$milliwatts"
 }
 
+# first_cell CELL: the first instance of CELL in the typical run
+first_cell() {
+    awk -F'\t' -v cell="$1" 'FNR > 1 && $2 == cell { print $1; exit }' "$power/power/instances.tsv"
+}
+
 # One clock buffer drawing 5 mW more
-raise_power raised_power sg13g2_buf_16 5
-expect raised_power 'tracking [0-9.]+ mW: VDD static drop' \
-    "${grid[@]}" POWER_RUN="$out/raised_power" $OPENROAD_RUN checks/power_grid.tcl
+first_cell sg13g2_buf_16 > "$out/raised_power.txt"
+raise_power raised_power 5
+expect raised_power 'tracking [0-9.]+ mA: VDD static drop' \
+    "${grid[@]}" POWER_RUNS="$out/raised_power $power_slow" $OPENROAD_RUN checks/power_grid.tcl
 grep -E '^FAIL  tracking .*(Metal|Via)' "$out/raised_power.log" | head -3
 
-# One clock buffer drawing 0.2 mW more, which overloads a pin link beside it
-# at the width of its pin shapes while the rails and the drop still pass
-raise_power pin_link sg13g2_buf_8 0.2
-expect pin_link 'tracking [0-9.]+ mW: Metal1 pin links worst' \
-    "${grid[@]}" POWER_RUN="$out/pin_link" $OPENROAD_RUN checks/power_grid.tcl
+# One clock buffer drawing 0.5 mW more, which overloads a pin link beside it
+# at the width of its pin shapes, while the drop passes
+first_cell sg13g2_buf_8 > "$out/pin_link.txt"
+raise_power pin_link 0.5
+expect pin_link 'tracking [0-9.]+ mA: Metal1 pin links worst' \
+    "${grid[@]}" POWER_RUNS="$out/pin_link $power_slow" $OPENROAD_RUN checks/power_grid.tcl
+grep -E '^FAIL  ' "$out/pin_link.log" | grep -v 'pin links' | head -3
+
+# 0.25 mW shared by the cells of one row between two adjacent via stacks of
+# a VDD rail near the middle of the partition. No cell draws enough to
+# overload its own pins, but the stretch of rail between the stacks is
+# bounded at more than half the limit.
+python3 - "$CHANNEL_DEF" > "$out/rail_load.txt" <<'PYTHON'
+import re, sys
+cut_vias, rails, taps, cells = set(), {}, {}, []
+section, net = None, None
+for line in open(sys.argv[1]):
+    if line.startswith(("VIAS", "COMPONENTS", "SPECIALNETS")):
+        section = line.split()[0]
+    elif line.startswith("END "):
+        section = None
+    elif section == "VIAS" and "LAYERS Metal1 Via1 Metal2" in line:
+        cut_vias.add(line.split()[1])
+    elif section == "COMPONENTS":
+        match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            cells.append((match[1].replace("\\", ""), int(match[3]), int(match[4])))
+    elif section == "SPECIALNETS":
+        match = re.match(r"\s*- (\S+) ", line)
+        if match:
+            net = match[1]
+        if net != "VDD":
+            continue
+        match = re.search(r"Metal1 \d+ \+ SHAPE FOLLOWPIN \( (-?\d+) (-?\d+) \) \( (-?\d+) \S+ \)", line)
+        if match:
+            rails.setdefault(int(match[2]), []).append((int(match[1]), int(match[3])))
+        match = re.search(r"\( (-?\d+) (-?\d+) \) (\S+)\s*;?\s*$", line)
+        if match and match[3] in cut_vias:
+            taps.setdefault(int(match[2]), []).append(int(match[1]))
+rows = sorted(y for y in rails if len(taps.get(y, [])) >= 2)
+y = rows[len(rows) // 2]
+stacks = sorted(taps[y])
+middle = len(stacks) // 2
+left, right = stacks[middle - 1], stacks[middle]
+for name, x, bottom in cells:
+    if bottom == y and left + 3000 < x < right - 15000:
+        print(name)
+PYTHON
+if [ ! -s "$out/rail_load.txt" ]; then
+    echo "FAIL  rail_load: no cells found between two via stacks of a VDD rail in $CHANNEL_DEF"
+    missed=1
+fi
+raise_power rail_load 0.25
+expect rail_load 'tracking [0-9.]+ mA: VDD Metal1 rail bound' \
+    "${grid[@]}" POWER_RUNS="$out/rail_load $power_slow" OUT_DIR="$out/rail_load_grid" \
+    $OPENROAD_RUN checks/power_grid.tcl
+grep -E '^(PASS|FAIL)  tracking .*(drop|Metal1 worst|pin links|cell pin)' "$out/rail_load.log"
+
+# The report of that failed grid, and of its summary cut short
+rm -rf "$out/ir_em"
+expect ir_em_failed 'ir_em_report: .*ir_em_channel.txt' \
+    python3 checks/ir_em_report.py --out "$out/ir_em" "$out/rail_load_grid/summary.tsv"
+head -5 "$out/rail_load_grid/summary.tsv" > "$out/cut_summary.tsv"
+expect ir_em_cut 'ir_em_report: cannot run' \
+    python3 checks/ir_em_report.py --out "$out/ir_em" "$out/cut_summary.tsv"
 
 # The run's instance table missing
 mkdir -p "$out/no_table"
 cp "$power/report.json" "$out/no_table/"
 expect no_table 'power_grid_channel_tracking: cannot run, instance power table' \
-    "${grid[@]}" POWER_RUN="$out/no_table" $OPENROAD_RUN checks/power_grid.tcl
+    "${grid[@]}" POWER_RUNS="$out/no_table $power_slow" $OPENROAD_RUN checks/power_grid.tcl
 
 # One row of the table renamed
 mkdir -p "$out/renamed_row/power"
@@ -122,7 +196,11 @@ cp "$power/report.json" "$out/renamed_row/"
 awk -F'\t' -v OFS='\t' 'NR == 2 { $1 = $1 "_renamed" } { print }' \
     "$power/power/instances.tsv" > "$out/renamed_row/power/instances.tsv"
 expect renamed_row 'power_grid_channel_tracking: cannot run, 1 instances of the layout have no row' \
-    "${grid[@]}" POWER_RUN="$out/renamed_row" $OPENROAD_RUN checks/power_grid.tcl
+    "${grid[@]}" POWER_RUNS="$out/renamed_row $power_slow" $OPENROAD_RUN checks/power_grid.tcl
+
+# The slow run left out
+expect no_slow_run 'power_grid_channel_tracking: cannot run, no run at slow_1p08V_125C' \
+    "${grid[@]}" POWER_RUNS="$power" $OPENROAD_RUN checks/power_grid.tcl
 
 # A missing input
 expect missing_input 'timing_flat_func_slow: cannot run' \

@@ -9,8 +9,7 @@ set workload [input WORKLOAD tracking]
 set check    power_grid_${level}_$workload
 set out      [input OUT_DIR $root_dir/build/owncheck/grid/${level}_$workload]
 file mkdir $out
-
-set supply_volts 1.20
+file delete -force $out/summary.tsv
 
 if {$level eq "channel"} {
     set layout     [input LAYOUT $root_dir/build/channel/final.def]
@@ -33,12 +32,44 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
+# Summary rows for the IR and EM reports, one tab-separated row per figure
+set summary {}
+proc record {args} {
+    lappend ::summary [join $args \t]
+}
+record layout $layout [lindex [exec sha256sum $layout] 0]
+
+# ============================================================================
+# Corners
+# ============================================================================
+# Supply and temperature are read from the Liberty corner name, such as
+# slow_1p08V_125C. The grid is solved at the slow corner's supply and
+# temperature, with each instance's current the larger of its corners.
+proc corner_volts {check corner} {
+    if {![regexp {_(\d+)p(\d+)V_} $corner -> whole fraction]} {
+        cannot_run $check "no supply in the corner name $corner"
+    }
+    return "$whole.$fraction"
+}
+
+proc corner_celsius {check corner} {
+    if {![regexp {_(m?)(\d+)C$} $corner -> sign value]} {
+        cannot_run $check "no temperature in the corner name $corner"
+    }
+    return [expr {$sign eq "m" ? -$value : $value}]
+}
+
+set solve_corner  [input SOLVE_CORNER slow_1p08V_125C]
+set supply_volts  [corner_volts $check $solve_corner]
+set solve_celsius [corner_celsius $check $solve_corner]
+
 # ============================================================================
 # Measured power
 # ============================================================================
 # A power run counts only if its bench run is the expected one and it
 # annotated the activity of the pins and ran the signed-off period. Returns
-# the run's total in mW, the hashes of the files it read and its notes.
+# the run's total in mW, its corner, the hashes of the files it read and its
+# notes.
 package require json
 
 proc power_run {check run bench_run} {
@@ -56,6 +87,7 @@ proc power_run {check run bench_run} {
         cannot_run $check "no power check or power_mw in $path"
     }
     set found ""
+    set corner ""
     set annotated 0
     foreach item [dict get $report checks power items] {
         set name   [dict get $item name]
@@ -65,7 +97,7 @@ proc power_run {check run bench_run} {
         } elseif {[string match period/* $name] && $status ne "pass"} {
             cannot_run $check "$path: $name [dict get $item text]"
         } elseif {$name eq "total"} {
-            regexp {on the run (\S+),} [dict get $item text] -> found
+            regexp {on the run (\S+), mode \S+, corner (\S+)$} [dict get $item text] -> found corner
         }
     }
     if {!$annotated} {
@@ -73,6 +105,9 @@ proc power_run {check run bench_run} {
     }
     if {$found ne $bench_run} {
         cannot_run $check "$path measured the bench run '$found', not '$bench_run'"
+    }
+    if {$corner eq ""} {
+        cannot_run $check "$path states no corner for its total"
     }
     set hashes {}
     if {[dict exists $report inputs]} {
@@ -82,129 +117,214 @@ proc power_run {check run bench_run} {
     if {[dict exists $report checks power notes]} {
         set notes [dict get $report checks power notes]
     }
-    return [list [dict get $report figures power_mw] $hashes $notes]
+    return [dict create mw [dict get $report figures power_mw] corner $corner \
+                hashes $hashes notes $notes dir $run]
 }
 
-set power_dir [input POWER_RUN $root_dir/build/owncheck/power/${level}_$workload]
+# Runs of one level and bench run, one a corner, each on the layout as it
+# stands. Returns a dictionary by corner.
+proc power_runs {check dirs bench_run layout} {
+    if {$bench_run eq ""} {
+        cannot_run $check "no bench run named for [join $dirs {, }]"
+    }
+    require_file $check $layout layout
+    set layout_hash [lindex [exec sha256sum $layout] 0]
+    set runs [dict create]
+    foreach dir $dirs {
+        set run [power_run $check $dir $bench_run]
+        set corner [dict get $run corner]
+        if {[dict exists $runs $corner]} {
+            cannot_run $check "[dict get $runs $corner dir] and $dir both measured $corner"
+        }
+        if {$layout_hash ni [dict get $run hashes]} {
+            cannot_run $check "$dir/report.json did not read $layout as it stands"
+        }
+        dict set run volts [corner_volts $check $corner]
+        dict set runs $corner $run
+    }
+    if {![dict exists $runs $::solve_corner]} {
+        cannot_run $check "no run at $::solve_corner among [join $dirs {, }]"
+    }
+    return $runs
+}
+
 set bench_run [input BENCH_RUN ""]
-if {$bench_run eq ""} {
-    cannot_run $check "no BENCH_RUN named for the $workload workload"
-}
-lassign [power_run $check $power_dir $bench_run] run_mw run_hashes run_notes
+set power_dirs [input POWER_RUNS [list $root_dir/build/owncheck/power/${level}_$workload \
+                                       $root_dir/build/owncheck/power/${level}_${workload}_slow]]
+set runs [power_runs $check $power_dirs $bench_run $layout]
+set corners [lsort [dict keys $runs]]
 
-# The run must have measured this very layout, or its instances may differ
-set layout_hash [lindex [exec sha256sum $layout] 0]
-if {$layout_hash ni $run_hashes} {
-    cannot_run $check "$power_dir/report.json did not read $layout as it stands"
-}
-
-# Each partition copy counts at the partition's own run of the same workload,
-# on the partition layout as it stands. The top's run adds each copy to its
-# total at the partition's whole sign-off run, as its notes state, so the
-# copies' rows are left out of the table's sum.
-set whole_run_mw 0.0
-set whole_run_unit 0.0
+# Each partition copy counts at the partition's own run of the same workload
+# and corner, on the partition layout as it stands. The top's run adds each
+# copy to its total at the partition's whole sign-off run where its notes say
+# so, and its table then holds nothing for the copies. Where no such note
+# stands, the copies count at their rows of the table.
 if {$level eq "top"} {
-    set partition_dir [input PARTITION_RUN $root_dir/build/owncheck/power/channel_$workload]
-    set partition_bench [input PARTITION_BENCH_RUN ""]
-    if {$partition_bench eq ""} {
-        cannot_run $check "no PARTITION_BENCH_RUN named for the $workload workload"
-    }
-    lassign [power_run $check $partition_dir $partition_bench] partition_mw partition_hashes
-    set partition_layout [input CHANNEL_DEF $root_dir/build/channel/final.def]
-    require_file $check $partition_layout "partition layout"
-    if {[lindex [exec sha256sum $partition_layout] 0] ni $partition_hashes} {
-        cannot_run $check "$partition_dir/report.json did not read $partition_layout as it stands"
-    }
-    foreach note $run_notes {
-        if {[regexp "^each $partition_design counts with the (\\d+)\\.?(\\d*) mW of its own run" \
-                 $note -> whole fraction]} {
-            set whole_run_mw "$whole.$fraction"
-            set whole_run_unit [expr {0.5 * 10.0 ** -[string length $fraction]}]
+    set partition_dirs [input PARTITION_RUNS [list $root_dir/build/owncheck/power/channel_$workload \
+                                                   $root_dir/build/owncheck/power/channel_${workload}_slow]]
+    set partition_runs [power_runs $check $partition_dirs [input PARTITION_BENCH_RUN ""] \
+                            [input CHANNEL_DEF $root_dir/build/channel/final.def]]
+    foreach corner $corners {
+        if {![dict exists $partition_runs $corner]} {
+            cannot_run $check "no partition run at $corner among [join $partition_dirs {, }]"
+        }
+        foreach note [dict get $runs $corner notes] {
+            if {[regexp "^each $partition_design counts with the (\\d+)\\.?(\\d*) mW of its own run" \
+                     $note -> whole fraction]} {
+                dict set runs $corner whole_mw "$whole.$fraction"
+                dict set runs $corner whole_unit [expr {0.5 * 10.0 ** -[string length $fraction]}]
+            }
         }
     }
-    if {$whole_run_mw == 0} {
-        cannot_run $check "$power_dir/report.json states no power for $partition_design"
-    }
 }
 
-# Instance names in the table are unescaped
-set table $power_dir/power/instances.tsv
-require_file $check $table "instance power table"
-set file [open $table r]
-gets $file header
-if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+# Instance names in a table are unescaped. Liberty's negative internal power
+# leaves a few rows slightly below zero, which count as they stand.
+proc instance_table {check run} {
+    global partition_design
+    set table [dict get $run dir]/power/instances.tsv
+    require_file $check $table "instance power table"
+    set file [open $table r]
+    gets $file header
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        close $file
+        cannot_run $check "unexpected header in $table: $header"
+    }
+    set rows [dict create]
+    set table_mw 0.0
+    set partition_rows 0
+    set partition_mw 0.0
+    set negative_rows 0
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        lassign $fields name cell
+        set watts [lindex $fields 5]
+        if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+            close $file
+            cannot_run $check "unparsed line in $table: $line"
+        }
+        if {[dict exists $rows $name]} {
+            close $file
+            cannot_run $check "$name appears twice in $table"
+        }
+        dict set rows $name [list $cell $watts]
+        if {$cell eq $partition_design} {
+            incr partition_rows
+            set partition_mw [expr {$partition_mw + 1000 * $watts}]
+            continue
+        }
+        set table_mw [expr {$table_mw + 1000 * $watts}]
+        if {$watts < 0} {
+            incr negative_rows
+        }
+    }
     close $file
-    cannot_run $check "unexpected header in $table: $header"
+
+    set run_mw [dict get $run mw]
+    set tolerance [expr {0.001 * $run_mw}]
+    if {[dict exists $run whole_mw]} {
+        set counted_mw [expr {$partition_rows * [dict get $run whole_mw]}]
+        set tolerance [expr {$tolerance + $partition_rows * [dict get $run whole_unit]}]
+    } else {
+        set counted_mw $partition_mw
+    }
+    set expected_mw [expr {$table_mw + $counted_mw}]
+    if {$table_mw <= 0 || abs($expected_mw - $run_mw) > $tolerance} {
+        cannot_run $check [format "%s adds up to %.3f mW, its report to %.3f mW" $table $expected_mw $run_mw]
+    }
+    puts "Rows below zero in $table: $negative_rows"
+    return [list $rows $table_mw $partition_rows $counted_mw]
 }
-# Liberty's negative internal power leaves a few rows slightly below zero,
-# which count as they stand.
-set rows [dict create]
-set table_mw 0.0
-set partition_rows 0
-set negative_rows 0
-while {[gets $file line] >= 0} {
-    set fields [split $line \t]
-    lassign $fields name cell
-    set watts [lindex $fields 5]
-    if {[llength $fields] != 6 || ![string is double -strict $watts]} {
-        close $file
-        cannot_run $check "unparsed line in $table: $line"
+
+# Every instance of the layout must have exactly one row in each table, of
+# the same cell. Its current is the larger of its corners' power over that
+# corner's supply.
+set layout_insts {}
+foreach inst [$block getInsts] {
+    lappend layout_insts [regsub -all {\\(.)} [$inst getName] {\1}] $inst
+}
+set amps [dict create]
+set governing [dict create]
+foreach corner $corners {
+    set run [dict get $runs $corner]
+    set volts [dict get $run volts]
+    lassign [instance_table $check $run] rows table_mw partition_rows counted_mw
+    set partition_mw 0.0
+    if {$level eq "top"} {
+        set partition_mw [dict get $partition_runs $corner mw]
     }
-    if {[dict exists $rows $name]} {
-        close $file
-        cannot_run $check "$name appears twice in $table"
+    set missing {}
+    foreach {name inst} $layout_insts {
+        if {![dict exists $rows $name]} {
+            lappend missing $name
+            continue
+        }
+        lassign [dict get $rows $name] cell watts
+        dict unset rows $name
+        if {$cell ne [[$inst getMaster] getName]} {
+            cannot_run $check "$name is a [[$inst getMaster] getName] in the layout, a $cell in [dict get $run dir]"
+        }
+        if {$level eq "top" && $cell eq $partition_design} {
+            set watts [expr {$partition_mw / 1000.0}]
+        }
+        set current [expr {$watts / $volts}]
+        if {![dict exists $amps $name] || $current > [dict get $amps $name]} {
+            dict set amps $name $current
+            dict set governing $name $corner
+        } elseif {$current == [dict get $amps $name]} {
+            dict set governing $name equal
+        }
     }
-    dict set rows $name [list $cell $watts]
-    if {$cell eq $partition_design} {
-        incr partition_rows
-        continue
+    if {[llength $missing] > 0} {
+        cannot_run $check "[llength $missing] instances of the layout have no row in [dict get $run dir]/power/instances.tsv, as [lrange $missing 0 2]"
     }
-    set table_mw [expr {$table_mw + 1000 * $watts}]
-    if {$watts < 0} {
-        incr negative_rows
+    if {[dict size $rows] > 0} {
+        cannot_run $check "[dict size $rows] rows of [dict get $run dir]/power/instances.tsv name no instance of the layout, as [lrange [dict keys $rows] 0 2]"
+    }
+    set used_mw [expr {$table_mw + $partition_rows * $partition_mw}]
+    dict set runs $corner used_mw $used_mw
+    puts [format "%s: %.2f mW on %s (%s), %.2f mW used at %.2f V" $corner [dict get $run mw] \
+              $bench_run [dict get $run dir] $used_mw $volts]
+    record run $corner $volts [format %.3f [dict get $run mw]] [format %.3f $used_mw] [dict get $run dir]
+    if {$level eq "top"} {
+        set counted_mw [expr {$partition_rows > 0 ? $counted_mw / $partition_rows : 0.0}]
+        puts [format "  each %s at %.3f mW from %s, the top's run counted %.3f mW" $partition_design \
+                  $partition_mw [dict get $partition_runs $corner dir] $counted_mw]
+        record partition_run $corner $volts [format %.3f $partition_mw] [dict get $partition_runs $corner dir] \
+            [format %.3f $counted_mw]
     }
 }
-close $file
-set expected_mw [expr {$table_mw + $partition_rows * $whole_run_mw}]
-set tolerance [expr {0.001 * $run_mw + $partition_rows * $whole_run_unit}]
-if {$table_mw <= 0 || abs($expected_mw - $run_mw) > $tolerance} {
-    cannot_run $check [format "%s adds up to %.3f mW, its report to %.3f mW" $table $expected_mw $run_mw]
-}
-puts "Rows below zero in $table: $negative_rows"
 
 set scene [sta::cmd_scene]
-set missing {}
-set used_watts 0.0
-foreach inst [$block getInsts] {
-    set name [regsub -all {\\(.)} [$inst getName] {\1}]
-    if {![dict exists $rows $name]} {
-        lappend missing $name
-        continue
-    }
-    lassign [dict get $rows $name] cell watts
-    dict unset rows $name
-    if {$cell ne [[$inst getMaster] getName]} {
-        cannot_run $check "$name is a [[$inst getMaster] getName] in the layout, a $cell in $table"
-    }
-    if {$level eq "top" && $cell eq $partition_design} {
-        puts [format "%s at %.3f mW from %s, the top's run counted %.3f mW" \
-                  $name $partition_mw $partition_dir [expr {1000 * $watts}]]
-        set watts [expr {$partition_mw / 1000.0}]
-    }
-    set used_watts [expr {$used_watts + $watts}]
-    psm::set_inst_power $inst $scene [expr {$watts * $limit(power_factor)}]
+set total_amps 0.0
+foreach {name inst} $layout_insts {
+    set current [dict get $amps $name]
+    set total_amps [expr {$total_amps + $current}]
+    psm::set_inst_power $inst $scene [expr {$current * $supply_volts * $limit(power_factor)}]
 }
-if {[llength $missing] > 0} {
-    cannot_run $check "[llength $missing] instances of the layout have no row in $table, as [lrange $missing 0 2]"
+set counts [dict create]
+foreach corner [concat $corners equal] {
+    dict set counts $corner 0
 }
-if {[dict size $rows] > 0} {
-    cannot_run $check "[dict size $rows] rows of $table name no instance of the layout, as [lrange [dict keys $rows] 0 2]"
+dict for {name corner} $governing {
+    dict incr counts $corner
 }
-set used_mw [expr {1000 * $used_watts}]
-set label [format "%s %.2f mW" $workload $used_mw]
-puts [format "Measured power %.2f mW on %s (%s), %.2f mW used, solved at %.2f x" \
-          $run_mw $bench_run $power_dir $used_mw $limit(power_factor)]
+set label [format "%s %.2f mA" $workload [expr {1000 * $total_amps}]]
+puts [format "Current %.3f mA, the larger corner of each instance, solved at %.2f V and %.2f x" \
+          [expr {1000 * $total_amps}] $supply_volts $limit(power_factor)]
+dict for {corner count} $counts {
+    if {$corner eq "equal"} {
+        puts "  $count instances draw the same current at every corner"
+    } else {
+        puts "  $count instances draw the most at $corner"
+    }
+}
+record current [format %.4f [expr {1000 * $total_amps}]]
+dict for {corner count} $counts {
+    record governing $corner $count
+}
+record solve $solve_corner $supply_volts $solve_celsius $limit(power_factor)
+record bench $bench_run
 
 # ============================================================================
 # Feed points
@@ -224,11 +344,15 @@ proc via_sizes {def_file upper} {
             ![regexp "LAYERS +\\S+ +\\S+ +$upper " $line]} {
             continue
         }
+        # A single cut has no ROWCOL
         if {![regexp {CUTSIZE +(\d+) +(\d+)} $line -> cut_x cut_y] ||
             ![regexp {CUTSPACING +(\d+) +(\d+)} $line -> space_x space_y] ||
-            ![regexp {ENCLOSURE +(\d+) +(\d+)} $line -> enclose_x enclose_y] ||
-            ![regexp {ROWCOL +(\d+) +(\d+)} $line -> rows cols]} {
+            ![regexp {ENCLOSURE +(\d+) +(\d+)} $line -> enclose_x enclose_y]} {
             error "unparsed via $name in $def_file"
+        }
+        if {![regexp {ROWCOL +(\d+) +(\d+)} $line -> rows cols]} {
+            set rows 1
+            set cols 1
         }
         dict set sizes $name [list \
             [expr {$cols * $cut_x + ($cols - 1) * $space_x + 2 * $enclose_x}] \
@@ -278,7 +402,9 @@ proc partition_feeds {def_file insts width height} {
 set die [$block getDieArea]
 if {$level eq "channel"} {
     set copies [input POWER_COPIES $partition_insts]
-    set feeds [partition_feeds $top_layout $copies [$die dx] [$die dy]]
+    if {[catch {partition_feeds $top_layout $copies [$die dx] [$die dy]} feeds]} {
+        cannot_run $check $feeds
+    }
     set cases {}
     foreach name $copies {
         foreach net {VDD VSS} {
@@ -320,6 +446,42 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+
+# ============================================================================
+# Resistance at the solve temperature
+# ============================================================================
+# Sheet resistance coefficients TC1 in ppm/K, referred to 300 K, are those of
+# the SG13G2 Process Specification, section 2.13. The technology LEF's sheet
+# and via resistances are taken as 300 K values. The kit gives no
+# coefficient for vias, so every via takes the largest metal coefficient.
+set metal_tc1 [dict create Metal1 3400 Metal2 3500 Metal3 3500 Metal4 3500 Metal5 3500 \
+                           TopMetal1 3700 TopMetal2 3800]
+set via_tc1   [tcl::mathfunc::max {*}[dict values $metal_tc1]]
+set kelvin    [expr {$solve_celsius + 273.15 - 300.0}]
+
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    set type [$layer getType]
+    if {$type eq "ROUTING"} {
+        if {![dict exists $metal_tc1 $name]} {
+            cannot_run $check "no temperature coefficient for $name"
+        }
+        set tc1 [dict get $metal_tc1 $name]
+        set basis "process specification"
+    } elseif {$type eq "CUT" && [$layer getLowerLayer] ne "NULL" &&
+              [[$layer getLowerLayer] getType] eq "ROUTING"} {
+        set tc1 $via_tc1
+        set basis "assumed"
+    } else {
+        continue
+    }
+    set ohms [$layer getResistance]
+    set factor [expr {1.0 + 1e-6 * $tc1 * $kelvin}]
+    $layer setResistance [expr {$ohms * $factor}]
+    puts [format "%-10s %8.4f ohm at 300 K, TC1 %d ppm/K (%s), %8.4f ohm at %d C" \
+              $name $ohms $tc1 $basis [$layer getResistance] $solve_celsius]
+    record resistance $name $ohms $tc1 $basis [format %.4f $factor] [format %.5f [$layer getResistance]]
+}
 
 # ============================================================================
 # Supply shapes for widths and cut counts
@@ -679,10 +841,176 @@ proc cut_layer {lower} {
 }
 
 # ============================================================================
+# Metal1 rail bound
+# ============================================================================
+# The solver joins each cell to the rail through its pin shapes and can carry
+# rail current through them, so the current that it gives a rail can be low.
+# Each rail is therefore cut at the vias that tap it from Metal2, and every
+# cell whose supply pin meets a stretch between two taps is taken to draw all
+# of its current through that stretch. A cell that spans a tap counts on both
+# sides of it.
+proc rail_bound {net_name} {
+    global block dbu amps limit
+    set factor $limit(power_factor)
+
+    # Rails by their centre line
+    set rails {}
+    set centres [dict create]
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal1" ||
+                [$sbox getDX] <= [$sbox getDY]} {
+                continue
+            }
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            dict lappend centres $y [llength $rails]
+            lappend rails [list $y [$sbox xMin] [$sbox xMax] [$sbox getDY]]
+        }
+    }
+    set ys [lsort -integer [dict keys $centres]]
+
+    # Rail indices met by a box on Metal1
+    set rails_at {{x0 y0 x1 y1} {
+        upvar rails rails centres centres ys ys
+        set found {}
+        set i [lsearch -sorted -integer -bisect $ys [expr {$y0 - 1}]]
+        for {incr i} {$i < [llength $ys] && [lindex $ys $i] <= $y1} {incr i} {
+            foreach index [dict get $centres [lindex $ys $i]] {
+                lassign [lindex $rails $index] y rail_x0 rail_x1
+                if {$x0 < $rail_x1 && $x1 > $rail_x0} {
+                    lappend found $index
+                }
+            }
+        }
+        return $found
+    }}
+
+    # Taps: vias from Metal1 that land on a rail
+    set taps [dict create]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "Metal1"} {
+                continue
+            }
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach index [apply $rails_at [$sbox xMin] $y [$sbox xMax] $y] {
+                dict lappend taps $index [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+
+    # Cells by the rails that their Metal1 supply pins meet. A cell's whole
+    # current is also taken through its narrowest Metal1 supply pin shape,
+    # which bounds the current between the pin and the cell.
+    set cells [dict create]
+    set worst_pin [list -1 0 "" 0]
+    set off_rail {}
+    foreach {name inst} $::layout_insts {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set current [expr {[dict get $amps $name] * $factor}]
+        set box [$inst getBBox]
+        set met {}
+        set narrowest Inf
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+                continue
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ne "Metal1"} {
+                        continue
+                    }
+                    lassign [placed_rect $inst $box [$inst getOrient] $geometry] x0 y0 x1 y1
+                    lappend met {*}[apply $rails_at $x0 $y0 $x1 $y1]
+                    set narrowest [expr {min($narrowest, $x1 - $x0, $y1 - $y0)}]
+                }
+            }
+        }
+        if {[llength $met] == 0} {
+            if {$current > 0} {
+                lappend off_rail $name
+            }
+            continue
+        }
+        set density [expr {1000 * $current / ($narrowest / double($dbu))}]
+        if {$density > [lindex $worst_pin 0]} {
+            set worst_pin [list $density [expr {1000 * $current}] \
+                               [format "%s %s of %s at %.2f %.2f" $net_name $name [$master getName] \
+                                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                               [expr {$narrowest / double($dbu)}]]
+        }
+        foreach index [lsort -unique -integer $met] {
+            dict lappend cells $index [list [$box xMin] [$box xMax] $current $name]
+        }
+    }
+
+    # Stretches between taps
+    set worst [list -1 0 "" 0]
+    set stretches 0
+    set untapped 0
+    dict for {index members} $cells {
+        lassign [lindex $rails $index] y rail_x0 rail_x1 width
+        set lefts {}
+        set rights {}
+        if {[dict exists $taps $index]} {
+            foreach span [lsort -integer -index 0 [dict get $taps $index]] {
+                lassign $span x0 x1
+                if {[llength $rights] > 0 && $x0 <= [lindex $rights end]} {
+                    lset rights end [expr {max([lindex $rights end], $x1)}]
+                } else {
+                    lappend lefts $x0
+                    lappend rights $x1
+                }
+            }
+        } else {
+            incr untapped
+        }
+        set sums [lrepeat [expr {[llength $lefts] + 1}] 0.0]
+        set counts [lrepeat [expr {[llength $lefts] + 1}] 0]
+        foreach member $members {
+            lassign $member x0 x1 current
+            set first [expr {[lsearch -sorted -integer -bisect $lefts $x0] + 1}]
+            set last  [expr {[lsearch -sorted -integer -bisect $rights [expr {$x1 - 1}]] + 1}]
+            for {set k $first} {$k <= $last} {incr k} {
+                lset sums $k [expr {[lindex $sums $k] + $current}]
+                lset counts $k [expr {[lindex $counts $k] + 1}]
+            }
+        }
+        incr stretches [llength $sums]
+        for {set k 0} {$k < [llength $sums]} {incr k} {
+            set density [expr {1000 * [lindex $sums $k] / ($width / double($dbu))}]
+            if {$density > [lindex $worst 0]} {
+                set from [expr {$k == 0 ? $rail_x0 : [lindex $rights [expr {$k - 1}]]}]
+                set to   [expr {$k == [llength $lefts] ? $rail_x1 : [lindex $lefts $k]}]
+                set worst [list $density [expr {1000 * [lindex $sums $k]}] \
+                               [format "%s rail y %.2f, x %.2f to %.2f, %d cells" $net_name \
+                                    [expr {$y / double($dbu)}] [expr {$from / double($dbu)}] \
+                                    [expr {$to / double($dbu)}] [lindex $counts $k]] \
+                               [expr {$width / double($dbu)}]]
+            }
+        }
+    }
+    return [list $worst $worst_pin [llength $rails] $untapped $stretches $off_rail]
+}
+
+# ============================================================================
 # Analysis
 # ============================================================================
 set worst_drop [dict create VDD 0.0 VSS 0.0]
 set worst_where [dict create VDD "" VSS ""]
+set worst_volts [dict create VDD 0.0 VSS 0.0]
 set em_worst [dict create]
 set em_faults 0
 set unmatched_examples {}
@@ -695,19 +1023,20 @@ puts "Cells indexed for pin links: [index_cells]"
 
 foreach item $cases {
     lassign $item name net points
+    set source_volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
     set source_file $out/sources_${name}_$net.csv
     set file [open $source_file w]
     foreach point $points {
         lassign $point x y size
         puts $file [format "%.3f,%.3f,%.3f,%.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-                        [expr {double($size) / $dbu}] [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
+                        [expr {double($size) / $dbu}] $source_volts]
     }
     close $file
 
     set voltage_file $out/voltage_${name}_$net.csv
     set em_file $out/current_${name}_$net.csv
     file delete -force $voltage_file $em_file
-    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+    set_pdnsim_net_voltage -net $net -voltage $source_volts
     analyze_power_grid -net $net -vsrc $source_file -enable_em -em_outfile $em_file \
         -voltage_file $voltage_file
     require_file $check $voltage_file "voltage report"
@@ -730,7 +1059,8 @@ foreach item $cases {
         set here [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
         if {$here > $drop} {
             set drop $here
-            set where "[lindex $fields 0]/[lindex $fields 1]"
+            lassign $fields pin_inst pin_term -> pin_x pin_y
+            set where [format "%s/%s at %.1f %.1f" $pin_inst $pin_term $pin_x $pin_y]
         }
     }
     close $file
@@ -742,6 +1072,7 @@ foreach item $cases {
               $name $net [llength $points] $pins [expr {1000 * $drop}] $where $percent $limit(power_factor)]
     if {$percent > [dict get $worst_drop $net]} {
         dict set worst_drop $net $percent
+        dict set worst_volts $net $drop
         dict set worst_where $net "$name $where"
     }
 
@@ -761,18 +1092,24 @@ foreach item $cases {
 # Verdicts
 # ============================================================================
 foreach net {VDD VSS} {
-    verdict [expr {[dict get $worst_drop $net] <= $ir_limit}] \
-        [format "%s: %s static drop %.3f %% at %.2f x (%s), at most %.2f %%" \
-             $label $net [dict get $worst_drop $net] $limit(power_factor) [dict get $worst_where $net] $ir_limit]
+    set percent [dict get $worst_drop $net]
+    set ok [expr {$percent <= $ir_limit}]
+    verdict $ok [format "%s: %s static drop %.3f %% of %.2f V at %.2f x (%s), at most %.2f %%" \
+                     $label $net $percent $supply_volts $limit(power_factor) [dict get $worst_where $net] $ir_limit]
+    record drop $net [format %.4f $percent] [format %.3f [expr {1000 * [dict get $worst_volts $net]}]] \
+        $ir_limit [expr {$ok ? "PASS" : "FAIL"}] [dict get $worst_where $net]
 }
 
 foreach key [lsort [dict keys $em_worst]] {
     lassign [dict get $em_worst $key] share density unit line size where
     lassign [split $line ,] -> x y
-    verdict [expr {$share <= 1.0}] \
-        [format "%s: %s worst %.3f %s at %.2f x (%s at %.1f %.1f, %s), %.0f %% of half the LEF limit %s" \
-             $label $key $density $unit $limit(power_factor) $where $x $y $size [expr {100 * $share}] \
-             [dict get $current_limit [lindex $key 0]]]
+    set lef_limit [dict get $current_limit [lindex $key 0]]
+    set ok [expr {$share <= 1.0}]
+    verdict $ok [format "%s: %s worst %.3f %s at %.2f x (%s at %.1f %.1f, %s), %.0f %% of half the LEF limit %s" \
+                     $label $key $density $unit $limit(power_factor) $where $x $y $size [expr {100 * $share}] \
+                     $lef_limit]
+    record density $key solver [format %.4f $density] $unit $lef_limit [format %.4f $share] \
+        [expr {$ok ? "PASS" : "FAIL"}] [format "%s at %.1f %.1f, %s" $where $x $y $size]
 }
 puts "Links off the grid judged at their cell pin's width: $pin_links"
 puts "Links off the grid and off every cell pin, judged at minimum width: $off_pin_links"
@@ -780,4 +1117,37 @@ set layers [lsort -unique [lmap key [dict keys $em_worst] {lindex $key 0}]]
 verdict [expr {[llength $layers] > 0 && $em_faults == 0}] \
     "$label: current density judged on [llength $layers] layers with every resistor matched"
 
+# Metal1 rails bounded from the instance currents
+set rail_limit [dict get $current_limit Metal1]
+foreach net {VDD VSS} {
+    lassign [rail_bound $net] worst worst_pin rails untapped stretches off_rail
+    puts "$net: $rails Metal1 rails, $stretches stretches between taps, $untapped rails with cells and no tap"
+    if {[lindex $worst 0] < 0 || [lindex $worst_pin 0] < 0} {
+        verdict 0 "$label: $net bound on Metal1 rails found no rail with cells"
+        continue
+    }
+    lassign $worst density milliamps where width
+    set share [expr {$density / ($limit(em_share) * $rail_limit)}]
+    set ok [expr {$share <= 1.0}]
+    verdict $ok [format "%s: %s Metal1 rail bound %.3f mA/um at %.2f x (%.3f mA over %s, %.2f um wide), %.0f %% of half the LEF limit %s" \
+                     $label $net $density $limit(power_factor) $milliamps $where $width [expr {100 * $share}] $rail_limit]
+    record density "Metal1 rail bound" $net [format %.4f $density] mA/um $rail_limit [format %.4f $share] \
+        [expr {$ok ? "PASS" : "FAIL"}] [format "%s, %.3f mA, %.2f um wide" $where $milliamps $width]
+
+    lassign $worst_pin density milliamps where width
+    set share [expr {$density / ($limit(em_share) * $rail_limit)}]
+    set ok [expr {$share <= 1.0}]
+    verdict $ok [format "%s: %s Metal1 cell pin bound %.3f mA/um at %.2f x (%.3f mA into %s, %.2f um wide), %.0f %% of half the LEF limit %s" \
+                     $label $net $density $limit(power_factor) $milliamps $where $width [expr {100 * $share}] $rail_limit]
+    record density "Metal1 cell pin bound" $net [format %.4f $density] mA/um $rail_limit [format %.4f $share] \
+        [expr {$ok ? "PASS" : "FAIL"}] [format "%s, %.3f mA, %.2f um wide" $where $milliamps $width]
+    verdict [expr {[llength $off_rail] == 0}] \
+        "$label: $net every cell that draws current meets a Metal1 rail ([llength $off_rail] do not[expr {[llength $off_rail] ? ", as [lrange $off_rail 0 2]" : ""}])"
+}
+
+set status [expr {$failures == 0 && $passes > 0 ? "PASS" : "FAIL"}]
+record verdict $status $passes $failures
+set file [open $out/summary.tsv w]
+puts $file [join [linsert $summary 0 [join [list check $check $level $workload] \t]] \n]
+close $file
 finish $check

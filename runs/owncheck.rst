@@ -104,189 +104,193 @@ Total negative slack was 0 in every case. Worst paths are in
 5 IR drop and current density
 =============================
 
-The grid check solves each level on measured power. For every level and
-each of the two peak workloads, ``make check-ir`` first runs the sign-off
-command's power check alone (``--only power -j 3``) on the named bench run,
-into ``build/owncheck/power/LEVEL_WORKLOAD``, and then loads that run's
-``power/instances.tsv`` into the solver instance by instance at 1.25 times
-its figure. Power is read at the typical corner (1.20 V), with extracted
-parasitics and without glitches. The grid checks were last run as ``make
--j 2 THREADS=2 check-power-channel check-power-top``, the two halves of
-``make check-ir``, with ``-o`` on the layouts as in section 1. Make found the
-four power runs up to date and did not run them again.
+The grid check solves each level at the slow corner on measured power. Its
+figures are from the layouts of runs P8 and T13 (partition DEF sha256
+``61cae06f721e``, top DEF ``3808f4781b2a``), which are newer than the
+layouts of the other sections, and were made with ``make check-ir
+check-em ir-em-reports`` on 3 threads, with ``-o`` on the layout files.
 
-The check stops without a verdict if the run measured another bench run or
-another layout, if its total and table disagree, or if an instance of the
-layout has no row or a row names no instance. Each partition copy is fed at the TopVia2 arrays that the top places over its
-TopMetal1 stripes (252 to 285 feeds a rail), read from the top DEF. The top
-is fed at its five taps a rail and carries each partition copy at the
-partition's measured total of the same workload, in place of the whole
-sign-off run's 24.06 mW that the top's own run counts.
+5.1 Method
+----------
 
-The power runs gave the following totals.
+For every level and each of the two peak workloads, the sign-off command's
+power check runs alone (``--only power -j 3``) on the named bench run at
+both ``typ_1p20V_25C`` and ``slow_1p08V_125C`` (``-D power_corner``), into
+``build/owncheck/power/LEVEL_WORKLOAD`` and ``LEVEL_WORKLOAD_slow``. The
+slow run includes leakage at 125 C. Each instance is given the larger of
+its two currents, power over that corner's supply, and the grid is solved
+at 1.08 V with 1.25 times that current. Drop is judged as a share of
+1.08 V. The bench runs are the make variables ``POWER_TEST_LEVEL_WORKLOAD``
+in ``checks/checks.mk``. A power run is made again when its layout, the
+sign-off configuration or the name of its bench run changes, and a grid
+when one of its runs, layouts or scripts changes.
 
-=======  ========  ================  ==========  ==========  ==============
-Level    Workload  Bench run         Run (mW)    Used (mW)   At 1.25 x (mW)
-=======  ========  ================  ==========  ==========  ==============
-channel  tracking  test=track_noisy  24.06       24.06       30.08
-channel  MBIST     test=mbist        22.93       22.93       28.66
-top      tracking  test=workload     118.49      118.49      148.11
-top      MBIST     test=mbist        118.97      114.42      143.03
-=======  ========  ================  ==========  ==========  ==============
+The check stops without a verdict if a run measured another bench run or
+another layout, if two runs share a corner or the slow run is missing, if a
+run's total and table disagree, or if an instance of the layout has no row
+or a row names no instance. The top counts each partition copy at the
+partition's run of the same workload and corner. In the runs below the
+top's own power check counted the copies at their Liberty power of 0 mW,
+as its note states (the partition's whole sign-off run in
+``build/signoff/rte_channel`` predates the partition layout), and the
+check put in the partition's figures.
 
-The top's own cells and SRAMs drew 22.23 mW in the tracking run and
-22.71 mW in the MBIST run. The tracking workload is the larger at both
-levels. In the channel's tracking run the two history SRAMs drew only
-0.036 mW together, against 7.4 mW in its MBIST run, so the Metal4 and Metal5
-straps over the SRAMs carry almost nothing in tracking.
+Wire resistance is raised to 125 C from the technology LEF's values, which
+are taken as 300 K values, by the coefficient TC1 of the SG13G2 Process
+Specification, section 2.13. The LEF's values are that document's maxima,
+so the grid is solved at the maximum resistance at 125 C. The kit gives no
+temperature coefficient for vias (neither the process specification nor
+the ITF, extraction or device files hold one), so every via is assumed to
+rise by the largest metal coefficient, 3,800 ppm/K. The resistances used
+are listed below.
 
-The static drop, worst over both nets' pins and, in the partition, over the
-four copies, is given below at 1.25 times the power used.
+=================  ===============  ================  ===================
+Layer              LEF              TC1 (ppm/K)       At 125 C
+=================  ===============  ================  ===================
+Metal1             0.135 ohm/sq     3,400             0.180 ohm/sq
+Metal2 to Metal5   0.103 ohm/sq     3,500             0.138 ohm/sq
+TopMetal1          0.021 ohm/sq     3,700             0.0286 ohm/sq
+TopMetal2          0.0145 ohm/sq    3,800             0.0199 ohm/sq
+Via1 to Via4       20 ohm a cut     3,800, assumed    27.5 ohm a cut
+TopVia1            4 ohm a cut      3,800, assumed    5.49 ohm a cut
+TopVia2            2.2 ohm a cut    3,800, assumed    3.02 ohm a cut
+=================  ===============  ================  ===================
 
-=======  ========  =============================  =============================  ========
-Level    Workload  VDD drop                       VSS drop                       Limit
-=======  ========  =============================  =============================  ========
-channel  tracking  0.119% (u_ch3 FILLER_118_850)  0.111% (u_ch0 FILLER_89_1635)  0.75%
-channel  MBIST     0.105% (u_ch1 FILLER_90_1679)  0.108% (u_ch1 _17114_)         0.75%
-top      tracking  0.789% (u_ch2 supply pin)      0.852% (FILLER_501_3120)       1.25%
-top      MBIST     0.760% (FILLER_404_3120)       0.827% (FILLER_501_3120)       1.25%
-=======  ========  =============================  =============================  ========
+5.2 Power
+---------
 
-Both levels meet their share. The worst partition and top drops add to
-0.96% on VSS, within the 2% a rail.
+The power runs gave the following figures. A top row holds the top's own
+instances and four partition copies at the partition's run of the same
+workload and corner. The current is the sum of each instance's larger
+current.
+
+=======  ========  ================  ==========  ==========  ============  ==============
+Level    Workload  Bench run         Typ (mW)    Slow (mW)   Current (mA)  At 1.25 x (mA)
+=======  ========  ================  ==========  ==========  ============  ==============
+channel  tracking  test=track_noisy  24.36       19.74       20.30         25.37
+channel  MBIST     test=mbist        23.10       18.68       19.25         24.07
+top      tracking  test=workload     119.67      96.91       99.75         124.69
+top      MBIST     test=mbist        115.12      93.04       95.94         119.93
+=======  ========  ================  ==========  ==========  ============  ==============
+
+The top's own cells and SRAMs drew 22.25 mW (typical) and 17.94 mW (slow)
+in tracking, and 22.73 and 18.33 mW in MBIST. The slow corner draws about
+0.81 times the typical power, the square of the supply ratio, because its
+leakage at 125 C is only 0.021 mW in a partition. Its current is still the
+larger for 7,149 of the partition's 57,205 instances in tracking, small
+cells of little or no activity that add 0.003 mA in all, and the typical
+current for 12,725. Tracking is the peak
+workload at both levels, as at the typical corner.
+
+5.3 Static drop
+---------------
+
+The worst drop at a cell or macro supply pin, over the four copies in the
+partition, is given below in % of 1.08 V at 1.25 times the current.
+
+=======  ========  =====================================  ====================================  ========
+Level    Workload  VDD drop                               VSS drop                              Limit
+=======  ========  =====================================  ====================================  ========
+channel  tracking  0.192% (u_ch3 FILLER_104_1135)         0.196% (u_ch2 FILLER_149_2904)        0.75%
+channel  MBIST     0.167% (u_ch3 _20666_)                 0.220% (u_ch2 FILLER_149_2904)        0.75%
+top      tracking  1.225% (FILLER_296_3046)               1.157% (u_ch1 supply pin)             1.25%
+top      MBIST     1.184% (FILLER_296_3075)               1.109% (u_ch1 supply pin)             1.25%
+=======  ========  =====================================  ====================================  ========
+
+Both levels meet their share, and the worst drops of the two levels add to
+1.417% on VDD and 1.353% on VSS in tracking, within the 2% a rail. The top's
+VDD drop takes 98% of its share, so a change to the top's grid or power
+must be solved again before it is taken.
+
+The same layouts were also solved the former way for tracking, on the
+typical run alone at 1.20 V, with the resistance at 25 C (0.6% below the
+LEF's), as the table below shows. The current hardly changes. The drop
+grows by about 1.53 times, about 1.37 from the resistance at 125 C and 1.11
+from the lower supply.
+
+=======  =====  ======================  ======================
+Level    Net    Typical, 1.20 V, 25 C   Slow, 1.08 V, 125 C
+=======  =====  ======================  ======================
+channel  VDD    0.126%                  0.192%
+channel  VSS    0.129%                  0.196%
+top      VDD    0.803%                  1.225%
+top      VSS    0.757%                  1.157%
+=======  =====  ======================  ======================
+
+5.4 Current density
+-------------------
 
 Current density is judged on every resistor of the solution against half
-of DCCURRENTDENSITY, in mA per um of width for wires and per cut for vias.
-A resistor on a supply wire, on a supply pin of the partition or an SRAM, or
-at a via array of the grid is judged at that shape's width or cut count.
+of DCCURRENTDENSITY AVERAGE, in mA per um of width for wires and per cut
+for vias. A resistor on a supply wire, on a supply pin of the partition or
+an SRAM, or at a via array is judged at that shape's width or cut count.
+The solver also joins the cells' Metal1 pin shapes to the rails and to the
+overlapping pins of the next row (pin links), each judged at the width of
+the cell pin that holds it. It can carry rail current through those links
+and writes no current between a pin and its cell, so its rail currents can
+be low.
 
-The solver also models the cells' supply pin shapes on Metal1. Its rail
-nodes lie at the x edges of the pin fingers that meet the rail. Where a
-finger of one cell overlaps, across the shared rail, a finger of the cell in
-the next row, it adds a node in each finger, at the finger's middle in y and
-at an x edge of the overlap, and joins the two to each other and to the rail
-nodes. These pin links lie on no shape of the grid. Each is judged at the
-width of the cell pin shape that holds it, or, where it joins the fingers of
-two cells, at the narrower of the two. The pin shapes are read from the cell
-LEF, placed by each instance's origin and orientation, and looked up among
-the instances whose outline, taken 1 um wider, holds an end of the link. A
-link that no cell pin holds is judged at the layer's minimum width (0.16 um
-on Metal1), as every link was before, and is reported as an item of its own.
-The links were judged as follows, summed over both nets and, in the
-partition, over the four copies.
+Two bounds from the instance currents cover that. Each Metal1 rail is cut
+at the vias that tap it from Metal2, and every cell whose supply pin meets
+a stretch between two taps is taken to draw all its current through that
+stretch, a cell that spans a tap counting on both sides. Each cell's whole
+current is also taken through its narrowest Metal1 supply pin shape. Every
+cell that draws current must meet a rail. The worst share of half the
+limit on each layer is given below, over both workloads.
 
-=======  ========  ==================  ==================
-Level    Workload  At the pin's width  At minimum width
-=======  ========  ==================  ==================
-channel  tracking  87,672              0
-channel  MBIST     87,672              0
-top      tracking  23,402              0
-top      MBIST     23,402              0
-=======  ========  ==================  ==================
+=========================  ==========  ==========
+Layer or class             Channel     Top
+=========================  ==========  ==========
+Metal1 rails, solved       34%         51%
+Metal1 rails, bound        62%         51%
+Metal1 pin links, solved   58%         54%
+Metal1 cell pins, bound    27%         61%
+Metal4                     2%          20%
+Metal5                     2%          14%
+TopMetal1                  1%          20%
+TopMetal2                  n/a         11%
+Via1 to Via4               8%          28%
+TopVia1                    6%          8%
+TopVia2                    n/a         4%
+=========================  ==========  ==========
 
-A traced run of the top's tracking case found 16,555 of its links within one
-pin shape and 6,847 joining the fingers of two cells. The top's check took
-1 min 41 s with the lookup and 1 min 43 s without it.
+The partition's worst rail stretch is the VDD rail at y = 400.68 um between
+the taps at x = 478.40 and 577.27 um, where 57 cells draw 0.135 mA at 1.25
+times, against the solver's 34% for the same rail. At the top the worst
+stretch runs from the west end of a 23.6 um piece of VSS rail at y =
+181.44 um to its one tap at x = 1969.84 um. There all current flows one
+way, and the bound and the solved current agree at 51%. The worst cell pin is ``clkbuf_0_clk_smp_quarter2``, a
+``sg13g2_buf_16`` of the top drawing 0.079 mA at 1.25 times through a
+0.26 um finger.
 
-The table gives the worst share of half the limit on each layer.
+5.5 Reports
+-----------
 
-=================  ==========  ==========  ==========  ==========
-Layer              Channel     Channel     Top         Top
-                   tracking    MBIST       tracking    MBIST
-=================  ==========  ==========  ==========  ==========
-Metal1 rails       36%         42%         46%         46%
-Metal1 pin links   46%         43%         75%         75%
-Metal4             0%          2%          18%         17%
-Metal5             0%          3%          16%         15%
-TopMetal1          1%          1%          19%         18%
-TopMetal2          n/a         n/a         10%         10%
-Via1 to Via4       8%          7%          27%         24%
-TopVia1            5%          5%          8%          7%
-TopVia2            n/a         n/a         4%          3%
-=================  ==========  ==========  ==========  ==========
+``make ir-em-reports`` writes ``ir_em_channel.txt``, ``ir_em_top.txt`` and
+``ir_em_block.txt`` into ``build/owncheck/reports/`` with
+``checks/ir_em_report.py``, from the summaries that the grid check writes
+beside its voltage and current files in ``build/owncheck/grid/``. Each
+report gives the layout and its hash, the solve corner, the currents and
+powers of both workloads with the peak marked, the resistances, the drop of
+each rail and the worst segment of each layer and via class. The block
+report adds the two levels' drops. It fails if any report holds a FAIL.
+Excerpts of the reports above are in ``runs/excerpts/ir_em_channel.txt``,
+``ir_em_top.txt`` and ``ir_em_block.txt``.
 
-The worst items lie at the places below, in um from the origin of the
-partition or of the top.
-
-=======  ========  ================  ======================================
-Level    Workload  Worst item        Place
-=======  ========  ================  ======================================
-channel  tracking  pin link, 46%     u_ch1 VSS at 227.8, 328.9
-channel  MBIST     pin link, 43%     u_ch0 VSS at 542.7, 344.0
-top      tracking  pin link, 75%     VSS at 1544.2, 1904.6
-top      MBIST     pin link, 75%     VSS at 1544.2, 1904.6
-=======  ========  ================  ======================================
-
-Both levels passed every item in both workloads. The top's worst link is the
-one that failed at 122% when every link was judged at minimum width:
-
-.. code-block:: text
-
-   PASS  tracking 118.49 mW: Metal1 pin links worst 0.377 mA/um at 1.25 x (top VSS at 1544.2 1904.6, 0.26 um wide), 75 % of half the LEF limit 1
-   PASS  mbist 114.42 mW: Metal1 pin links worst 0.376 mA/um at 1.25 x (top VSS at 1544.2 1904.6, 0.26 um wide), 75 % of half the LEF limit 1
-
-That link runs from 1544.20, 1904.63 to 1544.43, 1905.56 and carries 98 uA
-at 1.25 times the power. It joins two VSS fingers that overlap across the
-VSS rail at y = 1905.12, as the table below shows.
-
-==================  ==============  ================  ======  =====================  ===============================
-Instance            Cell            Origin (um)       Orient  LEF VSS rect           Placed (um)
-==================  ==============  ================  ======  =====================  ===============================
-clk_smp_gate_feed0  sg13g2_buf_8    1538.40, 1901.34  FS      5.77 -0.22 6.03 1.21   1544.17 1903.91 1544.43 1905.34
-_24461_             sg13g2_a22oi_1  1541.76, 1905.12  N       2.44 -0.22 2.70 1.10   1544.20 1904.90 1544.46 1906.22
-==================  ==============  ================  ======  =====================  ===============================
-
-The link's first node lies at the middle of the buffer's finger (y =
-1904.625), the second at the middle of ``_24461_``'s finger (y = 1905.56),
-and their x coordinates are the edges of the fingers' overlap. Both fingers
-are 0.26 um wide, so the link is judged at 0.26 um. The buffer's finger at
-x = 1542.13 and ``_24461_``'s other finger form a second such link nearby,
-and ``clk_smp_gate_feed1``'s east finger forms a third with a finger of the
-flop ``u_meas_collect.local_data[120]$_DFFE_PP0P_`` at x = 1537.45.
-
-The current file lists no resistor between a pin's nodes and its instance,
-so the 98 uA start at the link's first node without a listed source. The
-currents balance only through the buffer's pin: 72.8 uA arrive along the
-rail from the west and end at 1539.07, 1905.12, the buffer pin's first node
-on the rail, and the 98 uA leave at the link. The difference, 25 uA, is the
-buffer's own current at 1.25 times its 24.07 uW. The solver thus carries
-rail current through the cell's pin and across the link, while its rail
-resistors between those nodes carry less than 0.3 uA. In the layout this
-current flows in the 0.44 um rail, where it would take 45% of half the
-limit, so the judgement at the finger's width still overstates it.
-
-A fail case (``pin_link`` in ``make check-fail-cases``) adds 0.2 mW to
-``clkbuf_10_0_0_clk`` in the partition's tracking run. It fails the pin link
-beside that buffer at its real width while the rails (88%) and the drop
-(0.22%) pass:
-
-.. code-block:: text
-
-   FAIL  tracking 24.26 mW: Metal1 pin links worst 0.583 mA/um at 1.25 x (u_ch0 VSS at 1209.6 261.1, 0.26 um wide), 117 % of half the LEF limit 1
-
-Some things were not checked. The width of a pin link is the narrower side
-of its pin rectangle, not the metal across the link's direction, and only
-pin shapes on the link's own layer count. The current between a pin's nodes
-and its instance is not in the solver's file and is not judged. No link fell
-back to the minimum width in the runs above or in the fail cases. That path
-was seen only in a trial on the ``pin_link`` input with the buffer left out
-of the index, where 4 links were reported as ``Metal1 links off cell pins``
-at 0.16 um (190%).
-
-The runs are in ``build/owncheck/power/`` and the solver's voltage and
-current files in ``build/owncheck/grid/``. The top's DEF was written again
-while its power runs were going. Its hash still matched the one that both
-runs read, so the check accepted them. The top's runs took the partition's
-figure from the whole sign-off run in ``build/signoff/rte_channel``, whose
-verdict was PASS.
+The four partition runs and the four top runs each took about three
+minutes, the partition's grid check about four and a half minutes and the
+top's about two and a half.
 
 6 Checks seen to fail
 =====================
 
 ``make check-fail-cases`` runs each check on a broken copy of its input in
 ``build/owncheck/bad/`` and passes only if the check fails with the
-expected line. All eleven did. The four power cases start from the
-partition's tracking run and solve one copy, ``u_ch0``.
+expected line. The six grid cases start from the partition's tracking
+runs, alter the typical one and solve one copy, ``u_ch0``, and two more
+feed the report generator. These eight were run on the layouts of section
+5, with the folders moved by ``OWNCHECK_DIR``, and all failed as they
+should. The other seven cases are as recorded in the run of section 1.
 
 .. code-block:: text
 
@@ -307,16 +311,31 @@ partition's tracking run and solve one copy, ``u_ch0``.
    FAIL  func slow setup worst slack -1.394 ns, total -651.052 ns, at least 0
 
    one clock buffer's power raised by 5 mW, with the report's total to match
-   FAIL  tracking 29.06 mW: VDD static drop 3.247 % at 1.25 x (u_ch0 clkbuf_0__00179_/VDD), at most 0.75 %
+   FAIL  tracking 24.47 mA: VDD static drop 3.918 % of 1.08 V at 1.25 x (u_ch0 _28470_/VDD at 679.9 370.1), at most 0.75 %
 
-   0.2 mW added to one clock buffer, with the report's total to match
-   FAIL  tracking 24.26 mW: Metal1 pin links worst 0.583 mA/um at 1.25 x (u_ch0 VSS at 1209.6 261.1, 0.26 um wide), 117 % of half the LEF limit 1
+   0.5 mW added to one clock buffer, which also fails the solved rail (169%)
+   and both bounds
+   FAIL  tracking 20.72 mA: Metal1 pin links worst 0.728 mA/um at 1.25 x (u_ch0 VSS at 883.0 185.7, 0.25 um wide), 146 % of half the LEF limit 1
 
-   the run's instance table missing
+   0.25 mW shared by the 24 cells of one row between two via stacks of a
+   VDD rail (rail_load), while the drop (0.285%), the solved rail (79%),
+   the pin links (77%) and the cell pins (27%) pass
+   FAIL  tracking 20.51 mA: VDD Metal1 rail bound 0.678 mA/um at 1.25 x (0.298 mA over VDD rail y 355.32, x 680.00 to 778.88, 54 cells, 0.44 um wide), 136 % of half the LEF limit 1
+
+   the report made from the rail_load case's summary
+   FAIL  ir_em_report: build/owncheck/bad/ir_em/ir_em_channel.txt
+
+   the report made from that summary cut after five rows
+   FAIL  ir_em_report: cannot run, build/owncheck/bad/cut_summary.tsv has no 'solve' row, so the grid check did not finish
+
+   the typical run's instance table missing
    FAIL  power_grid_channel_tracking: cannot run, instance power table build/owncheck/bad/no_table/power/instances.tsv does not exist
 
-   the first row of the instance table renamed
+   the first row of the typical run's table renamed
    FAIL  power_grid_channel_tracking: cannot run, 1 instances of the layout have no row in build/owncheck/bad/renamed_row/power/instances.tsv, as FILLER_0_0
+
+   the slow run left out
+   FAIL  power_grid_channel_tracking: cannot run, no run at slow_1p08V_125C among build/owncheck/power/channel_tracking
 
    a parasitics file that does not exist
    FAIL  timing_flat_func_slow: cannot run, parasitics build/owncheck/bad/none.spef does not exist
@@ -331,8 +350,26 @@ build/top/final.def does not exist``.
 - In the partition's tracking run the history SRAMs draw 0.036 mW in all.
   Whether ``test=track_noisy`` writes them as often as the power plan's
   tracking workload assumes was not checked.
-- Power comes from the typical corner without glitches, and the drop is
-  solved at 1.20 V only. No other corner was run.
+- Power leaves glitches out.
+- The fast corner (1.32 V, -40 C) was not run. Its switching current
+  would be about 1.1 times the typical one, since current follows the
+  supply, but at -40 C, where neither the drop (cold wires, higher supply)
+  nor wear-out is at its worst. The kit has no Liberty corner of a fast
+  process at high temperature.
+- The top's VDD drop in tracking is 1.225% against its share of 1.25%.
+- The kit gives no temperature coefficient for vias, and every via is
+  assumed to rise as TopMetal2 does.
+- The technology LEF's DC limits are those of the process specification,
+  section 2.15, for 11 years at 105 C. The product's 15 years at 125 C
+  are covered only by the 50% share of the design specification, with no
+  further derating.
+- The partition and the top are solved apart, each SRAM and, at the top,
+  each partition copy as an abstract drawing its current at its supply
+  pins. The drops of the two levels are added at their worst points, which
+  need not lie over each other.
+- The rail bound counts only cells whose Metal1 supply pins meet a
+  horizontal Metal1 supply wire, and cuts rails only at vias from Metal1.
+  No cell fell outside it in these runs.
 - One nominal extraction serves both corners. Sign-off scales capacitance
   for the slow and fast corners, so its slack will differ a little.
 - In the top SPEF, 481 coupling entries name nodes of the nets
