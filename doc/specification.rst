@@ -424,11 +424,12 @@ diodes at the partitions' sample pins, under one VDD and one VSS
 TopMetal1 stripe.
 
 The outline of a partition is a 2:1 rectangle at 52% utilization, counting
-the routed partition's cells and both SRAMs over the core. It was sized
-from the routed netlist of the frozen RTL: 328,555 um2 of cells and
-186,361 um2 of SRAM need a core of 990,223 um2, which on the 3.78 um row
-and 0.48 um site grid gives an outline of 1,416.48 x 710.64 um (186 rows)
-with a 3.84 um and 3.78 um core inset. The two SRAMs lie at the east end,
+the routed partition's cells and both SRAMs over the core, within half a
+point. It was sized from the routed netlist of the frozen RTL on the
+3.78 um row and 0.48 um site grid, with a core inset of 3.84 um and
+3.78 um: 186 rows give an outline of exactly 1,421.28 x 710.64 um, in
+whose core of 993,874 um2 the 330,796 um2 of cells and 186,361 um2 of SRAM
+of run P8 fill 52.03%. The two SRAMs lie at the east end,
 one along the north edge (R0, pins facing south) and one along the south
 edge (MX, pins facing north), leaving a logic band of about 430 um between
 them. The east-edge pins lie in that band, with the clock pin at its
@@ -469,16 +470,16 @@ TopMetal1. The top routes up to TopMetal1, and TopMetal2 carries power.
 -------------------
 
 The RTL is frozen, and with it the outlines below. The partition outline
-was derived from the first synthesized area with scan flops at 52%
-utilization, and the die from four partitions, three channels, the west
-margin and the 520 um top column. A later RTL change needs a reason from
-a report, a review or a failing test.
+is the 52% outline of section 7, and the die holds four partitions, three
+channels of 20.16 um, the 30.24 um west margin, north and south margins of
+at least 40 um and the 522.48 um top column. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ==========================  ======================  ==============
 Outline                     Width x height (um)     Area (mm2)
 ==========================  ======================  ==============
-partition ``rte_channel``   1,459.20 x 729.54       1.065
-die ``rte_top``             2,009.76 x 3,061.80     6.153
+partition ``rte_channel``   1,421.28 x 710.64       1.010
+die ``rte_top``             1,974.24 x 2,986.20     5.895
 ==========================  ======================  ==============
 
 8 Clocking

@@ -110,7 +110,10 @@ set pin_spacing_tracks     4
 set strap_tm2_width        12.0
 set strap_tm2_pitch        40.0
 
-set stripe_tm1_width        8.0
+# Current reaches mid-height only along the column's TopMetal1 stripes, which
+# set most of the drop: at 8 um the slow corner's peak left 2% of the top's
+# share in hand, so they are 10 um wide
+set stripe_tm1_width       10.0
 set stripe_tm1_pitch       30.0
 # The first VDD stripe and the VSS stripe after it lie in the west margin
 set stripe_tm1_offset       1.0
