@@ -95,6 +95,7 @@ include tests/mbist.mk
 include checks/checks.mk
 include checks/antenna.mk
 include flow/handoff.mk
+include checks/handoff.mk
 
 # ============================================================================
 # Synthesis

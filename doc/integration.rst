@@ -10,139 +10,438 @@ Dikdik-RTE integration notes
 ========
 
 ``rte_top`` goes to chip integration as one hard block in IHP SG13G2. It
-holds the four channel partitions (``u_ch0`` to ``u_ch3``), the two tag
-SRAMs and the top logic, and measures 2009.76 x 3061.80 um. It is fed on
-TopMetal2 from the die's north and south edges, and its signal pins lie on
-the west, east and south edges. Ports and their timing are given in the
-interface specification, section 2, and in the design specification,
-section 6.
+holds the four channel partitions ``u_ch0`` to ``u_ch3`` (one hardened
+``rte_channel``, placed four times), the two tag SRAMs and the top logic.
+The block measures 1,974.24 x 2,986.20 um and the partition 1,421.28 x
+710.64 um. ``clk_smp`` (7.518 ns, 133 MHz) clocks the samples, the channels
+and nearly all top logic, and ``clk_reg`` (25.0 ns, 40 MHz) clocks the
+register port. The two clocks are asynchronous. Ports and register maps are
+given in the interface specification, sections 2 to 7, and the timing
+budgets in the design specification, section 6.
 
-2 Hand-off views
-================
+Every figure below names the make target that produced it. Unless its
+section says otherwise, a figure was measured on the layouts of runs P8 and
+T13 at the frozen outline, before the final runs, and the same target gives
+the final one. A table entry that reads *final run* has no measurement yet
+and is filled from the named target after the final runs.
 
-2.1 Files
----------
+2 Ports and budgets
+===================
 
-The views are written from the routed and filled database of the top by
-``make handoff``, which collects them in one folder. The files are listed
-below.
+2.1 Pin edges
+-------------
 
-==============================  =================================================================
-File                            Content
-==============================  =================================================================
-``rte_top.gds``                 whole layout, with the partitions, SRAMs and the kit's cells in it
-``rte_top.lef``                 abstract: outline, pins, supply taps, blockages, antenna data
-``rte_top_<corner>.lib``        timing model of the block at one corner, in the ``func`` mode
-``rte_top_<corner>.spef``       extracted parasitics of the top's nets, with couplings
-``rte_top.v``                   routed netlist, with the partitions as black boxes
-``rte_channel.gds``             layout of the channel partition
-``rte_channel.lef``             abstract of the channel partition
-``rte_channel_<corner>.lib``    timing model of the channel partition at one corner
-``rte_top.func.sdc``            constraints of the ``func`` mode
-``rte_top.shift.sdc``           constraints of the scan ``shift`` mode
-``rte_channel.v``                routed netlist of the channel partition
-``rte_channel.spef``             extracted parasitics of the channel partition
-==============================  =================================================================
+The signal pins are listed below by edge (``make handoff``, from
+``rte_top.lef``). Pins on the east and west edges are 0.72 x 0.20 um on
+Metal3, and pins on the south edge 0.20 x 0.72 um on Metal2. The north edge
+has no signal pins. Positions are measured from the block's lower left
+corner.
 
-Each timing model and SPEF file was written in a session that loaded its
-own corner alone. With several corners loaded, the faster models take the
-slow corner's clock-to-output and hide hold misses. The models were
-written from the ``func`` SDC without its ``set_driving_cell`` lines, so
-that no driver of the block's own constraints is counted into their arcs.
+=====  ======  =============================================  ====================
+Edge   Layer   Ports                                          Position (um)
+=====  ======  =============================================  ====================
+west   Metal3  ``smp_ch0_*``                                  y 2653.6 to 2687.2
+west   Metal3  ``smp_ch1_*``                                  y 1922.8 to 1956.4
+west   Metal3  ``smp_ch2_*``                                  y 1192.0 to 1225.6
+west   Metal3  ``smp_ch3_*``                                  y 461.2 to 494.8
+east   Metal3  ``clk_smp``                                    y 1493.1
+east   Metal3  ``test_mode``, ``scan_en``, ``rst_smp_n``      y 1374.7 to 1378.0
+east   Metal3  ``rmt_*``, ``res_*``                           y 96.2 to 317.9
+east   Metal3  ``scan_in[38:0]``, ``scan_out[38:0]``          y 338.1 to 2560.7
+south  Metal2  ``clk_reg``, ``rst_reg_n``, ``reg_*``          x 1497.1 to 1658.4
+south  Metal2  ``scan_in[39]``, ``scan_out[39]``              x 1464.5 and 1790.9
+=====  ======  =============================================  ====================
 
-2.2 Corners
+2.2 Budgets
 -----------
 
-The corners are listed below. The tag SRAM has no -40 C view, so its
--55 C view stands in at the fast corner.
+The port budgets are listed below. Each delay counts from the clock's
+arrival at one register of the block, the one nearest the mean arrival,
+which the hand-off SDC names with ``-reference_pin``.
 
-=========  =======  ===========  ==============================  ===================================
-Corner     Supply   Temperature  Standard cells                  Tag SRAM
-=========  =======  ===========  ==============================  ===================================
-slow       1.08 V   125 C        sg13g2_stdcell_slow_1p08V_125C  RM_IHPSG13_1P_256x32 slow_1p08V_125C
-typical    1.20 V   25 C         sg13g2_stdcell_typ_1p20V_25C    RM_IHPSG13_1P_256x32 typ_1p20V_25C
-fast       1.32 V   -40 C        sg13g2_stdcell_fast_1p32V_m40C  RM_IHPSG13_1P_256x32 fast_1p32V_m55C
-=========  =======  ===========  ==============================  ===================================
+====================================  ==========  ===========
+Ports                                 Input (ns)  Output (ns)
+====================================  ==========  ===========
+``smp_ch*``                           3.4
+``rmt_data``, ``rmt_valid``,          3.8
+``res_ready``
+``rmt_ready``, ``res_data``,                      3.0
+``res_valid``, ``res_last``
+``reg_*``                             11.0        11.0
+``scan_in[38:0]``, ``scan_en``,       3.759       3.759
+``test_mode``, ``scan_out[38:0]``
+``scan_in[39]``, ``scan_out[39]``     12.5        12.5
+every port in ``shift``               25.0        25.0
+====================================  ==========  ===========
 
-Inside the partitions each corner is timed by the channel's model of the
-same corner.
+Seen from the clock port, an input budget is later and an output budget
+earlier by the reference register's insertion, which is 2.492, 1.578 and
+1.070 ns for ``clk_smp`` and 0.439, 0.307 and 0.218 ns for ``clk_reg`` at
+the slow, typical and fast corners (``make check-handoff-arcs``, nominal).
+The ``func`` budgets then read as follows. An input figure is the latest
+that data may reach the pin after the clock edge at the block's clock
+port, and an output figure the setup time, before the next such edge, that
+the receiving block may take.
 
-2.3 Supply taps
----------------
+=========  ==============  ==============  ===============  ==============  ===============
+Corner     sample in       stream in       stream out       register in     register out
+=========  ==============  ==============  ===============  ==============  ===============
+slow       5.892           6.292           0.508            11.439          10.561
+typical    4.978           5.378           1.422            11.307          10.693
+fast       4.470           4.870           1.930            11.218          10.782
+=========  ==============  ==============  ===============  ==============  ===============
+
+Every input is driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` on the clock
+ports), and every output sees 10 fF. ``rst_smp_n`` and ``rst_reg_n`` carry
+no budget. Each is bounded to one period of its own clock without clock
+latency, and its hold check is dropped (section 6).
+
+3 Clocks
+========
+
+3.1 Insertion at the clock ports
+--------------------------------
+
+The insertion from each clock port to every register and SRAM clock pin,
+the partitions' included, is listed below. It is timed on the top's
+netlist with the partitions' netlist and the SPEF of both levels, with a
+0.10 ns transition at the port (``make check-handoff-arcs``,
+``work/check/rte_top_func_<corner>_insertion.txt``). Earliest, mean, latest
+and spread are nominal. The skew is the latest late arrival less the
+earliest early arrival under the SDC's 5% derates, without credit for the
+common path, so it is larger than the skew of the design specification,
+section 8, which removes that pessimism.
+
+=========  =======  =====  ========  =====  ======  ======  =====
+Clock      Corner   Sinks  Earliest  Mean   Latest  Spread  Skew
+                           (ns)      (ns)   (ns)    (ns)    (ns)
+=========  =======  =====  ========  =====  ======  ======  =====
+clk_smp    slow     13616  2.118     2.237  2.518   0.400   0.667
+clk_smp    typical  13616  1.351     1.428  1.595   0.244   0.417
+clk_smp    fast     13616  0.932     0.980  1.086   0.153   0.274
+clk_reg    slow     91     0.425     0.469  0.603   0.178   0.249
+clk_reg    typical  91     0.297     0.326  0.414   0.117   0.170
+clk_reg    fast     91     0.212     0.235  0.294   0.082   0.121
+=========  =======  =====  ========  =====  ======  ======  =====
+
+The earliest ``clk_smp`` sinks lie inside the partitions and the latest in
+the top's column. To balance with the modem and the framer, their clocks
+should reach their own registers at the mean insertion of the block's
+clock, which the budgets of section 2.2 assume. The timing models carry
+the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on each clock pin, so a clock tree builder that reads them balances the
+block without further figures.
+
+3.2 Clock pins
+--------------
+
+``clk_smp`` and ``clk_reg`` are clock pins (``USE CLOCK``) in the abstract
+and ``clock : true`` in the timing models. Inside the block ``clk_smp``
+drives an H-tree to the four partition clock pins, which are clock pins of
+the partition's abstract as well. The block needs no clock from the chip
+other than these two, and generates none.
+
+4 Supply
+========
+
+4.1 Taps
+--------
 
 The block has five VDD and five VSS taps, each a 68 x 12 um TopMetal2 pin
-at the die edge. Their centres are listed below, measured from the die's
-lower left corner.
+at the die edge. Their centres are listed below (``make handoff``, from
+``rte_top.lef``).
 
 =====  ====  ===============================  =============
 Edge   Net   Centre x (um)                    Centre y (um)
 =====  ====  ===============================  =============
-north  VDD   1534.84, 1744.84, 1954.84        3055.80
-north  VSS   1639.84, 1849.84                 3055.80
-south  VSS   1549.84, 1759.84, 1939.84        6.00
-south  VDD   1654.84, 1864.84                 6.00
+north  VDD   1504.84, 1714.84, 1924.84        2980.20
+north  VSS   1609.84, 1819.84                 2980.20
+south  VSS   1519.84, 1729.84, 1909.84        6.00
+south  VDD   1624.84, 1804.84                 6.00
 =====  ====  ===============================  =============
 
 The chip grid must feed every tap. The block's own static drop takes the
-whole 2% budget of the design specification, section 9, so the drop in
-the chip grid up to the taps comes on top of it.
+whole 2% budget of the design specification, section 9, so the drop in the
+chip grid up to the taps comes on top of it.
 
-2.4 Pin edges
+4.2 Power and current
+---------------------
+
+The power of the two peak workloads is listed below, at the typical corner
+(1.20 V, 25 C), on the routed netlist with its parasitics and the simulated
+activity of the named bench run (``make check-power-top``). The figures
+are those of run T7, on the outline before the final one, and the current
+is the power over 1.20 V, averaged over the run.
+
+============================  ===========  ============  ===================
+Workload                      Power (mW)   Current (mA)  Static drop at
+                                                         1.25 x power
+============================  ===========  ============  ===================
+tracking (``test=workload``)  118.49       98.7          0.789% VDD,
+                                                         0.852% VSS
+MBIST (``test=mbist``)        114.42       95.4          0.760% VDD,
+                                                         0.827% VSS
+both, final outline           *final run*  *final run*   *final run*
+peak within one cycle         *final run*  *final run*
+============================  ===========  ============  ===================
+
+Of the tracking power the four partitions take 4 x 24.07 mW. The current
+within a cycle has not been simulated, so the chip's decoupling must be
+sized from the averaged figure with a margin of its own.
+
+5 Test
+======
+
+5.1 Modes
+---------
+
+The modes are listed below. Each has its own SDC in the hand-off.
+
+=========  =============  ===========  =============================  ===========================
+Mode       ``test_mode``  ``scan_en``  Clocks                         Use
+=========  =============  ===========  =============================  ===========================
+``func``   0              0            7.518 ns and 25.0 ns           operation and MBIST
+``shift``  1              1            50.0 ns on both                scan shift
+=========  =============  ===========  =============================  ===========================
+
+In ``shift`` every clock gate is open and each reset synchronizer passes
+its port straight to the clears. A capture cycle runs with ``scan_en`` at 0
+and ``test_mode`` at 1. It has no SDC of its own and was not timed.
+
+5.2 Scan chains
+---------------
+
+All 13,697 flops are on 40 chains, one clock domain a chain, stitched by
+location. The chains are listed below (``make check-scan-top``, which
+traces every chain and shifts data through it).
+
+=================  ===========  =======  ==========================
+Scan bits          Clock        Chains   Flops a chain
+=================  ===========  =======  ==========================
+8k to 8k+7         ``clk_smp``  8 each   314 to 319 (partition ``u_chk``)
+32 to 38           ``clk_smp``  7        484 to 489
+39                 ``clk_reg``  1        91
+=================  ===========  =======  ==========================
+
+The longest chain sets the shift length. At 50 ns a shift of the longest
+chain of 489 flops takes 24.45 us. As the design specification, section
+10, requires, no chain ends on the first stage of a synchronizer.
+
+5.3 MBIST
+---------
+
+MBIST runs March C- on all ten SRAMs at once, at speed in the ``func``
+mode, and is started and read through the register port (interface
+specification, section 5):
+
+1. Write 1 to ``MBIST_CTRL`` (0x0020) bit 0.
+2. Poll ``STATUS`` (0x0003) until ``mbist_busy`` (bit 1) is 0.
+3. Read ``mbist_done`` (bit 2) and ``mbist_pass`` (bit 3), and
+   ``MBIST_FAIL`` (0x0021), which holds one flag an SRAM.
+4. Write 1 to the ``STATUS`` bits to clear them. A new start clears them too.
+
+``MBIST_FAIL`` bit 2k+m is history SRAM m of channel k, bit 8 the local
+tag SRAM and bit 9 the remote one. A run takes 2,574 ``clk_smp`` cycles
+(19.35 us), measured on the routed netlists of both levels
+(``make check-mbist-flat``). While it runs the correlators stop,
+``rmt_ready`` is low and local records are dropped and counted, as the
+interface specification, section 3.5, states. The tag and history contents
+are lost, and tracking resumes from the held NCO rates.
+
+6 Resets
+========
+
+``rst_smp_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Each
+partition has its own synchronizer on its ``rst_n`` pin, so the channels
+may leave reset one cycle apart. The rules below follow from the interface
+specification, section 3.
+
+- Either reset may be asserted at any time, with or without its clock. The
+  SDC bounds each reset's path to one period of its own clock without clock
+  latency, and drops its hold check.
+- The reset simulations held each reset for 64 ``clk_smp`` cycles with the
+  clocks running (``make check-reset-top``). Shorter pulses were not
+  simulated.
+- ``rst_smp_n`` alone returns every sample-domain register to its reset
+  value and empties the result FIFO, and the ``clk_reg`` side keeps its
+  state. ``rst_reg_n`` alone returns the register port to idle with
+  ``reg_ack`` low.
+- A register request may be raised in the first ``clk_reg`` cycle after
+  ``rst_reg_n`` rises. ``reg_ack`` never rises for a request while
+  ``rst_smp_n`` has been low for three or more ``clk_reg`` edges.
+- In test mode each synchronizer passes its port straight through, so the
+  release takes effect at the first clock edge, and the tester holds both
+  resets steady while shifting.
+
+7 Hand-off views
+================
+
+7.1 Files
+---------
+
+``make handoff`` writes the views into ``build/handoff``, from the final
+databases of both levels, and keeps its logs and check reports in
+``build/handoff/work``. It rebuilds a layout only where make's
+dependencies demand it. The files are listed below, where ``<mode>`` is
+``func`` or ``shift`` and ``<corner>`` is ``slow``, ``typical`` or
+``fast``.
+
+======================================  ==========================================================
+File                                    Content
+======================================  ==========================================================
+``rte_top.gds``                         whole layout, with the partitions, SRAMs and kit cells
+``rte_top.lef``                         abstract: outline, pins, supply taps, blockages, antenna
+``rte_top.v``                           routed netlist, the partitions as ``rte_channel``
+``rte_top.<mode>.sdc``                  constraints of one mode, standing alone
+``rte_top_<mode>_<corner>.lib``         timing model of the block
+``rte_top_<corner>.spef``               parasitics of the top's nets, up to the partition pins
+``rte_channel.gds``                     layout of the partition
+``rte_channel.lef``                     abstract of the partition
+``rte_channel.v``                       routed netlist of the partition
+``rte_channel.<mode>.sdc``              constraints of the partition in one mode
+``rte_channel_<mode>_<corner>.lib``     timing model of the partition
+``rte_channel_<corner>.spef``           parasitics of the partition
+======================================  ==========================================================
+
+The corners are listed below. The SRAMs have no -40 C view, so their -55 C
+view stands in at the fast corner.
+
+=========  =======  ===========  ===============================  ===================
+Corner     Supply   Temperature  Standard cells                   Wire capacitance
+=========  =======  ===========  ===============================  ===================
+slow       1.08 V   125 C        sg13g2_stdcell_slow_1p08V_125C   1.12 x extracted
+typical    1.20 V   25 C         sg13g2_stdcell_typ_1p20V_25C     1.00 x extracted
+fast       1.32 V   -40 C        sg13g2_stdcell_fast_1p32V_m40C   0.88 x extracted
+=========  =======  ===========  ===============================  ===================
+
+7.2 How the views are made
+--------------------------
+
+Each timing model is written in a session that loads its own corner alone,
+because with several corners loaded the faster models take the slow
+corner's clock-to-output. A model is written from its mode's SDC without
+the ``set_driving_cell`` lines, so that no driver is counted into its arcs.
+The top's models time the partitions by the partition's model of the same
+mode and corner. The setup and hold arcs hold the SDC's 5% derates, the
+clock-to-output and clock tree arcs are nominal and take the chip's
+derates, and no arc holds the clock uncertainty.
+
+The wires of each level are extracted once with the kit's rules, and the
+SPEF of a corner scales that capacitance by the factor in the table of
+section 7.1, as the sign-off timing does. Each model was written from the
+SPEF of its own corner.
+
+Each SDC is the mode's project SDC as the timer holds it on the final
+layout: read with the clock tree built, which names the reference register
+of every port budget, and written out with every value as a number. It
+sources no file and names no path, and the library name is left off its
+drivers so that it serves every corner.
+
+The abstracts are written from the final databases with every layer from
+Metal1 up blocked over the outline, and the clock ports are then marked as
+clock pins.
+
+7.3 Checks
+----------
+
+``make check-handoff`` checks every view once, and
+``make check-handoff-fail-cases`` runs each check on a broken view, which
+it must fail. The checks are listed below with their results.
+
+==========================  ============================================  ===========================
+Target                      Checks                                        Result
+==========================  ============================================  ===========================
+``check-handoff-layout``    each LEF's size against the GDS outline,      11 of 11 items pass
+                            every pin shape and label against the GDS,
+                            pins against the netlist's ports, the USE
+                            of each pin, and the partition's layout in
+                            full inside the top's GDS
+``check-handoff-views``     each netlist links, each SDC sources          36 of 36 items pass
+                            nothing, names no file, gives every delay
+                            as a number, names every port and is read
+                            against the netlist with no warning, each
+                            SPEF annotates every loaded net, and each
+                            model has the netlist's ports and its
+                            corner
+``check-handoff-arcs``      each model's port slacks against flat         12 of 12 models pass; the
+                            timing of the same level, at its mode and     partition's within 2 ps,
+                            corner                                        the top's within 34 ps
+==========================  ============================================  ===========================
+
+The arc check times every port of the model and of the flat netlist under
+the same conditions: the mode SDC without its port timing, every port
+delay 0 on the port's own clock, a 0.10 ns transition on every input and
+10 fF on every output. The flat side of the top reads the top's netlist and
+SPEF with the partition's netlist and SPEF in each of the four copies, in
+the timer that sign-off uses. The worst setup and hold slack through each
+port must agree within 10 ps plus 2% of the size of the flat path, its
+data arrival plus its capture clock delay. Half of that share is for the
+model itself: the interpolation of its tables at the test transition and
+load, the partitions' models inside the top's model, and the reduction of
+each port's paths to one arc. The other half is for the delay calculation
+of the layout tool's timer, which wrote the models. On the enable net of
+``rmt_valid`` (0.2 pF, 0.3 to 0.5 ns slews) the two timers differ by
+34 ps at the slow corner, 0.9% of that path (49 ps, 1.2%, on an earlier
+layout at the same outline, where the layout tool's own flat timing gave
+the model's slack to 0.1 ps). The slow model of the
+partition, timed against the typical corner, misses at 392 of 394 ports by
+up to 1.49 ns, and a model that counted the clock uncertainty would miss
+by 0.22 ns on every input.
+
+The resets are reported and not judged, because their bound ignores the
+clock latency, which a model's arc cannot (section 8).
+
+Each check was seen to fail on a broken view (``make
+check-handoff-fail-cases``): a pin moved by one track in the abstract, the
+clock pin written as a signal, the top's GDS with the partition cell left
+empty, a misspelt port in the SDC, the sign-off command's SDC file sourced
+again, a port delay left as an expression, one net taken out of the SPEF,
+the slow model under the fast one's name, and the slow model relabelled as
+the typical one and timed against the typical corner.
+
+7.4 Estimates
 -------------
 
-The signal pins are listed below by edge. Pins on the east and west edges
-are 0.72 x 0.20 um on Metal3, and pins on the south edge 0.20 x 0.72 um on
-Metal2. The north edge has no signal pins.
+The timing, power and MBIST figures are estimates, not measurements of
+silicon. Insertion, slack and model accuracy come from extraction and the
+kit's Liberty. Power and current come from simulated activity at the
+typical corner, and the MBIST time from a simulation of the routed
+netlists without delays. The budgets of section 2.2 are the
+specification's, not measurements.
 
-=====  ======  ===============================================  =====================
-Edge   Layer   Ports                                            Position (um)
-=====  ======  ===============================================  =====================
-west   Metal3  ``smp_chN_i``, ``smp_chN_q``                     y 476 to 2757
-east   Metal3  ``clk_smp``                                      y 1530.9
-east   Metal3  ``rst_smp_n``, ``scan_en``, ``test_mode``        y 1411 to 1415
-east   Metal3  ``rmt_*``, ``res_*``                             y 96 to 318
-east   Metal3  ``scan_in[38:0]``, ``scan_out[38:0]``            y 338 to 2805
-south  Metal2  ``clk_reg``, ``rst_reg_n``, ``reg_*``            x 1506 to 1669
-south  Metal2  ``scan_in[39]``, ``scan_out[39]``                x 1502.9 and 1827.4
-=====  ======  ===============================================  =====================
-
-The sample pins of each link lie beside its own partition, ``smp_ch0_*``
-at the north end and ``smp_ch3_*`` at the south end. The abstract gives
-the exact place of every pin.
-
-2.5 Limits of the views
------------------------
+8 Known limits
+==============
 
 The views leave out the following, which the integrator must cover by
 other means.
 
 - The timing models have no power groups, neither internal nor leakage
   power. They name the supply pins VDD and VSS only.
-- The models cover the ``func`` mode alone. ``test_mode`` and ``scan_en``
-  carry no arcs there, because the mode holds them at 0. The ``shift``
-  mode must be timed on the netlist with the SPEF, the shift SDC and the
-  partitions' models.
-- The model writer leaves out exceptions with ``-through`` or ``-to``. In
-  the ``func`` SDC those are the bounds between ``clk_smp`` and
-  ``clk_reg`` registers, and no port arc crosses between the two clocks.
-  The resets carry a setup arc and no hold arc, because their hold check
-  is dropped.
-- The extraction rules of the kit hold one process model, so the three
-  SPEF files carry the same resistance and capacitance and differ only in
-  the sixth significant digit. The eight nets on the partitions'
-  ``ms_data[63:62]`` outputs have no load and no wire, and have no entry.
-- The top's SPEF and netlist stop at the partition pins. Flat timing
-  reads them with ``rte_channel.v`` and ``rte_channel.spef`` for each of
-  the four copies.
-- The netlist has no supply connections and no fill cells. It holds the
+- The models leave out exceptions with ``-through`` or ``-to``. In the
+  ``func`` SDC those are the bounds between ``clk_smp`` and ``clk_reg``
+  registers, and no port arc crosses between the two clocks.
+- A reset's model arc counts the clock insertion, while the SDC bounds the
+  reset without clock latency. Against that bound the model is therefore
+  optimistic, at the slow corner by 1.99 ns for ``rst_smp_n``, 0.40 ns for
+  ``rst_reg_n`` and 1.44 ns for the partition's ``rst_n``
+  (``make check-handoff-arcs``). The resets carry a setup arc and no hold
+  arc. A chip that bounds its resets as the SDC does must time them on the
+  netlist.
+- The model of the block holds the derates in its checks. A chip that
+  applies its own derates with ``-cell_check`` counts them twice.
+- The SPEF of a corner scales the capacitance of one extraction. The
+  resistance is the same at every corner.
+- The SPEF of each level stops at its own pins. Flat timing reads the
+  top's SPEF with ``rte_channel_<corner>.spef`` under each of the four
+  partition instances. Eight buffers a level have no load and no net, and
+  no SPEF entry.
+- The netlists have no supply connections and no fill cells. They hold the
   antenna diodes.
-- The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+- The abstracts block every layer from Metal1 to TopMetal2 over the whole
   outline, so no chip route may cross the block.
 - The GDS holds no metal fill and no seal ring. Its pin shapes are on
   datatype 2 with their labels on datatype 25.
-- Both SDC files source the sign-off command's SDC helper
-  (``/opt/signoff/sdc.tcl``), which sets each port budget from the clock
-  tree's mean arrival. It is installed with that command and is not part
-  of the hand-off. The budgets count from the mean arrival only if
-  ``::clock_tree_built`` is 1 when the SDC is read, and they constrain the
-  block's own netlist, not its model.
+- The SDC's port budgets count from a named register inside the block. A
+  timer that reads the SDC with the model instead of the netlist finds no
+  such pin, and must take the port figures of section 2.2 instead.
