@@ -198,11 +198,11 @@ set tap_buffer             sg13g2_buf_8
 set chain_buffer           sg13g2_buf_2
 set quarter_root_buffer    sg13g2_buf_8
 
-# Internal insertion of a partition at the slow corner, nominal: its view
-# gives 1.71 to 1.81 ns at a sharp edge and the partition's own record 1.78
-# to 1.84 ns, so the top's quarters aim at the middle.
-set partition_insertion    1.80
-set partition_insertion_span {1.78 1.84}
+# Internal insertion of a partition at the slow corner, nominal: its own
+# tree reaches its registers 1.534 to 1.607 ns after its clock pin in run
+# P8, so the top's quarters aim at the middle.
+set partition_insertion    1.57
+set partition_insertion_span {1.53 1.61}
 set chain_step_guess       0.12
 set chain_rounds           10
 
