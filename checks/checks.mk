@@ -74,9 +74,9 @@ POWER_DIR        := $(OWNCHECK_DIR)/power
 GRID_DIR         := $(OWNCHECK_DIR)/grid
 IR_EM_DIR        := $(OWNCHECK_DIR)/reports
 POWER_WORKLOADS  := tracking mbist
-POWER_TEST_channel_tracking := track_noisy
+POWER_TEST_channel_tracking := track_peak
 POWER_TEST_channel_mbist    := mbist
-POWER_TEST_top_tracking     := workload
+POWER_TEST_top_tracking     := workload_peak
 POWER_TEST_top_mbist        := mbist
 
 # Corner of each run by folder suffix; typical runs keep the plain name

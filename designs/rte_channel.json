@@ -54,7 +54,8 @@
       "+test=mbist",
       "+test=reset",
       "+test=track_clean",
-      "+test=track_noisy"
+      "+test=track_noisy",
+      "+test=track_peak"
     ]
   },
   "spec": "doc/specification.rst",

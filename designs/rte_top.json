@@ -81,7 +81,8 @@
       "+test=aging",
       "+test=mbist",
       "+test=reset_smp",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=workload_peak"
     ]
   },
   "spec": "doc/specification.rst",

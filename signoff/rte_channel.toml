@@ -8,7 +8,7 @@ design  = "designs/rte_channel.json"
 # Bench run and corner for power and drop: the larger of the power plan's
 # workloads. Another run is measured with -D workload=... -D power_corner=...
 [vars]
-workload = "test=track_noisy"
+workload = "test=track_peak"
 power_corner = "typ_1p20V_25C"
 
 # ============================================================================
