@@ -59,7 +59,10 @@ report_eco_state eco_before
 
 set round 0
 set routed 0
-while {[eco_needed] && $round < $eco_rounds} {
+# The first round always runs, since sign-off may read a load or slew just
+# over its limit that the flow reads just under; it routes only what the
+# repair with margins changed
+while {($round == 0 || [eco_needed]) && $round < $eco_rounds} {
     incr round
 
     # Unchanged cells stay where they are while the new ones are legalized

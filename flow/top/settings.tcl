@@ -250,10 +250,11 @@ set detail_route_seed      0
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# The rounds time the same scaled extraction as sign-off, so their margins
-# cover only what fill and the router's later passes change
+# The rounds time the same scaled extraction as sign-off. Still, sign-off
+# read one register-bus path 51 ps below the flow in run T16, where a NAND4
+# drives 81 fF with a 1.47 ns slew, so setup keeps 0.10 ns in hand.
 set eco_rounds          3
-set eco_setup_margin    [setting_from_env ECO_SETUP_MARGIN 0.02]
+set eco_setup_margin    [setting_from_env ECO_SETUP_MARGIN 0.10]
 set eco_hold_margin     [setting_from_env ECO_HOLD_MARGIN 0.03]
 set eco_cap_margin      5
 set eco_slew_margin     5
