@@ -2008,62 +2008,58 @@ module rte_channel_tb;
         check_equal("answers to a request taken in reset", answers, 0);
         reg_check(REG_COH_LEN, 32'd1000, "first access after the request in reset");
         reg_check(REG_CTRL, 32'd0, "CTRL after the request in reset");
+
+        capture_reset_pulses();
+    endtask
+
+    // The scan capture mode (test_mode high, scan_en low) takes the reset
+    // straight from the port, so a pulse between two edges must clear every
+    // register at once. A pulse just after a loop update must leave no aiding
+    // product behind: CODE_RATE keeps its reset value although CODE_RATE_NOM
+    // is written at once. The pulse moves one cycle a try across the update.
+    task automatic capture_reset_pulses();
+        logic [3:0] slot;
+        test_mode = 1'b1;
+        for (int delay = 0; delay < 24; delay++) begin
+            source_mode = SOURCE_CONST;
+            const_i     = 3;
+            const_q     = -2;
+            set_coh(64);
+            set_ctrl(32'h1);
+            wait_dump(1'b0, slot);
+            tick(delay);
+            channel_enabled = 1'b0;
+            ctrl_value      = '0;
+            coh_len         = 1000;
+            history_known   = 1'b0;
+            reset_pulse();
+            reg_write(REG_CODE_RATE_NOM, 32'h1357_9BDF);
+            tick(30);
+            reg_check(REG_CODE_RATE, 32'd0,
+                      $sformatf("CODE_RATE after a capture-mode reset pulse %0d cycles after a dump", delay));
+        end
+        reset_pulse();
+        check_reset_values();
+        test_mode = 1'b0;
     endtask
 
     // ========================================================================
     // Test: tracking with closed loops
     // ========================================================================
 
-    task automatic test_track(input bit noisy);
+    // Aligns the transmitted code to the replica through one record, then
+    // to the prompt tap through the correlation peak
+    task automatic align_code(output bit aligned);
         logic signed [31:0] sums_i [32];
         logic signed [31:0] sums_q [32];
         logic [3:0]         slot;
-        logic [31:0]        disc;
-        logic signed [15:0] e_c;
-        logic signed [15:0] e_p;
         record_t            record;
         real                power [32];
         real                best;
         real                others;
         int                 peak;
-        int                 e_c_limit;
-        int                 e_p_limit;
-        longint             phase_limit;
-        longint             offsets [$];
-        longint             drift;
-        logic [9:0]         epoch;
-        int                 e_c_worst;
-        int                 e_p_worst;
-        longint             offset_worst;
-        watchdog_cycles = 60000;
-        e_c_worst    = 0;
-        e_p_worst    = 0;
-        offset_worst = 0;
+        aligned = 1'b0;
 
-        e_c_limit   = noisy ? 3500 : 1000;
-        e_p_limit   = noisy ? 2500 : 1000;
-        phase_limit = noisy ? 5243 : 1500;
-
-        // Transmitted signal: carrier near 1/512 cycle a sample, code at about
-        // 0.35 chip a cycle plus the aiding of that carrier. A chip rate near
-        // a simple fraction of the sample rate would hide sub-sample code
-        // errors from the DLL until the chip edges slip by a whole sample.
-        fill_code_table(1023, 10'h3FF);
-        tx_amplitude = noisy ? 3.0 : 4.0;
-        tx_noise     = noisy ? 2.5 : 0.0;
-        tx_carr_rate = 32'h0080_0000 + (random32() & 32'hFFFF);
-        tx_code_rate = TRACK_CODE_RATE + (tx_carr_rate >> 6);
-        source_mode  = SOURCE_SIGNAL;
-
-        set_coh(500);
-        set_gains(6, 3, 6);
-        set_nominal(TRACK_CODE_RATE);
-        set_aid(32'h0000_0400);
-        set_carr_rate(tx_carr_rate + 32'd150000);
-        set_ctrl(32'h1);
-
-        // Align the transmitted code to the replica through one record, then
-        // to the prompt tap through the correlation peak
         repeat (3)
             wait_dump(1'b0, slot);
         records.delete();
@@ -2105,6 +2101,83 @@ module rte_channel_tb;
             tick(30);
             sync_dumps();
         end
+        aligned = 1'b1;
+    endtask
+
+    // Code phase of each of nine records against the transmitted code: the
+    // offset stays put while the injected delay drifts by far more
+    task automatic check_code_offsets(input longint phase_limit, output longint offset_worst,
+                                      output longint drift, output bit complete);
+        longint offsets [$];
+        offset_worst = 0;
+        drift        = 0;
+        complete     = records.size() == 9;
+        check_equal("records while tracking", records.size(), 9);
+        foreach (records[index]) begin
+            logic [39:0] difference;
+            difference = records[index].data[51:12] - records[index].tx_code[55:16];
+            offsets.push_back(longint'(signed'(difference)));
+        end
+        foreach (offsets[index])
+            if (offsets[index] - offsets[0] > offset_worst || offsets[0] - offsets[index] > offset_worst)
+                offset_worst = (offsets[index] > offsets[0]) ? offsets[index] - offsets[0] : offsets[0] - offsets[index];
+        foreach (offsets[index])
+            check_true($sformatf("record %0d code phase offset %0d within %0d of the first %0d",
+                                 index, offsets[index], phase_limit, offsets[0]),
+                       offsets[index] - offsets[0] <= phase_limit && offsets[0] - offsets[index] <= phase_limit);
+        if (complete) begin
+            drift = ((longint'(records[8].tx_code[55:16]) - longint'(records[0].tx_code[55:16])) * 65536
+                  - longint'(records[8].strobe_at - records[0].strobe_at) * longint'(TRACK_CODE_RATE)) / 65536;
+            check_true($sformatf("injected delay drifted by %0d, more than the tolerance", drift),
+                       drift > 3 * phase_limit);
+        end
+    endtask
+
+    task automatic test_track(input bit noisy);
+        logic [3:0]         slot;
+        logic [31:0]        disc;
+        logic signed [15:0] e_c;
+        logic signed [15:0] e_p;
+        bit                 aligned;
+        bit                 complete;
+        int                 e_c_limit;
+        int                 e_p_limit;
+        longint             phase_limit;
+        longint             drift;
+        logic [9:0]         epoch;
+        int                 e_c_worst;
+        int                 e_p_worst;
+        longint             offset_worst;
+        watchdog_cycles = 60000;
+        e_c_worst    = 0;
+        e_p_worst    = 0;
+        offset_worst = 0;
+
+        e_c_limit   = noisy ? 3500 : 1000;
+        e_p_limit   = noisy ? 2500 : 1000;
+        phase_limit = noisy ? 5243 : 1500;
+
+        // Transmitted signal: carrier near 1/512 cycle a sample, code at about
+        // 0.35 chip a cycle plus the aiding of that carrier. A chip rate near
+        // a simple fraction of the sample rate would hide sub-sample code
+        // errors from the DLL until the chip edges slip by a whole sample.
+        fill_code_table(1023, 10'h3FF);
+        tx_amplitude = noisy ? 3.0 : 4.0;
+        tx_noise     = noisy ? 2.5 : 0.0;
+        tx_carr_rate = 32'h0080_0000 + (random32() & 32'hFFFF);
+        tx_code_rate = TRACK_CODE_RATE + (tx_carr_rate >> 6);
+        source_mode  = SOURCE_SIGNAL;
+
+        set_coh(500);
+        set_gains(6, 3, 6);
+        set_nominal(TRACK_CODE_RATE);
+        set_aid(32'h0000_0400);
+        set_carr_rate(tx_carr_rate + 32'd150000);
+        set_ctrl(32'h1);
+
+        align_code(aligned);
+        if (!aligned)
+            return;
 
         // Close both loops and let them settle
         set_ctrl(32'h7);
@@ -2141,27 +2214,207 @@ module rte_channel_tb;
         join
         tick(RECORD_LIMIT + 2);
 
-        check_equal("records while tracking", records.size(), 9);
-        foreach (records[index]) begin
-            logic [39:0] difference;
-            difference = records[index].data[51:12] - records[index].tx_code[55:16];
-            offsets.push_back(longint'(signed'(difference)));
-        end
-        foreach (offsets[index])
-            if (offsets[index] - offsets[0] > offset_worst || offsets[0] - offsets[index] > offset_worst)
-                offset_worst = (offsets[index] > offsets[0]) ? offsets[index] - offsets[0] : offsets[0] - offsets[index];
-        foreach (offsets[index])
-            check_true($sformatf("record %0d code phase offset %0d within %0d of the first %0d",
-                                 index, offsets[index], phase_limit, offsets[0]),
-                       offsets[index] - offsets[0] <= phase_limit && offsets[0] - offsets[index] <= phase_limit);
-        if (records.size() == 9) begin
-            drift = ((longint'(records[8].tx_code[55:16]) - longint'(records[0].tx_code[55:16])) * 65536
-                  - longint'(records[8].strobe_at - records[0].strobe_at) * longint'(TRACK_CODE_RATE)) / 65536;
-            check_true($sformatf("injected delay drifted by %0d, more than the tolerance", drift),
-                       drift > 3 * phase_limit);
+        check_code_offsets(phase_limit, offset_worst, drift, complete);
+        if (complete)
             $display("locked: worst e_c %0d, worst e_p %0d, code phase offset spread %0d over a drift of %0d (2^-16 chip)",
                      e_c_worst, e_p_worst, offset_worst, drift);
+    endtask
+
+    // ========================================================================
+    // Test: tracking at the shortest coherent period
+    // ========================================================================
+
+    localparam int PEAK_COH = 64;
+
+    // The newest slot turns as the last pair is written, about TAPS/2 cycles
+    // after tap 0 closes, and the code rate follows about 20 cycles after
+    // that. Reads of DISC, CARR_RATE and CODE_RATE wait this long after the
+    // turn and must finish before the next turn, after which the following
+    // update is still 10 cycles away.
+    localparam int PEAK_READ_WAIT = 24;
+
+    typedef struct {
+        logic [3:0]  slot;
+        logic [31:0] disc;
+        logic [31:0] carr_rate;
+        logic [31:0] code_rate;
+        bit          in_time;
+    } update_read_t;
+
+    // Loop registers of consecutive dumps, each read between its own update
+    // and the next
+    task automatic read_updates(input int count, output update_read_t reads [$]);
+        update_read_t entry;
+        logic [31:0]  status;
+        reads.delete();
+        for (int dump = 0; dump < count; dump++) begin
+            wait_dump(1'b0, entry.slot);
+            tick(PEAK_READ_WAIT);
+            reg_read(REG_DISC, entry.disc);
+            reg_read(REG_CARR_RATE, entry.carr_rate);
+            reg_read(REG_CODE_RATE, entry.code_rate);
+            reg_read(REG_STATUS, status);
+            entry.in_time = status[7:4] == entry.slot;
+            reads.push_back(entry);
         end
+    endtask
+
+    typedef struct {
+        int     updates;
+        int     chained;
+        int     e_c_worst;
+        int     e_p_worst;
+        longint e_c_square;
+        longint e_p_square;
+    } lock_stats_t;
+
+    // Each read update against the history words of its own dump: DISC bit
+    // exact, CODE_RATE from its own carrier rate and code error, and
+    // CARR_RATE from that of the dump before through both gains
+    task automatic check_updates(input update_read_t reads [$], input int e_c_limit,
+                                 input int e_p_limit, inout lock_stats_t stats);
+        loop_settings_t settings;
+        loop_settings_t code_only;
+        rte_loop_filter filter;
+        epl_t           sums;
+        disc_t          expected [$];
+        logic [31:0]    carr_step;
+
+        settings  = current_settings();
+        code_only = settings;
+        code_only.carrier_closed = 1'b0;
+        filter    = new();
+
+        foreach (reads[index]) begin
+            sums = '0;
+            if (reads[index].in_time) begin
+                read_word(reads[index].slot, prompt - spacing, sums.ei, sums.eq);
+                read_word(reads[index].slot, prompt, sums.pi, sums.pq);
+                read_word(reads[index].slot, prompt + spacing, sums.li, sums.lq);
+            end
+            expected.push_back(discriminate(sums));
+        end
+
+        foreach (reads[index]) begin
+            logic signed [15:0] e_c;
+            logic signed [15:0] e_p;
+            if (!reads[index].in_time)
+                continue;
+            e_c = expected[index].e_c;
+            e_p = expected[index].e_p;
+            check_equal($sformatf("DISC of slot %0d", reads[index].slot), reads[index].disc, {e_c, e_p});
+
+            filter.write_carr_rate(reads[index].carr_rate);
+            filter.update(e_c, e_p, code_only);
+            check_equal($sformatf("CODE_RATE of slot %0d", reads[index].slot),
+                        reads[index].code_rate, filter.code_rate);
+
+            if (index > 0 && reads[index - 1].in_time && reads[index].slot == 4'(reads[index - 1].slot + 1)) begin
+                carr_step = 32'(signed'(expected[index - 1].e_p)) << settings.k1;
+                filter.integ     = reads[index - 1].carr_rate - carr_step;
+                filter.carr_rate = reads[index - 1].carr_rate;
+                filter.update(e_c, e_p, settings);
+                check_equal($sformatf("CARR_RATE of slot %0d after slot %0d", reads[index].slot,
+                                      reads[index - 1].slot), reads[index].carr_rate, filter.carr_rate);
+                stats.chained++;
+            end
+
+            check_true($sformatf("locked code error %0d within %0d", e_c, e_c_limit),
+                       e_c <= e_c_limit && e_c >= -e_c_limit);
+            check_true($sformatf("locked carrier error %0d within %0d", e_p, e_p_limit),
+                       e_p <= e_p_limit && e_p >= -e_p_limit);
+            stats.updates++;
+            stats.e_c_square += longint'(e_c) * longint'(e_c);
+            stats.e_p_square += longint'(e_p) * longint'(e_p);
+            if (e_c > stats.e_c_worst || -e_c > stats.e_c_worst)
+                stats.e_c_worst = (e_c > 0) ? e_c : -e_c;
+            if (e_p > stats.e_p_worst || -e_p > stats.e_p_worst)
+                stats.e_p_worst = (e_p > 0) ? e_p : -e_p;
+        end
+    endtask
+
+    task automatic test_track_peak();
+        update_read_t reads [$];
+        lock_stats_t  stats;
+        bit           aligned;
+        bit           complete;
+        bit           strobes_done;
+        int           e_c_limit;
+        int           e_p_limit;
+        int           e_c_rms;
+        int           e_p_rms;
+        int           rms_limit;
+        longint       phase_limit;
+        longint       drift;
+        longint       offset_worst;
+        logic [3:0]   slot;
+        logic [9:0]   epoch;
+        watchdog_cycles = 40000;
+        stats = '{default: 0};
+
+        // Per-dump noise at this period is about 1,500 rms in either error
+        e_c_limit   = 12000;
+        e_p_limit   = 7000;
+        rms_limit   = 2500;
+        phase_limit = 6000;
+
+        // The noisy tracking signal, at the shortest period with gains raised
+        // to keep each loop's correction a dump in proportion
+        fill_code_table(1023, 10'h3FF);
+        tx_amplitude = 3.0;
+        tx_noise     = 2.5;
+        tx_carr_rate = 32'h0080_0000 + (random32() & 32'hFFFF);
+        tx_code_rate = TRACK_CODE_RATE + (tx_carr_rate >> 6);
+        source_mode  = SOURCE_SIGNAL;
+
+        set_coh(PEAK_COH);
+        set_gains(8, 5, 8);
+        set_nominal(TRACK_CODE_RATE);
+        set_aid(32'h0000_0400);
+        set_carr_rate(tx_carr_rate + 32'd150000);
+        set_ctrl(32'h1);
+
+        align_code(aligned);
+        if (!aligned)
+            return;
+
+        set_ctrl(32'h7);
+        history_known = 1'b0;
+        repeat (40)
+            wait_dump(1'b0, slot);
+
+        // Locked: strobes as in the other tracking tests, and runs of eight
+        // consecutive updates checked against their dumps
+        records.delete();
+        epoch        = 10'd500;
+        strobes_done = 1'b0;
+        fork
+            begin
+                for (int index = 0; index < 9; index++) begin
+                    tick(1499);
+                    strobe(epoch);
+                    epoch = 10'(epoch + 1);
+                end
+                strobes_done = 1'b1;
+            end
+            begin
+                while (!strobes_done) begin
+                    read_updates(8, reads);
+                    check_updates(reads, e_c_limit, e_p_limit, stats);
+                end
+            end
+        join
+        tick(RECORD_LIMIT + 2);
+
+        check_code_offsets(phase_limit, offset_worst, drift, complete);
+        e_c_rms = (stats.updates > 0) ? int'($sqrt(real'(stats.e_c_square) / stats.updates)) : 0;
+        e_p_rms = (stats.updates > 0) ? int'($sqrt(real'(stats.e_p_square) / stats.updates)) : 0;
+        check_true($sformatf("%0d updates checked, %0d of them against the dump before", stats.updates, stats.chained),
+                   stats.updates >= 100 && stats.chained >= 80);
+        check_true($sformatf("code error %0d rms within %0d", e_c_rms, rms_limit), e_c_rms <= rms_limit);
+        check_true($sformatf("carrier error %0d rms within %0d", e_p_rms, rms_limit), e_p_rms <= rms_limit);
+        $display("locked at COH_LEN %0d: %0d updates (%0d chained), e_c worst %0d rms %0d, e_p worst %0d rms %0d, code phase offset spread %0d over a drift of %0d (2^-16 chip)",
+                 PEAK_COH, stats.updates, stats.chained, stats.e_c_worst, e_c_rms, stats.e_p_worst, e_p_rms, offset_worst, drift);
     endtask
 
     // ========================================================================
@@ -2197,7 +2450,7 @@ module rte_channel_tb;
         if (test_name != "regs" && test_name != "corr" && test_name != "restart"
             && test_name != "disc" && test_name != "coh64" && test_name != "meas"
             && test_name != "mbist" && test_name != "reset" && test_name != "track_clean"
-            && test_name != "track_noisy") begin
+            && test_name != "track_noisy" && test_name != "track_peak") begin
             fail({"unknown test ", test_name});
             finish_run();
         end
@@ -2271,6 +2524,14 @@ module rte_channel_tb;
         wait (started);
         if (test_name == "track_clean" || test_name == "track_noisy") begin
             test_track(test_name == "track_noisy");
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "track_peak") begin
+            test_track_peak();
             end_test();
         end
     end

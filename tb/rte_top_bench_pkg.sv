@@ -1128,7 +1128,7 @@ package rte_top_bench_pkg;
         localparam int WL_COH    = 1024;
         localparam int WL_PERIOD = 2048;
 
-        task calibrate_channel(input int k);
+        task calibrate_channel(input int k, input int coh = WL_COH);
             logic signed [31:0] i_sum;
             logic signed [31:0] q_sum;
             logic [31:0] status;
@@ -1151,16 +1151,72 @@ package rte_top_bench_pkg;
                         best_tap = t;
                     end
                 end
-                if (best > 0.4 * 7.0 * sig_amp * WL_COH) begin
+                if (best > 0.4 * 7.0 * sig_amp * coh) begin
                     sig_code[k] = sig_code[k] - 64'(longint'(p - best_tap) * longint'(sig_rate[k]));
                     return;
                 end
                 // No peak in the taps: step the signal alternately later and earlier
                 sig_code[k] = sig_code[k] + 64'(longint'((attempt % 2) ? (attempt + 1) : -(attempt + 1))
                                                 * longint'(taps - 4) * longint'(sig_rate[k]));
-                wait_cycles(2 * WL_COH + 100);
+                wait_cycles(2 * coh + 100);
             end
             fail($sformatf("channel %0d: no correlation peak found", k));
+        endtask
+
+        // Samples taken per cycle over whole coherent periods since the start counts
+        task measure_sample_rate(input int coh, input logic [31:0] sample_start [4],
+                                 input logic [31:0] dump_start [4], input longint cycle_start [4],
+                                 output real slowest);
+            logic [31:0] sample_end;
+            logic [31:0] dump_end;
+            longint      cycle_end;
+            slowest = 2.0;
+            for (int k = 0; k < 4; k++) begin
+                longint periods;
+                ch_read(k, CH_SAMPLE_COUNT, sample_end);
+                cycle_end = req_cycle;
+                ch_read(k, CH_DUMP_COUNT, dump_end);
+                periods = (cycle_end - cycle_start[k] + coh / 2) / coh;
+                if (longint'(sample_end - sample_start[k]) > cycle_end - cycle_start[k] + 4
+                    || longint'(sample_end - sample_start[k]) < cycle_end - cycle_start[k] - 4)
+                    fail($sformatf("channel %0d took %0d samples in %0d cycles", k,
+                                   sample_end - sample_start[k], cycle_end - cycle_start[k]));
+                if (longint'(dump_end - dump_start[k]) > periods + 1 || longint'(dump_end - dump_start[k]) < periods - 1)
+                    fail($sformatf("channel %0d made %0d dumps in %0d periods", k, dump_end - dump_start[k], periods));
+                if (real'((longint'(sample_end - sample_start[k]) + coh / 2) / coh) / real'(periods) < slowest)
+                    slowest = real'((longint'(sample_end - sample_start[k]) + coh / 2) / coh) / real'(periods);
+            end
+        endtask
+
+        // Discriminators against the model and the link still locked to its signal
+        task check_tracking(input int k);
+            logic [31:0] dump;
+            logic [31:0] disc;
+            logic [31:0] carr;
+            logic [31:0] code;
+            epl_t        epl;
+            disc_t       final_disc;
+            lns_t        early;
+            lns_t        prompt;
+            lns_t        late;
+            check_discriminators(k);
+            sample_loop(k, dump, disc, carr, code, epl, 1'b1);
+            early  = magnitude(epl.ei, epl.eq);
+            prompt = magnitude(epl.pi, epl.pq);
+            late   = magnitude(epl.li, epl.lq);
+            final_disc = discriminate(epl);
+            if (disc !== {final_disc.e_c, final_disc.e_p})
+                fail($sformatf("channel %0d DISC 0x%08h against model 0x%04h%04h", k, disc,
+                               final_disc.e_c, final_disc.e_p));
+            if (prompt.value < early.value || prompt.value < late.value)
+                fail($sformatf("channel %0d lost code lock: E %0d P %0d L %0d", k,
+                               early.value, prompt.value, late.value));
+            if (final_disc.e_p > 16'sd4096 || final_disc.e_p < -16'sd4096)
+                fail($sformatf("channel %0d lost carrier lock: e_p %0d", k, final_disc.e_p));
+            // The proportional term alone moves the rate by up to 4096 << K1
+            // at the e_p bound above
+            if (32'(carr - sig_carr[k]) > 32'd140000 && 32'(sig_carr[k] - carr) > 32'd140000)
+                fail($sformatf("channel %0d carrier rate %0d, signal %0d", k, carr, sig_carr[k]));
         endtask
 
         task test_workload();
@@ -1168,17 +1224,8 @@ package rte_top_bench_pkg;
             logic [31:0] sample_start [4];
             logic [31:0] dump_start   [4];
             longint      cycle_start  [4];
-            logic [31:0] sample_end;
-            logic [31:0] dump_end;
-            longint      cycle_end;
             real         slowest;
             logic [39:0] offset [4];
-            epl_t        epl;
-            logic [31:0] dump;
-            logic [31:0] disc;
-            logic [31:0] carr;
-            logic [31:0] code;
-            disc_t       final_disc;
 
             watchdog_cycles = 200000;
             read_taps();
@@ -1243,23 +1290,7 @@ package rte_top_bench_pkg;
                     send_remote(2'(k), e, code_phase(local_word[k][e]) - offset[k] - 40'(e * 700 * (k + 1)));
             end
 
-            // Samples taken per vif.cycle over whole coherent periods
-            slowest = 2.0;
-            for (int k = 0; k < 4; k++) begin
-                longint periods;
-                ch_read(k, CH_SAMPLE_COUNT, sample_end);
-                cycle_end = req_cycle;
-                ch_read(k, CH_DUMP_COUNT, dump_end);
-                periods = (cycle_end - cycle_start[k] + WL_COH / 2) / WL_COH;
-                if (longint'(sample_end - sample_start[k]) > cycle_end - cycle_start[k] + 4
-                    || longint'(sample_end - sample_start[k]) < cycle_end - cycle_start[k] - 4)
-                    fail($sformatf("channel %0d took %0d samples in %0d cycles", k,
-                                   sample_end - sample_start[k], cycle_end - cycle_start[k]));
-                if (longint'(dump_end - dump_start[k]) > periods + 1 || longint'(dump_end - dump_start[k]) < periods - 1)
-                    fail($sformatf("channel %0d made %0d dumps in %0d periods", k, dump_end - dump_start[k], periods));
-                if (real'((longint'(sample_end - sample_start[k]) + WL_COH / 2) / WL_COH) / real'(periods) < slowest)
-                    slowest = real'((longint'(sample_end - sample_start[k]) + WL_COH / 2) / WL_COH) / real'(periods);
-            end
+            measure_sample_rate(WL_COH, sample_start, dump_start, cycle_start, slowest);
             $display("FIGURE samples_per_cycle %0.4f", slowest);
             if (slowest != 1.0)
                 fail("samples lost under the workload");
@@ -1267,31 +1298,155 @@ package rte_top_bench_pkg;
             reg_write(TOP_CTRL, 32'h0000_00F0);
 
             // Every link still tracking
-            for (int k = 0; k < 4; k++) begin
-                lns_t early;
-                lns_t prompt;
-                lns_t late;
-                check_discriminators(k);
-                sample_loop(k, dump, disc, carr, code, epl, 1'b1);
-                early  = magnitude(epl.ei, epl.eq);
-                prompt = magnitude(epl.pi, epl.pq);
-                late   = magnitude(epl.li, epl.lq);
-                final_disc = discriminate(epl);
-                if (disc !== {final_disc.e_c, final_disc.e_p})
-                    fail($sformatf("channel %0d DISC 0x%08h against model 0x%04h%04h", k, disc,
-                                   final_disc.e_c, final_disc.e_p));
-                if (prompt.value < early.value || prompt.value < late.value)
-                    fail($sformatf("channel %0d lost code lock: E %0d P %0d L %0d", k,
-                                   early.value, prompt.value, late.value));
-                if (final_disc.e_p > 16'sd4096 || final_disc.e_p < -16'sd4096)
-                    fail($sformatf("channel %0d lost carrier lock: e_p %0d", k, final_disc.e_p));
-                // The proportional term alone moves the rate by up to 4096 << K1
-                // at the e_p bound above
-                if (32'(carr - sig_carr[k]) > 32'd140000 && 32'(sig_carr[k] - carr) > 32'd140000)
-                    fail($sformatf("channel %0d carrier rate %0d, signal %0d", k, carr, sig_carr[k]));
-            end
+            for (int k = 0; k < 4; k++)
+                check_tracking(k);
             settle_results("workload");
             if (sb.results_checked < 20)
+                fail($sformatf("only %0d results checked", sb.results_checked));
+        endtask
+
+        // ========================================================================
+        // Test: tracking workload at the shortest coherent period
+        // ========================================================================
+        localparam int PEAK_COH    = 64;
+        localparam int PEAK_PERIOD = 1024;
+
+        // Lock of a channel from the history words of its newest dumps, read
+        // while the loops run at the shortest period. The carrier error of one
+        // such dump is about 1,200 rms, so each reading gets a wide bound and
+        // the readings together a bound on their rms. The prompt tap must
+        // stand above both neighbours over all readings.
+        task check_history_lock(input int k, input int readings);
+            logic [31:0] status;
+            epl_t        epl;
+            disc_t       disc;
+            longint      started;
+            real         early;
+            real         prompt;
+            real         late;
+            real         square;
+            int          p;
+            int          s;
+            p      = int'(ch_epl[k][4:0]);
+            s      = int'(ch_epl[k][9:8]);
+            early  = 0.0;
+            prompt = 0.0;
+            late   = 0.0;
+            square = 0.0;
+            for (int n = 0; n < readings; n++) begin
+                ch_read(k, CH_STATUS, status);
+                started = req_cycle;
+                history_word(k, int'(status[7:4]), p - s, epl.ei, epl.eq);
+                history_word(k, int'(status[7:4]), p, epl.pi, epl.pq);
+                history_word(k, int'(status[7:4]), p + s, epl.li, epl.lq);
+                // Sixteen dumps later the slot is written again
+                if (ack_cycle - started > 15 * longint'(ch_coh[k]))
+                    fail($sformatf("channel %0d: history words of slot %0d read too late", k, status[7:4]));
+                disc = discriminate(epl);
+                if (disc.e_p > 16'sd6144 || disc.e_p < -16'sd6144)
+                    fail($sformatf("channel %0d lost carrier lock at COH_LEN %0d: e_p %0d", k, ch_coh[k], disc.e_p));
+                square += real'(disc.e_p) * real'(disc.e_p);
+                if (disc.e_c > 16'sd8192 || disc.e_c < -16'sd8192)
+                    fail($sformatf("channel %0d lost code lock at COH_LEN %0d: e_c %0d", k, ch_coh[k], disc.e_c));
+                early  += $sqrt(real'(epl.ei) * real'(epl.ei) + real'(epl.eq) * real'(epl.eq));
+                prompt += $sqrt(real'(epl.pi) * real'(epl.pi) + real'(epl.pq) * real'(epl.pq));
+                late   += $sqrt(real'(epl.li) * real'(epl.li) + real'(epl.lq) * real'(epl.lq));
+            end
+            if ($sqrt(square / readings) > 3000.0)
+                fail($sformatf("channel %0d lost carrier lock at COH_LEN %0d: e_p %0.0f rms over %0d dumps",
+                               k, ch_coh[k], $sqrt(square / readings), readings));
+            if (prompt < early || prompt < late)
+                fail($sformatf("channel %0d lost code lock at COH_LEN %0d: E %0.0f P %0.0f L %0.0f over %0d dumps",
+                               k, ch_coh[k], early, prompt, late, readings));
+        endtask
+
+        task test_workload_peak();
+            logic [31:0] data;
+            logic [31:0] sample_start [4];
+            logic [31:0] dump_start   [4];
+            longint      cycle_start  [4];
+            real         slowest;
+            logic [39:0] offset [4];
+
+            watchdog_cycles = 200000;
+            read_taps();
+            build_gold(1023, 10'h3FF);
+            sig_amp   = 2.5;
+            sig_noise = 1.5;
+
+            // The workload's links at a period 16 times shorter, so every gain
+            // is four steps higher
+            for (int k = 0; k < 4; k++) begin
+                logic [31:0] aid_term;
+                sig_carr[k]  = 32'(int'(120000 + 90000 * k) * ((k % 2) ? -1 : 1));
+                aid_term     = 32'((49'(signed'(sig_carr[k])) * 49'sd4096) >>> 16);
+                sig_rate[k]  = 32'h2000_0000 + aid_term;
+                sig_theta[k] = 32'h1000_0000 * k;
+                ch_write(k, CH_CTRL, 32'd0);
+                ch_write(k, CH_COH_LEN, PEAK_COH);
+                ch_write(k, CH_CARR_RATE, sig_carr[k]);
+                ch_write(k, CH_CODE_RATE_NOM, 32'h2000_0000);
+                ch_write(k, CH_CODE_AID, 32'd4096);
+                ch_write(k, CH_GAINS, 32'h000A_0509);
+                ch_write(k, CH_EPL, 32'h200 | 32'(taps / 2));
+                ch_write(k, CH_CHIP_INIT, 32'(k * 5000));
+                ch_write(k, CH_CTRL, 32'd1);
+            end
+
+            wait_cycles(2 * PEAK_COH + 200);
+            for (int k = 0; k < 4; k++) begin
+                ch_expect(k, CH_CODE_RATE, sig_rate[k], "CODE_RATE after the first dump");
+                ch_write(k, CH_CTRL, 32'd0);
+                ch_write(k, CH_CTRL, 32'd1);
+                ch_read(k, CH_SAMPLE_COUNT, data);
+                sig_code[k] = {32'd16368, 32'd0}
+                              + 64'(longint'(vif.cycle - (req_cycle + 6 - longint'(data)) + 3 - taps / 2))
+                                * 64'(sig_rate[k])
+                              + 64'(sig_rate[k] / 3 * k);
+                smp_mode[k] = SMP_SIGNAL;
+            end
+            wait_cycles(2 * PEAK_COH + 200);
+            for (int k = 0; k < 4; k++)
+                calibrate_channel(k, PEAK_COH);
+            wait_cycles(2 * PEAK_COH);
+            for (int k = 0; k < 4; k++)
+                ch_write(k, CH_CTRL, 32'd7);
+            wait_cycles(40 * PEAK_COH);
+
+            // Epochs at the shortest period, with a remote record for every local one
+            start_run(PEAK_PERIOD, 4'hF);
+            for (int k = 0; k < 4; k++) begin
+                ch_read(k, CH_SAMPLE_COUNT, sample_start[k]);
+                cycle_start[k] = req_cycle;
+                ch_read(k, CH_DUMP_COUNT, dump_start[k]);
+                offset[k] = 40'(5000 * 512 + 40000 * k);
+            end
+            for (int e = 1; e <= 12; e++) begin
+                next_epoch();
+                for (int k = 0; k < 4; k++)
+                    send_remote(2'(k), e, code_phase(local_word[k][e]) - offset[k] - 40'(e * 700 * (k + 1)));
+            end
+            measure_sample_rate(PEAK_COH, sample_start, dump_start, cycle_start, slowest);
+            $display("samples per cycle %0.4f at COH_LEN %0d", slowest, PEAK_COH);
+            if (slowest != 1.0)
+                fail("samples lost under the workload");
+            wait_remote_idle();
+            reg_write(TOP_CTRL, 32'h0000_00F0);
+
+            for (int k = 0; k < 4; k++)
+                check_history_lock(k, 4);
+
+            // The loop registers can be read between two dumps only at a longer
+            // period, so the links go on at the workload's period and gains
+            for (int k = 0; k < 4; k++) begin
+                ch_write(k, CH_GAINS, 32'h0006_0105);
+                ch_write(k, CH_COH_LEN, WL_COH);
+            end
+            wait_cycles(2 * WL_COH + 200);
+            for (int k = 0; k < 4; k++)
+                check_tracking(k);
+            settle_results("workload_peak");
+            if (sb.results_checked < 40)
                 fail($sformatf("only %0d results checked", sb.results_checked));
         endtask
 
@@ -2055,6 +2210,7 @@ package rte_top_bench_pkg;
             case (test_name)
                 "regs":      test_regs();
                 "workload":  test_workload();
+                "workload_peak": test_workload_peak();
                 "history":   test_history();
                 "remote":    test_remote();
                 "aging":     test_aging();
