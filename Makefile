@@ -88,6 +88,7 @@ FORCE:
 # Tools and layout
 # ============================================================================
 include tools/tools.mk
+include tools/mutants.mk
 include flow/channel.mk
 include flow/top.mk
 include tests/checks.mk

@@ -12,20 +12,25 @@ Top bench mutant check
 The mutant check ran on the top bench with the lock, design, bench and
 mutants groups only, on three cores. Before the new checks, 24 of the 30
 mutants of the 'all' draw were caught against a bar of 26, and 15 of the 20
-control mutants against a bar of 14. The second and third columns below are
-the two runs made after the bench changes. The first was made before the
-aging change for slot 61 described below, and the second is the final bench.
+control mutants against a bar of 14. The next two columns below are the two
+runs made after the bench changes of section 2. The first was made before
+the aging change for slot 61 described below, and the second is the final
+bench of that work. The last column is a run of the mutants group alone
+(``--only mutants``, 912 s) on the bench with the peak tracking run added.
 
-============  ======  ===========  ===========  =====
-Draw          Before  First rerun  Final rerun  Bar
-============  ======  ===========  ===========  =====
-all           24/30   27/30        28/30        26
-control       15/20   16/20        16/20        14
-============  ======  ===========  ===========  =====
+============  ======  ===========  ===========  ===========  =====
+Draw          Before  First rerun  Final rerun  Peak bench   Bar
+============  ======  ===========  ===========  ===========  =====
+all           24/30   27/30        28/30        28/30        26
+control       15/20   16/20        16/20        16/20        14
+============  ======  ===========  ===========  ===========  =====
 
-The eight runs still pass, and all of them together take about 15 s on one
-core each. Aging is still the longest at about 11 s, and it still covers
-the 10-bit epoch wrap.
+The peak tracking run is now named as the catcher of mutants 16 and 34,
+which the history run caught before, so the survivors are the same six: 3,
+13, 96, 103, 104 and 107. The
+nine runs pass, and all of them together take about 22 s on one core each.
+Aging is still the longest at about 16 s, and it still covers the 10-bit
+epoch wrap.
 
 2 Survivors caught
 ==================
@@ -60,30 +65,86 @@ pair on link 1 at epoch 1053. That slot ages at epoch 1069. The run then
 sends the remote record of epoch 1085 ahead of its local one and expects
 the pair.
 
-3 Survivors judged unobservable
-===============================
+3 Survivors proved equal
+========================
+
+Three survivors were proved equal to the original design by the
+equivalence checker. Each proof applies a patch of ``tests/cases/mutants``
+to a copy of the RTL and synthesizes the smallest unit that shows the
+mutant from that copy. The netlist is first proved equal to the mutated RTL,
+as the flow's own netlist check does, and then equal to the original RTL of
+the same unit. The proofs are listed below.
+
+====  ==========================================  ==============================  =================================
+No.   Mutant                                      Unit proved                     Make target
+====  ==========================================  ==============================  =================================
+96    the divider's ``steps_left`` never reset    ``rte_divider``                 ``proof-mutant-steps_left_no_reset``
+103   ``u_ch0`` aiding ``step[2]`` inverted       ``rte_ch_aid_mult``             ``proof-mutant-aid_step_inverted``
+107   ``u_ch1`` ``aid_done`` never reset          loop filters behind the         ``proof-mutant-aid_done_no_reset``
+                                                  partition's reset synchronizer
+====  ==========================================  ==============================  =================================
+
+Each proof starts both designs from a reset held for two clock ticks, with
+every register that no reset sets at any power-up value, and then leaves
+every input free, later resets included. The release of a clear at a clock
+edge is taken as settled, which the reset synchronizers and the timing's
+recovery and removal checks are there to ensure. Mutant 107 is proved with
+``test_mode`` held at 0, in a harness (``tests/cases/mutants/loop_harness.sv``)
+that joins the reset synchronizer and the loop filters as the partition does
+and leaves their other inputs free, so the proof covers the partition and
+every copy of it. The loop filters alone are not equal to their mutant, as
+the checker reports: a reset pulse that no clock edge sees leaves
+``aid_done`` high, and the next edge loads CODE_RATE from a free
+CODE_RATE_NOM. The synchronizer holds the internal reset for two edges,
+which clears the flag. The proofs of 96 and 103 hold for the bare modules,
+under any inputs.
+
+``make proof-mutants`` runs the three proofs in about 35 s on three cores.
+Each target fails on any answer but a proved equivalence. The job was seen
+to fail on mutants that differ: ``make check-mutant-proof-fail-case``
+applies a divider that stops one step early
+(``tests/cases/mutants/steps_left_load_47.patch``) and passes only when the
+checker reports a difference, which it does. The targets of mutants 96 and
+107 were also run once with a differing patch in place of their own (that
+divider, and the channel's ``product_start`` without its reset), and both
+stopped with a difference.
+
+4 Survivors that stay
+=====================
+
+The three survivors below stay, with the reason given for each.
 
 - 13, ``work_x0`` never reset: the filter writes it in the predict state
   before any use. The innovation, the update, the result sender and the
   state banks read it only after that write, and a reset returns the filter
-  to idle.
-- 96, the divider's ``steps_left`` never reset: it counts only while
-  ``busy`` is high, ``busy`` is reset, and every start loads 48.
-- 103, ``u_ch0`` aiding ``step[2]`` inverted: the count then reads 4, 1,
-  6, 3, 0, 5, 2, 7. It still reaches 7 on the eighth step, so the end of
-  the product and its value do not change.
+  to idle. A proof was tried twice and gave no answer: on the whole top, with
+  the partitions as black boxes, the checker found no relation between the
+  registers within 1,364 s, and on the Kalman filter and result sender
+  joined as the top joins them, within 1,691 s. That harness was not kept.
+  The difference lasts from a reset to the next predict state, which the
+  checker would have to bound by the filter's state.
 - 104, bit 46 of the local time stuck at 0: the carry into bit 46 comes
   after 2^46 cycles, about six days at 133 MHz, and the time cannot be
-  written.
-- 107, ``u_ch1`` ``aid_done`` never reset: a held 1 after reset loads
-  CODE_RATE from CODE_RATE_NOM, the aiding term and the code term, which are
-  all reset to 0, and then loads the NCO rate from that 0.
+  written. The mutant is not equal to the design, so it can be neither
+  proved nor caught by a run of bench length.
 - 3, a constant of the ``march_last`` branch in the logic of ``mb_wen``:
   the state compare for ``mb_wen`` turns from the march state to the settle
   state. ``mb_wen`` then stays at the 1 of the first w0 through the march,
   and every read also writes the data it expects. With fault-free memories
   the reads still match, MBIST passes with a fail map of 0, and every word
   ends at 0. This mutant would show only with a faulty memory cell, and a
-  test cannot plant one from the ports. The mbist run now checks all that
-  can be seen from the ports: the pass flag, the fail map, and tag and
-  history words of 0.
+  test cannot plant one from the ports. The mbist run checks all that can be
+  seen from the ports: the pass flag, the fail map, and tag and history
+  words of 0. The mutant drives the SRAMs' write enables in the reads, and
+  the equivalence checker compares macros at their pins, so no proof was
+  tried.
+
+5 Not checked
+=============
+
+The proofs are not part of the sign-off command's figures, which still
+count 96, 103 and 107 as survivors. The proof of 107 holds only in the
+functional mode. With ``test_mode`` high the reset bypasses the synchronizer
+and the mutant was not judged there. The harness proof rests on the harness
+joining the modules exactly as ``rte_channel`` does, which was checked by
+reading, not by a tool.
