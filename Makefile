@@ -177,8 +177,10 @@ early-top: $(TOP_NETLIST)
 	    --out $(BUILD)/signoff/rte_top.early
 
 # Whole sign-off of every level from a clean checkout. The layout makefiles
-# add their final databases and views to CHANNEL_FINAL and TOP_FINAL. A
-# release run gives SIGNOFF_FLAGS="--release --record".
+# add their final databases and views to CHANNEL_FINAL and TOP_FINAL.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and a
+# release run, SIGNOFF_FLAGS=--release, compares with them, so the two
+# are separate runs.
 CHANNEL_FINAL  ?=
 TOP_FINAL      ?=
 
