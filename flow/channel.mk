@@ -47,7 +47,8 @@ $(CHANNEL_DIR)/pdn.odb: $(CHANNEL_DIR)/scan_swap.odb $(CHANNEL_COMMON) \
                         $(CHANNEL_FLOW)/pdn.tcl
 	$(call channel_stage,pdn)
 
-$(CHANNEL_DIR)/place.odb $(CHANNEL_PLACED_DEF) $(CHANNEL_PLACED_NETLIST) &: \
+$(CHANNEL_DIR)/place.odb $(CHANNEL_PLACED_DEF) $(CHANNEL_PLACED_NETLIST) \
+        $(CHANNEL_DIR)/reports/scan_chains.txt &: \
         $(CHANNEL_DIR)/pdn.odb $(CHANNEL_COMMON) \
         $(CHANNEL_FLOW)/place.tcl $(CHANNEL_FLOW)/scan_stitch.tcl
 	$(call channel_stage,place)

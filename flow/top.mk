@@ -50,7 +50,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/scan_ins
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl
 	$(call top_stage,pdn)
 
-$(TOP_DIR)/stitch.odb: $(TOP_DIR)/pdn.odb $(TOP_COMMON) $(TOP_FLOW)/stitch.tcl
+$(TOP_DIR)/stitch.odb $(TOP_DIR)/logs/stitch.log &: $(TOP_DIR)/pdn.odb $(TOP_COMMON) $(TOP_FLOW)/stitch.tcl
 	$(call top_stage,stitch)
 
 $(TOP_DIR)/place.odb $(TOP_PLACED_DEF) &: $(TOP_DIR)/stitch.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl
