@@ -19,11 +19,10 @@ register port. The two clocks are asynchronous. Ports and register maps are
 given in the interface specification, sections 2 to 7, and the timing
 budgets in the design specification, section 6.
 
-Every figure below names the make target that produced it. Unless its
-section says otherwise, a figure was measured on the layouts of runs P8 and
-T13 at the frozen outline, before the final runs, and the same target gives
-the final one. A table entry that reads *final run* has no measurement yet
-and is filled from the named target after the final runs.
+Every figure below names the make target that produced it. Unless the text
+says otherwise, a figure was measured on the final layouts, those of run P9
+for the partition and run T17 for the top, built from commit 9f7c503. A
+quantity that was not measured is stated as such.
 
 2 Ports and budgets
 ===================
@@ -56,8 +55,9 @@ south  Metal2  ``scan_in[39]``, ``scan_out[39]``              x 1464.5 and 1790.
 -----------
 
 The port budgets are listed below. Each delay counts from the clock's
-arrival at one register of the block, the one nearest the mean arrival,
-which the hand-off SDC names with ``-reference_pin``.
+arrival at one register of the block, which the hand-off SDC names with
+``-reference_pin``. The SDC picks that register near the mean arrival when
+it is read on the layout.
 
 ====================================  ==========  ===========
 Ports                                 Input (ns)  Output (ns)
@@ -75,8 +75,8 @@ every port in ``shift``               25.0        25.0
 ====================================  ==========  ===========
 
 Seen from the clock port, an input budget is later and an output budget
-earlier by the reference register's insertion, which is 2.492, 1.578 and
-1.070 ns for ``clk_smp`` and 0.439, 0.307 and 0.218 ns for ``clk_reg`` at
+earlier by the reference register's insertion, which is 2.241, 1.423 and
+0.962 ns for ``clk_smp`` and 0.437, 0.307 and 0.219 ns for ``clk_reg`` at
 the slow, typical and fast corners (``make check-handoff-arcs``, nominal).
 The ``func`` budgets then read as follows. An input figure is the latest
 that data may reach the pin after the clock edge at the block's clock
@@ -86,9 +86,9 @@ the receiving block may take.
 =========  ==============  ==============  ===============  ==============  ===============
 Corner     sample in       stream in       stream out       register in     register out
 =========  ==============  ==============  ===============  ==============  ===============
-slow       5.892           6.292           0.508            11.439          10.561
-typical    4.978           5.378           1.422            11.307          10.693
-fast       4.470           4.870           1.930            11.218          10.782
+slow       5.641           6.041           0.759            11.437          10.563
+typical    4.823           5.223           1.577            11.307          10.693
+fast       4.362           4.762           2.038            11.219          10.781
 =========  ==============  ==============  ===============  ==============  ===============
 
 Every input is driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` on the clock
@@ -116,18 +116,30 @@ section 8, which removes that pessimism.
 Clock      Corner   Sinks  Earliest  Mean   Latest  Spread  Skew
                            (ns)      (ns)   (ns)    (ns)    (ns)
 =========  =======  =====  ========  =====  ======  ======  =====
-clk_smp    slow     13616  2.118     2.237  2.518   0.400   0.667
-clk_smp    typical  13616  1.351     1.428  1.595   0.244   0.417
-clk_smp    fast     13616  0.932     0.980  1.086   0.153   0.274
-clk_reg    slow     91     0.425     0.469  0.603   0.178   0.249
-clk_reg    typical  91     0.297     0.326  0.414   0.117   0.170
-clk_reg    fast     91     0.212     0.235  0.294   0.082   0.121
+clk_smp    slow     13616  2.122     2.179  2.327   0.204   0.461
+clk_smp    typical  13616  1.354     1.391  1.480   0.126   0.294
+clk_smp    fast     13616  0.921     0.954  0.997   0.076   0.199
+clk_reg    slow     91     0.437     0.480  0.634   0.197   0.271
+clk_reg    typical  91     0.306     0.334  0.435   0.128   0.183
+clk_reg    fast     91     0.218     0.242  0.309   0.090   0.131
 =========  =======  =====  ========  =====  ======  ======  =====
 
-The earliest ``clk_smp`` sinks lie inside the partitions and the latest in
-the top's column. To balance with the modem and the framer, their clocks
-should reach their own registers at the mean insertion of the block's
-clock, which the budgets of section 2.2 assume. The timing models carry
+At the slow and typical corners the earliest ``clk_smp`` sinks lie inside
+the partitions and the latest in the top's logic. At the fast corner both
+lie in the top's logic.
+
+The ``clk_smp`` spread of 0.204 ns at the slow corner is taken under the
+hand-off's conditions above, with the wire capacitance at 1.12 x the
+extraction. The 0.2 ns limit of the design specification, section 8, is
+judged by ``make check-clock-flat``, which times the slow corner on the
+unscaled extraction of both levels with the SDC's driver at the clock port.
+It finds a nominal spread of 0.176 ns and, with common-path credit, a skew
+of 0.392 ns.
+
+To balance with the modem and the framer, their clocks should reach their
+own registers at the insertion of the block's reference register, which
+the budgets of section 2.2 assume. It lies within 0.07 ns of the mean
+insertion of its clock at every corner. The timing models carry
 the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 on each clock pin, so a clock tree builder that reads them balances the
 block without further figures.
@@ -147,7 +159,7 @@ other than these two, and generates none.
 4.1 Taps
 --------
 
-The block has five VDD and five VSS taps, each a 68 x 12 um TopMetal2 pin
+The block has five VDD and five VSS taps, each a 70 x 12 um TopMetal2 pin
 at the die edge. Their centres are listed below (``make handoff``, from
 ``rte_top.lef``).
 
@@ -160,34 +172,57 @@ south  VSS   1519.84, 1729.84, 1909.84        6.00
 south  VDD   1624.84, 1804.84                 6.00
 =====  ====  ===============================  =============
 
-The chip grid must feed every tap. The block's own static drop takes the
-whole 2% budget of the design specification, section 9, so the drop in the
-chip grid up to the taps comes on top of it.
+The chip grid must feed every tap. The 2% static drop budget of the design
+specification, section 9, belongs to the block alone, which uses up to
+1.27% of it (section 4.2), so the drop in the chip grid up to the taps
+comes on top of it.
 
 4.2 Power and current
 ---------------------
 
-The power of the two peak workloads is listed below, at the typical corner
-(1.20 V, 25 C), on the routed netlist with its parasitics and the simulated
-activity of the named bench run (``make check-power-top``). The figures
-are those of run T7, on the outline before the final one, and the current
-is the power over 1.20 V, averaged over the run.
+The power of the two peak workloads is listed below at the typical corner
+(1.20 V, 25 C) and the slow corner (1.08 V, 125 C). Each level is measured
+on its routed netlist with its extracted parasitics and the simulated
+activity of a bench run (``make check-power-top``, which makes the runs of
+both levels). Tracking is the run ``test=workload_peak`` at the top and
+``test=track_peak`` in the partition, and MBIST is the run ``test=mbist``
+at both levels. The top's own runs count the partitions at 0 mW, so the
+block's power is the top's own power plus four times the partition's power
+at the same workload and corner. The current is the block's power over the
+corner's supply, averaged over the run.
 
-============================  ===========  ============  ===================
-Workload                      Power (mW)   Current (mA)  Static drop at
-                                                         1.25 x power
-============================  ===========  ============  ===================
-tracking (``test=workload``)  118.49       98.7          0.789% VDD,
-                                                         0.852% VSS
-MBIST (``test=mbist``)        114.42       95.4          0.760% VDD,
-                                                         0.827% VSS
-both, final outline           *final run*  *final run*   *final run*
-peak within one cycle         *final run*  *final run*
-============================  ===========  ============  ===================
+================  =======  ============  ============  ============  ============
+Workload          Corner   Top own (mW)  Partition     Block (mW)    Current (mA)
+                                         (mW)
+================  =======  ============  ============  ============  ============
+tracking          typical  22.22         25.73         125.13        104.3
+tracking          slow     17.92         20.91         101.55        94.0
+MBIST             typical  22.71         23.10         115.10        95.9
+MBIST             slow     18.32         18.68         93.02         86.1
+within one cycle  both     not measured  not measured  not measured  not measured
+================  =======  ============  ============  ============  ============
 
-Of the tracking power the four partitions take 4 x 24.07 mW. The current
-within a cycle has not been simulated, so the chip's decoupling must be
-sized from the averaged figure with a margin of its own.
+Tracking is the peak workload at both corners. The power and current
+within one clock cycle were not measured, because no run resolves them, so
+the chip's decoupling must be sized from the averaged figures with a margin
+of its own.
+
+The static drop at 1.25 x the peak current is listed below, in % of 1.08 V
+(``make ir-em-reports``, report ``ir_em_block.txt``). The grid of each
+level is solved on its own at the slow corner. Every instance draws the
+larger of its two corners' currents, 104.29 mA in all for tracking and
+95.93 mA for MBIST, and the solution takes 1.25 x that. The block's figure
+adds the partition's worst drop over its four copies to the top's worst
+drop, so it is an upper bound.
+
+=========  ===  ==========  =======  =======
+Workload   Net  Partition   Top      Block
+=========  ===  ==========  =======  =======
+tracking   VDD  0.193%      1.075%   1.269%
+tracking   VSS  0.197%      1.059%   1.256%
+MBIST      VDD  0.167%      1.004%   1.171%
+MBIST      VSS  0.220%      0.970%   1.190%
+=========  ===  ==========  =======  =======
 
 5 Test
 ======
@@ -212,8 +247,12 @@ and ``test_mode`` at 1. It has no SDC of its own and was not timed.
 ---------------
 
 All 13,697 flops are on 40 chains, one clock domain a chain, stitched by
-location. The chains are listed below (``make check-scan-top``, which
-traces every chain and shifts data through it).
+location. The chains are listed below. The partition's chains were traced
+from its final layout by ``make check-floorplan-channel-final``, and the
+top's chains are those that its stitch step reported in run T17
+(``build/top/logs/stitch.log``). ``make check-scan-top``, which traces
+every chain of the block and shifts data through it, was not run on the
+final layouts, so the shift through them was not simulated.
 
 =================  ===========  =======  ==========================
 Scan bits          Clock        Chains   Flops a chain
@@ -225,7 +264,11 @@ Scan bits          Clock        Chains   Flops a chain
 
 The longest chain sets the shift length. At 50 ns a shift of the longest
 chain of 489 flops takes 24.45 us. As the design specification, section
-10, requires, no chain ends on the first stage of a synchronizer.
+10, requires, no chain of the partition ends on the first stage of a
+synchronizer (``make check-floorplan-channel-final``). The top's stitch step
+stitches each synchronizer's two stages as one unit, so none of its chains
+can end between them, but the ends of the top's chains were not checked on
+the final layouts.
 
 5.3 MBIST
 ---------
@@ -366,7 +409,7 @@ Target                      Checks                                        Result
                             corner
 ``check-handoff-arcs``      each model's port slacks against flat         12 of 12 models pass; the
                             timing of the same level, at its mode and     partition's within 2 ps,
-                            corner                                        the top's within 34 ps
+                            corner                                        the top's within 13 ps
 ==========================  ============================================  ===========================
 
 The arc check times every port of the model and of the flat netlist under
@@ -380,14 +423,17 @@ data arrival plus its capture clock delay. Half of that share is for the
 model itself: the interpolation of its tables at the test transition and
 load, the partitions' models inside the top's model, and the reduction of
 each port's paths to one arc. The other half is for the delay calculation
-of the layout tool's timer, which wrote the models. On the enable net of
-``rmt_valid`` (0.2 pF, 0.3 to 0.5 ns slews) the two timers differ by
-34 ps at the slow corner, 0.9% of that path (49 ps, 1.2%, on an earlier
-layout at the same outline, where the layout tool's own flat timing gave
-the model's slack to 0.1 ps). The slow model of the
-partition, timed against the typical corner, misses at 392 of 394 ports by
-up to 1.49 ns, and a model that counted the clock uncertainty would miss
-by 0.22 ns on every input.
+of the layout tool's timer, which wrote the models. The largest difference
+is 12.2 ps, at the setup slack of ``scan_out[1]`` at the slow corner, 0.3%
+of that 3.68 ns path. The largest share of the allowance is 9.8 ps of
+32 ps, at the hold slack of ``reg_addr[7]`` at the slow corner. No port of
+the partition differs by more than 1.8 ps.
+
+On the views of runs P8 and T13, the slow model of the partition, timed
+against the typical corner, missed at 392 of 394 ports by up to 1.49 ns,
+and a model that counted the clock uncertainty would have missed by
+0.22 ns on every input. Neither figure was measured again on the final
+views.
 
 The resets are reported and not judged, because their bound ignores the
 clock latency, which a model's arc cannot (section 8).
@@ -398,16 +444,18 @@ clock pin written as a signal, the top's GDS with the partition cell left
 empty, a misspelt port in the SDC, the sign-off command's SDC file sourced
 again, a port delay left as an expression, one net taken out of the SPEF,
 the slow model under the fast one's name, and the slow model relabelled as
-the typical one and timed against the typical corner.
+the typical one and timed against the typical corner. The fail cases were
+not run again on the final views.
 
 7.4 Estimates
 -------------
 
 The timing, power and MBIST figures are estimates, not measurements of
 silicon. Insertion, slack and model accuracy come from extraction and the
-kit's Liberty. Power and current come from simulated activity at the
-typical corner, and the MBIST time from a simulation of the routed
-netlists without delays. The budgets of section 2.2 are the
+kit's Liberty. Power and current come from activity simulated without cell
+delays, so glitch power is left out, and the static drop from a solution of
+each level's grid on its own. The MBIST time comes from a simulation of the
+routed netlists without delays. The budgets of section 2.2 are the
 specification's, not measurements.
 
 8 Known limits
@@ -423,11 +471,11 @@ other means.
   registers, and no port arc crosses between the two clocks.
 - A reset's model arc counts the clock insertion, while the SDC bounds the
   reset without clock latency. Against that bound the model is therefore
-  optimistic, at the slow corner by 1.99 ns for ``rst_smp_n``, 0.40 ns for
-  ``rst_reg_n`` and 1.44 ns for the partition's ``rst_n``
-  (``make check-handoff-arcs``). The resets carry a setup arc and no hold
-  arc. A chip that bounds its resets as the SDC does must time them on the
-  netlist.
+  optimistic, in the ``func`` mode at the slow corner by 1.99 ns for
+  ``rst_smp_n``, 0.41 ns for ``rst_reg_n`` and 1.44 ns for the partition's
+  ``rst_n`` (``make check-handoff-arcs``). The resets carry a setup arc and
+  no hold arc. A chip that bounds its resets as the SDC does must time them
+  on the netlist.
 - The model of the block holds the derates in its checks. A chip that
   applies its own derates with ``-cell_check`` counts them twice.
 - The SPEF of a corner scales the capacitance of one extraction. The

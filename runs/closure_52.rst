@@ -134,3 +134,37 @@ T13   +0.045      +0.087     0.123       0.365        418,715
 Figures in this section are the flow's own, on the corner-scaled
 extraction. T13's route left -0.082 ns at the slow corner, which one ECO
 round of 47 cells and 96 nets closed.
+
+5 Findings and where each stands
+================================
+
+The findings on the design at the previous outline are listed below with
+the change that answers each and where its result is recorded.
+
+===  ========================================  ==========================================  ===========================
+No.  Finding                                   Change                                      Result
+===  ========================================  ==========================================  ===========================
+1    Partition at 49.1%, not 52%               Outline fixed in the settings at 1,421.28   Section 1; floorplan checks
+                                               x 710.64 um, window 51.5 to 52.5% checked   in CI and ``make signoff``
+                                               on the placed forecast and the routed DEF
+2    Top column a third used                   Width derived from the SRAM pair and its    Section 2; design
+                                               passages: 522.48 um                         specification, section 7
+3    No ECO stage; flow timed other            Corner-scaled estimates and extraction;     Section 3; runs T11, T12,
+     parasitics than sign-off                  ``flow/eco.tcl`` between routing and fill   T16 and T17
+4    Peak workload writes the history SRAMs    ``track_peak`` and ``workload_peak`` at a   ``power_workloads``;
+     once a 500 or 1,024-cycle period          64-cycle period are the sign-off workloads  sign-off power check
+5    IR drop and EM on typical-corner power    Larger of typical and slow current, 1.08 V  ``owncheck``, section 5;
+                                               supply, wires at 125 C                      ``make ir-em-reports``
+6    Metal1 rails and pin links not judged     Rail stretch and cell pin bounds, with a    ``owncheck``, section 5
+                                               bad-input case
+7    Mutant survivors argued, not proved       One caught by a test, three proved equal,   ``channel_mutants``,
+                                               five listed with their reasons              ``top_mutants``
+8    Test-mode reset bypass never simulated    Reset simulations in both modes at both     ``simchecks``
+                                               levels, with a bad-input case
+9    Partition LEF clock as USE SIGNAL         Written as USE CLOCK; top flow and          Integration notes,
+                                               sign-off unchanged by it                    section 6
+10   Planned top size still 12,000 cells       Design specification, section 1, gives      Design specification
+                                               18,300 and the Kalman filter's share
+11   Whole sign-off at the final outline       Record and release runs from a clean        Section 6
+                                               checkout
+===  ========================================  ==========================================  ===========================

@@ -105,10 +105,9 @@ Total negative slack was 0 in every case. Worst paths are in
 =============================
 
 The grid check solves each level at the slow corner on measured power. Its
-figures are from the layouts of runs P8 and T13 (partition DEF sha256
-``61cae06f721e``, top DEF ``3808f4781b2a``), which are newer than the
-layouts of the other sections, and were made with ``make check-ir
-check-em ir-em-reports`` on 3 threads, with ``-o`` on the layout files.
+figures are from the layouts of runs P9 and T17, made by ``make signoff``
+in a clean checkout of commit 9f7c503 (``check-ir``, ``check-em`` and
+``ir-em-reports``), which are newer than the layouts of the other sections.
 
 5.1 Method
 ----------
@@ -164,23 +163,22 @@ instances and four partition copies at the partition's run of the same
 workload and corner. The current is the sum of each instance's larger
 current.
 
-=======  ========  ================  ==========  ==========  ============  ==============
-Level    Workload  Bench run         Typ (mW)    Slow (mW)   Current (mA)  At 1.25 x (mA)
-=======  ========  ================  ==========  ==========  ============  ==============
-channel  tracking  test=track_noisy  24.36       19.74       20.30         25.37
-channel  MBIST     test=mbist        23.10       18.68       19.25         24.07
-top      tracking  test=workload     119.67      96.91       99.75         124.69
-top      MBIST     test=mbist        115.12      93.04       95.94         119.93
-=======  ========  ================  ==========  ==========  ============  ==============
+=======  ========  ======================  ==========  ==========  ============  ==============
+Level    Workload  Bench run               Typ (mW)    Slow (mW)   Current (mA)  At 1.25 x (mA)
+=======  ========  ======================  ==========  ==========  ============  ==============
+channel  tracking  test=track_peak         25.73       20.91       21.44         26.80
+channel  MBIST     test=mbist              23.10       18.68       19.25         24.07
+top      tracking  test=workload_peak      125.13      101.55      104.29        130.37
+top      MBIST     test=mbist              115.10      93.02       95.93         119.91
+=======  ========  ======================  ==========  ==========  ============  ==============
 
-The top's own cells and SRAMs drew 22.25 mW (typical) and 17.94 mW (slow)
-in tracking, and 22.73 and 18.33 mW in MBIST. The slow corner draws about
+The top's own cells and SRAMs drew 22.22 mW (typical) and 17.92 mW (slow)
+in tracking, and 22.71 and 18.32 mW in MBIST. The slow corner draws about
 0.81 times the typical power, the square of the supply ratio, because its
 leakage at 125 C is only 0.021 mW in a partition. Its current is still the
-larger for 7,149 of the partition's 57,205 instances in tracking, small
-cells of little or no activity that add 0.003 mA in all, and the typical
-current for 12,725. Tracking is the peak
-workload at both levels, as at the typical corner.
+larger for 4,045 of the partition's instances in tracking, small cells of
+little or no activity, and the typical current for 15,844. Tracking is the
+peak workload at both levels, as at the typical corner.
 
 5.3 Static drop
 ---------------
@@ -191,31 +189,23 @@ partition, is given below in % of 1.08 V at 1.25 times the current.
 =======  ========  =====================================  ====================================  ========
 Level    Workload  VDD drop                               VSS drop                              Limit
 =======  ========  =====================================  ====================================  ========
-channel  tracking  0.192% (u_ch3 FILLER_104_1135)         0.196% (u_ch2 FILLER_149_2904)        0.75%
+channel  tracking  0.193% (u_ch3 FILLER_104_1135)         0.197% (u_ch2 FILLER_149_2904)        0.75%
 channel  MBIST     0.167% (u_ch3 _20666_)                 0.220% (u_ch2 FILLER_149_2904)        0.75%
-top      tracking  1.225% (FILLER_296_3046)               1.157% (u_ch1 supply pin)             1.25%
-top      MBIST     1.184% (FILLER_296_3075)               1.109% (u_ch1 supply pin)             1.25%
+top      tracking  1.075% (FILLER_490_3041)               1.059% (u_ch1 supply pin)             1.25%
+top      MBIST     1.004% (FILLER_490_3041)               0.970% (u_ch1 supply pin)             1.25%
 =======  ========  =====================================  ====================================  ========
 
 Both levels meet their share, and the worst drops of the two levels add to
-1.417% on VDD and 1.353% on VSS in tracking, within the 2% a rail. The top's
-VDD drop takes 98% of its share, so a change to the top's grid or power
-must be solved again before it is taken.
+1.269% on VDD and 1.256% on VSS in tracking, within the 2% a rail. On the
+layout of run T13, with 8 um TopMetal1 stripes and the 500-cycle tracking
+run, the top's VDD drop was 1.225%, 98% of its share; the stripes are now
+10 um wide, and with the peak workload the drop is 86% of the share.
 
-The same layouts were also solved the former way for tracking, on the
-typical run alone at 1.20 V, with the resistance at 25 C (0.6% below the
-LEF's), as the table below shows. The current hardly changes. The drop
-grows by about 1.53 times, about 1.37 from the resistance at 125 C and 1.11
-from the lower supply.
-
-=======  =====  ======================  ======================
-Level    Net    Typical, 1.20 V, 25 C   Slow, 1.08 V, 125 C
-=======  =====  ======================  ======================
-channel  VDD    0.126%                  0.192%
-channel  VSS    0.129%                  0.196%
-top      VDD    0.803%                  1.225%
-top      VSS    0.757%                  1.157%
-=======  =====  ======================  ======================
+The layouts of P8 and T13 were also solved the former way for tracking, on
+the typical run alone at 1.20 V, with the resistance at 25 C (0.6% below
+the LEF's). The current hardly changes, and the drop grows by about 1.53
+times, about 1.37 from the resistance at 125 C and 1.11 from the lower
+supply (partition VDD 0.126% to 0.192%, top VDD 0.803% to 1.225%).
 
 5.4 Current density
 -------------------
@@ -241,26 +231,26 @@ limit on each layer is given below, over both workloads.
 =========================  ==========  ==========
 Layer or class             Channel     Top
 =========================  ==========  ==========
-Metal1 rails, solved       34%         51%
-Metal1 rails, bound        62%         51%
-Metal1 pin links, solved   58%         54%
-Metal1 cell pins, bound    27%         61%
-Metal4                     2%          20%
-Metal5                     2%          14%
-TopMetal1                  1%          20%
+Metal1 rails, solved       34%         54%
+Metal1 rails, bound        62%         54%
+Metal1 pin links, solved   58%         50%
+Metal1 cell pins, bound    27%         52%
+Metal4                     2%          17%
+Metal5                     2%          11%
+TopMetal1                  1%          21%
 TopMetal2                  n/a         11%
-Via1 to Via4               8%          28%
-TopVia1                    6%          8%
+Via1 to Via4               8%          24%
+TopVia1                    6%          7%
 TopVia2                    n/a         4%
 =========================  ==========  ==========
 
 The partition's worst rail stretch is the VDD rail at y = 400.68 um between
-the taps at x = 478.40 and 577.27 um, where 57 cells draw 0.135 mA at 1.25
+the taps at x = 478.40 and 577.27 um, where 57 cells draw 0.136 mA at 1.25
 times, against the solver's 34% for the same rail. At the top the worst
-stretch runs from the west end of a 23.6 um piece of VSS rail at y =
-181.44 um to its one tap at x = 1969.84 um. There all current flows one
-way, and the bound and the solved current agree at 51%. The worst cell pin is ``clkbuf_0_clk_smp_quarter2``, a
-``sg13g2_buf_16`` of the top drawing 0.079 mA at 1.25 times through a
+stretch is the VDD rail at y = 1,130.22 um between x = 1,475.19 and
+1,504.49 um, where 23 cells draw 0.118 mA, and the solver's figure for it
+agrees at 54%. The worst cell pin is ``clkbuf_0_clk_smp_quarter1``, a
+``sg13g2_buf_16`` of the top drawing 0.067 mA at 1.25 times through a
 0.26 um finger.
 
 5.5 Reports
@@ -279,7 +269,7 @@ Excerpts of the reports above are in ``runs/excerpts/ir_em_channel.txt``,
 
 The four partition runs and the four top runs each took about three
 minutes, the partition's grid check about four and a half minutes and the
-top's about two and a half.
+top's about two and a half, on the layouts of P8 and T13.
 
 6 Checks seen to fail
 =====================
@@ -288,9 +278,9 @@ top's about two and a half.
 ``build/owncheck/bad/`` and passes only if the check fails with the
 expected line. The six grid cases start from the partition's tracking
 runs, alter the typical one and solve one copy, ``u_ch0``, and two more
-feed the report generator. These eight were run on the layouts of section
-5, with the folders moved by ``OWNCHECK_DIR``, and all failed as they
-should. The other seven cases are as recorded in the run of section 1.
+feed the report generator. These eight were run on the layouts of P8 and T13,
+with the folders moved by ``OWNCHECK_DIR``, and again in the clean checkout
+of section 5, and all failed as they should. The other seven cases are as recorded in the run of section 1.
 
 .. code-block:: text
 
@@ -347,16 +337,14 @@ build/top/final.def does not exist``.
 7 Open items
 ============
 
-- In the partition's tracking run the history SRAMs draw 0.036 mW in all.
-  Whether ``test=track_noisy`` writes them as often as the power plan's
-  tracking workload assumes was not checked.
 - Power leaves glitches out.
 - The fast corner (1.32 V, -40 C) was not run. Its switching current
   would be about 1.1 times the typical one, since current follows the
   supply, but at -40 C, where neither the drop (cold wires, higher supply)
   nor wear-out is at its worst. The kit has no Liberty corner of a fast
   process at high temperature.
-- The top's VDD drop in tracking is 1.225% against its share of 1.25%.
+- The top's VDD drop in tracking is 1.075% against its share of 1.25%
+  (86%).
 - The kit gives no temperature coefficient for vias, and every via is
   assumed to rise as TopMetal2 does.
 - The technology LEF's DC limits are those of the process specification,
@@ -370,8 +358,9 @@ build/top/final.def does not exist``.
 - The rail bound counts only cells whose Metal1 supply pins meet a
   horizontal Metal1 supply wire, and cuts rails only at vias from Metal1.
   No cell fell outside it in these runs.
-- One nominal extraction serves both corners. Sign-off scales capacitance
-  for the slow and fast corners, so its slack will differ a little.
+- The flat timing check reads one nominal extraction at both corners,
+  while sign-off and the flow scale capacitance by 1.12 at the slow and
+  0.88 at the fast corner, so its slack differs a little from theirs.
 - In the top SPEF, 481 coupling entries name nodes of the nets
   ``clk_smp_gate_feed0`` to ``5``, whose buffers carry the same names. The
   timer takes them for pins and drops them (warning 1652), so a few coupling
