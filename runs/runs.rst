@@ -38,6 +38,12 @@ T10     df6f139  top        routed     n/a       n/a       n/a       9         3
 T11     df6f139  top        ECO        +0.090    0         +0.086    n/a       0      n/a          closure_52
 T12     df6f139  top        ECO        +0.234    0         +0.077    n/a       0      n/a          closure_52
 T13     df6f139  top        routed     +0.062    0         +0.114    n/a       0      418,715      closure_52
+T14     914742d  top        routed     +0.099    0         +0.113    n/a       0      n/a          closure_52
+T15     a132ae8  top        routed     +0.093    0         +0.108    n/a       0      n/a          closure_52
+T16     bbdc547  top        routed     -0.008    -0.008    +0.117    n/a       0      n/a          closure_52
+T17     bbdc547  top        routed     +0.097    0         +0.117    n/a       0      417,343      closure_52
+P9      9f7c503  channel    signed     +1.083    0         +0.097    n/a       0      330,901      release_1_0
+T18     9f7c503  top        signed     +0.097    0         +0.117    n/a       0      417,343      release_1_0
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -83,3 +89,14 @@ flow's own; P8's and T13's setup and hold are the sign-off command's
 timing group (``--only slack,electrical,clocks,placement``). T11 and T12
 ran on inputs that ``df6f139`` commits, T11 with the old repair margins and
 T12 without them; their figures are the flow's after the ECO round.
+
+
+T14 to T17 are the top after the grid and clock fixes that followed the
+first quick sign-off runs: 10 um TopMetal1 stripes (T14), the quarters
+aimed at the partition's own insertion (T15), the first ECO round always
+run with margins (T16, whose register-bus path sign-off read 8 ps short)
+and 0.10 ns of setup kept in the ECO (T17). Their figures are the sign-off
+command's timing group; T15 also broke the capacitance limit by 0.2 fF at
+one partition output. P9 and T18 are the whole runs with ``--record`` in
+a clean checkout of 9f7c503, where P9's layout and T18's, which equals
+T17's, were rebuilt.
