@@ -44,6 +44,8 @@ T16     bbdc547  top        routed     -0.008    -0.008    +0.117    n/a       0
 T17     bbdc547  top        routed     +0.097    0         +0.117    n/a       0      417,343      closure_52
 P9      9f7c503  channel    signed     +1.083    0         +0.097    n/a       0      330,901      release_1_0
 T18     9f7c503  top        signed     +0.097    0         +0.117    n/a       0      417,343      release_1_0
+P10     0facf05  channel    signed     +1.083    0         +0.097    n/a       0      330,901      release_1_0
+T19     0facf05  top        signed     +0.097    0         +0.117    n/a       0      417,343      release_1_0
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -99,4 +101,5 @@ and 0.10 ns of setup kept in the ECO (T17). Their figures are the sign-off
 command's timing group; T15 also broke the capacitance limit by 0.2 fF at
 one partition output. P9 and T18 are the whole runs with ``--record`` in
 a clean checkout of 9f7c503, where P9's layout and T18's, which equals
-T17's, were rebuilt.
+T17's, were rebuilt. P10 and T19 are the release runs of the commit tagged
+v1.0 (0facf05), in a clean checkout of their own.

@@ -119,6 +119,14 @@ Flat MBIST                          pass, 10 of 10 SRAMs, STATUS ``0x0000000C``,
                                     MBIST_FAIL 0, busy 2,574 cycles (19.35 us)
 ==================================  =====================================================
 
+In the clean checkout of 9f7c503, on the final netlists of runs P9 and
+T17, ``make signoff`` ran every check above again with the same results:
+the flat MBIST passed for all ten SRAMs in 2,574 cycles, its self-test
+named exactly channel 2's history SRAM 1 and the remote tag SRAM, the
+bypass self-test failed both levels as it should, and the scan shift
+passed 40 of 40 chains of the top (13,697 flops) and 8 of 8 of the
+partition.
+
 The flat MBIST took 6 to 7 s of wall time on three cores, compile included,
 for 19.6 us of simulated time after the start and 87 polls of STATUS. The
 reset runs took under 2 s each, and the partition's scan shift with its

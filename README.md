@@ -13,15 +13,15 @@ ten SRAMs and the register port.
 
 ## Status
 
-Release 1.0 is the commit tagged v1.0, which records runs P9 and T18
-(section below). Both levels have passed the whole sign-off at the final
-outline, from a clean checkout of 9f7c503: the channel partition in run P9
-and the top with its four partitions in run T18, each SIGNOFF PASS and
-recorded with `--record`. Every own check passed in the same checkout. The
-RTL is frozen (last RTL change dd3b845). The outlines are those of the
-design specification, section 7.1: the partition is 1,421.28 x 710.64 um
-at 52.05% utilization, and the die 1,974.24 x 2,986.20 um. Nothing is open
-in `signoff/pending`.
+Release 1.0 is the commit tagged v1.0 (0facf05). Both levels have passed
+the whole sign-off at the final outline from clean checkouts: the channel
+partition in runs P9 (recorded, at 9f7c503) and P10 (release, at v1.0),
+and the top with its four partitions in runs T18 and T19, each SIGNOFF
+PASS; the release runs passed the release bars and matched the record.
+Every own check passed in the same checkouts. The RTL is frozen (last RTL
+change dd3b845). The outlines are those of the design specification,
+section 7.1: the partition is 1,421.28 x 710.64 um at 52.05% utilization,
+and the die 1,974.24 x 2,986.20 um. Nothing is open in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -37,9 +37,9 @@ commit of its inputs. Own checks are the project's scripts run by
 | Partition die area | at most 1,016,000 um2 | 1,010,018 um2 | P9, 9f7c503 |
 | Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T17, 9f7c503 |
 | Channels between partitions | 25 um | 20.16 um | own checks, 9f7c503 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P9, 9f7c503 |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | P9, 9f7c503; P10, 0facf05 |
 | Channel setup and hold | 0 ns | +1.083 ns slow, +0.097 ns fast | P9, 9f7c503 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T18, 9f7c503 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks | T18, 9f7c503; T19, 0facf05 |
 | Top setup and hold | 0 ns | +0.097 ns slow, +0.117 ns fast | T18, 9f7c503 |
 | Channel power, peak workload | larger of two | 25.73 mW tracking at 64 cycles (MBIST 23.10 mW), typical | P9, 9f7c503 |
 | Block power, peak workload | larger of two | 125.1 mW tracking (MBIST 115.1 mW) typical, 101.6 mW slow | own checks, 9f7c503; runs/power_workloads.rst |
@@ -65,12 +65,17 @@ commit of its inputs. Own checks are the project's scripts run by
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. It holds the figures of runs P9 and
-T18 in `runs/signoff.csv`. Its release runs, `make -k signoff
-SIGNOFF_FLAGS=--release` and `make handoff` with the hand-off checks in a
-clean checkout of it with an empty build folder, compare their figures
-with that record; they are recorded in a later commit, in
-`runs/release_1_0.rst`, with their comparison against this table.
+Release 1.0 is the commit tagged v1.0 (0facf05). It holds the figures of
+runs P9 and T18 in `runs/signoff.csv`. In a clean checkout of it with an
+empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` built both
+levels to GDS (equal to P9's and T17's layouts byte for byte), and the
+release runs P10 and T19 gave SIGNOFF PASS with the record check passed;
+every own check, the flat MBIST simulation, `make handoff`, the hand-off
+checks and the mutant proofs passed. The top's release run and the own
+checks were started by hand with make's own commands, after the make's two
+job slots had gone to the own checks. The run and its comparison with this
+table, in which no figure had to change, are in `runs/release_1_0.rst`.
+Commits after the release change only records and documents.
 
 ## Building and testing
 
@@ -82,8 +87,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, synthesis and equivalence of both levels, the
 partition through placement with its equivalence proof and floorplan
 check, and the early sign-off runs of both levels. It passed from a clean
-clone with an empty home folder at 9f7c503 in 25 minutes, with a release
-run sharing the machine.
+clone with an empty home folder at v1.0 in 28 minutes and at 9f7c503 in
+25, both times with a release run sharing the machine, against the aim of
+about 20 minutes.
 
 `make -k signoff` rebuilds every level to GDS, with the ECO stage after
 routing, runs the whole sign-off of the partition and then of the top, and
