@@ -168,3 +168,13 @@ No.  Finding                                   Change                           
 11   Whole sign-off at the final outline       Record and release runs from a clean        Section 6
                                                checkout
 ===  ========================================  ==========================================  ===========================
+
+6 Whole sign-off at the final outline
+=====================================
+
+Both levels were signed off at the final outline from clean checkouts with
+empty build folders: by whole runs with ``--record`` at 9f7c503 (P9 and
+T18) and by the release runs of the commit tagged v1.0 (P10 and T19), each
+SIGNOFF PASS, with every own check passing in the same checkouts. Both
+die-area goals passed (1,010,018 and 5,895,475 um2). The runs and what
+went wrong on the way are recorded in ``release_1_0``.
