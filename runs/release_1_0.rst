@@ -89,10 +89,10 @@ case NOT-EQUIVALENT.
 
 CI (``.ci/run`` with an empty home folder) passed from a clean clone of
 v1.0 in 1,686 s, 28 minutes, while the release run shared the machine; at
-9f7c503 it took 25 minutes under the same load. The target is about 20
-minutes, which these runs do not show: the machine was shared, and the
-benches' new peak tracking tests and mutant tests add about two minutes a
-level.
+9f7c503 it took 25 minutes under the same load. Run alone from a clean
+clone of c4bf93f, which adds only records to v1.0, it passed in 1,338 s,
+22 minutes, against the aim of about 20. The top's mutant check is the
+longest step.
 
 3 Comparison with the README
 ============================

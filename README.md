@@ -87,9 +87,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, synthesis and equivalence of both levels, the
 partition through placement with its equivalence proof and floorplan
 check, and the early sign-off runs of both levels. It passed from a clean
-clone with an empty home folder at v1.0 in 28 minutes and at 9f7c503 in
-25, both times with a release run sharing the machine, against the aim of
-about 20 minutes.
+clone with an empty home folder at c4bf93f in 22 minutes (1,338 s) with
+the machine to itself, and at v1.0 in 28 minutes while a release run
+shared the machine.
 
 `make -k signoff` rebuilds every level to GDS, with the ECO stage after
 routing, runs the whole sign-off of the partition and then of the top, and
