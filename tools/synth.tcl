@@ -108,6 +108,22 @@ if {[llength $resets]} {
 }
 
 # ----------------------------------------------------------------------------
+# Tie cells of the RTL
+# ----------------------------------------------------------------------------
+# Tie cells that the RTL places come in pairs for a metal-only change, and
+# the one that nothing reads would be removed without dont_touch.
+set placed_ties {}
+foreach cell [get_cells -quiet -filter {defined(liberty_cell)} *] {
+    if {[string match sg13g2_tie* [get_property $cell ref_name]]} {
+        lappend placed_ties $cell
+    }
+}
+if {[llength $placed_ties]} {
+    set_dont_touch $placed_ties
+}
+puts "kept [llength $placed_ties] tie cells of the RTL"
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 read_sdc -read_dir $option(helpers) $option(sdc)
