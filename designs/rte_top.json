@@ -23,6 +23,7 @@
     "rtl/channel/rte_ch_regs.sv",
     "rtl/channel/rte_channel.sv",
     "rtl/common/rte_sync2.sv",
+    "rtl/common/rte_revision_bit.sv",
     "rtl/common/rte_sram_256x32.sv",
     "rtl/top/rte_reg_port.sv",
     "rtl/top/rte_reg_bus.sv",

@@ -304,6 +304,8 @@ Address        Name            Acc   Reset        Description
 0x0019+2l      KF_X1_l         R     0            x1 of link l
 0x0020         MBIST_CTRL      W     0            [0] start
 0x0021         MBIST_FAIL      R     0            [9:0] fail per SRAM
+0x0022         REVISION        R     0x0101       [15:8] major, [7:0] minor
+0x0023         ECO_SPARE       R     0            reserved for a later metal-only change
 0x0200-0x02FF  LOCAL_TAG       R     undefined    local tag SRAM word at address - 0x0200
 0x0300-0x03FF  REMOTE_TAG      R     undefined    remote tag SRAM word at address - 0x0300
 0x1000-0x4FFF  channel window  RW                 channel k at 0x1000 * (k + 1), offset [11:0]
@@ -324,6 +326,11 @@ one, and carries epoch number 1.
 
 MBIST_FAIL bit 2k+m is history SRAM m of channel k, bit 8 the local tag SRAM
 and bit 9 the remote tag SRAM. A start while MBIST is busy is ignored.
+
+Each bit of REVISION and ECO_SPARE is a register that is cleared by the
+reset and loaded from a tie cell on every ``clk_smp`` edge. REVISION
+therefore reads 0x0101 from the first clock after the synchronized reset is
+released. ECO_SPARE reads 0, and writes to either register are ignored.
 
 Tag SRAM addresses are {link[1:0], epoch[4:0], word}, where word 0 holds
 record bits 31:0 and word 1 bits 63:32.

@@ -4,6 +4,7 @@
 rtl/common/rte_sync2.sv
 rtl/common/rte_reset_sync.sv
 rtl/common/rte_clock_gate.sv
+rtl/common/rte_revision_bit.sv
 rtl/common/rte_sram_256x32.sv
 rtl/top/rte_reg_port.sv
 rtl/top/rte_reg_bus.sv

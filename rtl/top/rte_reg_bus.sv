@@ -80,9 +80,14 @@ module rte_reg_bus (
     localparam logic [15:0] ADDR_KF_RESET     = 16'h0014;
     localparam logic [15:0] ADDR_MBIST_CTRL   = 16'h0020;
     localparam logic [15:0] ADDR_MBIST_FAIL   = 16'h0021;
+    localparam logic [15:0] ADDR_REVISION     = 16'h0022;
+    localparam logic [15:0] ADDR_ECO_SPARE    = 16'h0023;
 
     localparam logic [31:0] ID_VALUE          = 32'h5254_4531;
     localparam logic [23:0] EPOCH_PERIOD_MIN  = 24'd1024;
+
+    // Major in the upper byte, minor in the lower
+    localparam logic [15:0] REVISION_VALUE    = 16'h0101;
 
     // ------------------------------------------------------------------------
     // Decode
@@ -101,6 +106,44 @@ module rte_reg_bus (
     assign is_channel    = (acc_addr[15:12] >= 4'd1) && (acc_addr[15:12] <= 4'd4);
     assign channel_index = 2'(acc_addr[15:12] - 4'd1);
     assign is_history    = (acc_addr[11:10] == 2'b01);
+
+    // ------------------------------------------------------------------------
+    // Revision and spare registers
+    // ------------------------------------------------------------------------
+
+    // Every bit is a flop loaded from a pair of tie cells, so that its read is
+    // timed and a metal-only change can set it. The spare bits use the same
+    // pair held low, so that such a change can also give them a value.
+    logic [15:0] revision_bit;
+    logic [31:0] eco_spare_bit;
+    logic [15:0] revision_q;
+    logic [31:0] eco_spare_q;
+
+    for (genvar i = 0; i < 16; i++) begin : g_revision
+        rte_revision_bit #(
+            .VALUE (REVISION_VALUE[i])
+        ) u_revision_bit (
+            .value (revision_bit[i])
+        );
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : g_eco_spare
+        rte_revision_bit #(
+            .VALUE (1'b0)
+        ) u_revision_bit (
+            .value (eco_spare_bit[i])
+        );
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            revision_q  <= '0;
+            eco_spare_q <= '0;
+        end else begin
+            revision_q  <= revision_bit;
+            eco_spare_q <= eco_spare_bit;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Top register read
@@ -131,6 +174,8 @@ module rte_reg_bus (
                 ADDR_KF_R:         top_read = kf_r;
                 ADDR_KF_P_INIT:    top_read = kf_p_init;
                 ADDR_MBIST_FAIL:   top_read = {22'd0, mbist_fail};
+                ADDR_REVISION:     top_read = {16'd0, revision_q};
+                ADDR_ECO_SPARE:    top_read = eco_spare_q;
                 default:           top_read = '0;
             endcase
         end
