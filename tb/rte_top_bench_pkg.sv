@@ -10,6 +10,7 @@ package rte_top_bench_pkg;
     // Register map
     // ========================================================================
     localparam logic [31:0] ID_VALUE         = 32'h5254_4531;
+    localparam logic [31:0] REVISION_VALUE   = 32'h0000_0101;
 
     localparam logic [15:0] TOP_ID           = 16'h0000;
     localparam logic [15:0] TOP_CTRL         = 16'h0001;
@@ -29,6 +30,8 @@ package rte_top_bench_pkg;
     localparam logic [15:0] TOP_KF_X0        = 16'h0018;
     localparam logic [15:0] TOP_MBIST_CTRL   = 16'h0020;
     localparam logic [15:0] TOP_MBIST_FAIL   = 16'h0021;
+    localparam logic [15:0] TOP_REVISION     = 16'h0022;
+    localparam logic [15:0] TOP_ECO_SPARE    = 16'h0023;
     localparam logic [15:0] TOP_LOCAL_TAG    = 16'h0200;
     localparam logic [15:0] TOP_REMOTE_TAG   = 16'h0300;
 
@@ -848,12 +851,12 @@ package rte_top_bench_pkg;
             logic [31:0] data;
             logic [31:0] earlier;
             logic [31:0] bad_epl [6];
-            logic [15:0] unlisted [12];
+            logic [15:0] swept [14];
             longint      c0;
             longint      c1;
 
-            unlisted = '{16'h000A, 16'h000F, 16'h0015, 16'h0017, 16'h0022, 16'h00FF, 16'h0100,
-                         16'h0400, 16'h0FFF, 16'h5000, 16'h8000, 16'hFFFF};
+            swept = '{16'h000A, 16'h000F, 16'h0015, 16'h0017, TOP_REVISION, TOP_ECO_SPARE, 16'h0024,
+                      16'h00FF, 16'h0100, 16'h0400, 16'h0FFF, 16'h5000, 16'h8000, 16'hFFFF};
             watchdog_cycles = 200000;
 
             // Top reset values
@@ -874,15 +877,20 @@ package rte_top_bench_pkg;
             for (int a = 0; a < 8; a++)
                 reg_expect(16'(TOP_KF_X0 + a), 32'd0, "KF_X reset");
             reg_expect(TOP_MBIST_FAIL, 32'd0, "MBIST_FAIL reset");
+            reg_expect(TOP_REVISION, REVISION_VALUE, "REVISION reset");
+            reg_expect(TOP_ECO_SPARE, 32'd0, "ECO_SPARE reset");
 
-            // Unlisted addresses
-            foreach (unlisted[n]) begin
-                reg_write(unlisted[n], 32'hFFFF_FFFF);
-                reg_expect(unlisted[n], 32'd0, "unlisted address");
+            // Unlisted and read-only addresses under writes of ones
+            foreach (swept[n]) begin
+                logic [31:0] value;
+                value = (swept[n] == TOP_REVISION) ? REVISION_VALUE : 32'd0;
+                reg_write(swept[n], 32'hFFFF_FFFF);
+                reg_expect(swept[n], value, "unlisted or read-only address after a write");
             end
             reg_expect(TOP_CTRL, 32'd0, "CTRL after unlisted writes");
             reg_expect(TOP_EPOCH_PERIOD, 32'd4096, "EPOCH_PERIOD after unlisted writes");
             reg_expect(TOP_KF_Q0, 32'd16, "KF_Q0 after unlisted writes");
+            reg_expect(TOP_STATUS, 32'd0, "STATUS after unlisted writes");
 
             // Channel reset values
             read_taps();
@@ -1082,6 +1090,11 @@ package rte_top_bench_pkg;
             reg_expect(TOP_MBIST_FAIL, 32'd0, "MBIST_FAIL after a write");
             reg_write(TOP_KF_X0 + 16'd3, 32'h1234);
             reg_expect(TOP_KF_X0 + 16'd3, 32'd0, "KF_X1 after a write");
+            reg_write(TOP_REVISION, 32'h0000_0000);
+            reg_expect(TOP_REVISION, REVISION_VALUE, "REVISION after a write of zeros");
+            reg_write(TOP_ECO_SPARE, 32'hA5A5_A5A5);
+            reg_expect(TOP_ECO_SPARE, 32'd0, "ECO_SPARE after a write");
+            reg_expect(TOP_STATUS, 32'd0, "STATUS after the read-only writes");
             for (int k = 0; k < 4; k += 3) begin
                 ch_write(k, CH_CTRL, 32'hFFFF_FFF8);
                 ch_expect(k, CH_CTRL, 32'd0, "CTRL unused bits");

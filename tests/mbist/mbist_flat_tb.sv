@@ -15,7 +15,10 @@ module mbist_flat_tb;
     localparam logic [15:0] ADDR_STATUS     = 16'h0003;
     localparam logic [15:0] ADDR_MBIST_CTRL = 16'h0020;
     localparam logic [15:0] ADDR_MBIST_FAIL = 16'h0021;
+    localparam logic [15:0] ADDR_REVISION   = 16'h0022;
+    localparam logic [15:0] ADDR_ECO_SPARE  = 16'h0023;
     localparam logic [31:0] BLOCK_ID        = 32'h5254_4531;
+    localparam logic [31:0] REVISION        = 32'h0000_0101;
 
     localparam int STATUS_BUSY = 1;
     localparam int STATUS_DONE = 2;
@@ -212,6 +215,12 @@ module mbist_flat_tb;
         reg_read(ADDR_ID, data);
         if (data !== BLOCK_ID)
             fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, BLOCK_ID));
+        reg_read(ADDR_REVISION, data);
+        if (data !== REVISION)
+            fail($sformatf("REVISION reads 0x%08h, expected 0x%08h", data, REVISION));
+        reg_read(ADDR_ECO_SPARE, data);
+        if (data !== 32'h0)
+            fail($sformatf("ECO_SPARE reads 0x%08h, expected 0", data));
         reg_read(ADDR_STATUS, data);
         if (data !== 32'h0)
             fail($sformatf("STATUS reads 0x%08h before the start, expected 0", data));
