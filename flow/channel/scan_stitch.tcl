@@ -84,7 +84,7 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Removes a net left with no load, and the tie cell that drove it
+# Removes a net left with no load, and the tie cell or buffer that drove it
 proc drop_if_dead {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
@@ -98,8 +98,15 @@ proc drop_if_dead {net} {
     }
     odb::dbNet_destroy $net
     foreach cell $drivers {
-        if {[string match *tie* [[$cell getMaster] getName]]} {
+        set master [[$cell getMaster] getName]
+        if {[string match *tie* $master]} {
             odb::dbInst_destroy $cell
+        } elseif {[string match *_buf_* $master]} {
+            set input [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            if {$input ne "NULL"} {
+                drop_if_dead $input
+            }
         }
     }
 }
