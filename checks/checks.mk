@@ -28,11 +28,13 @@ endef
 # ============================================================================
 $(OWNCHECK_DIR)/channel/final.spef $(OWNCHECK_DIR)/channel/final.v &: \
         $(CHANNEL_FINAL_DEF) checks/extract.tcl checks/common.tcl
-	$(call own_check,extract_channel,LEVEL=channel LAYOUT=$(CHANNEL_FINAL_DEF) $(OPENROAD_RUN) checks/extract.tcl)
+	$(call own_check,extract_channel,LEVEL=channel LAYOUT=$(CHANNEL_FINAL_DEF) OUT_DIR=$(@D) \
+	    $(OPENROAD_RUN) checks/extract.tcl)
 
 $(OWNCHECK_DIR)/top/final.spef $(OWNCHECK_DIR)/top/final.v &: \
         $(TOP_FINAL_DEF) checks/extract.tcl checks/common.tcl
-	$(call own_check,extract_top,LEVEL=top LAYOUT=$(TOP_FINAL_DEF) $(OPENROAD_RUN) checks/extract.tcl)
+	$(call own_check,extract_top,LEVEL=top LAYOUT=$(TOP_FINAL_DEF) OUT_DIR=$(@D) \
+	    $(OPENROAD_RUN) checks/extract.tcl)
 
 # ============================================================================
 # Checks
@@ -49,13 +51,14 @@ check-clock-channel: $(OWNCHECK_DIR)/channel/final.spef $(CHANNEL_FINAL_DEF)
 
 check-clock-flat: $(OWNCHECK_DIR)/channel/final.spef $(OWNCHECK_DIR)/top/final.spef $(TOP_FINAL_DEF)
 	$(call own_check,clock_trunk_top,LEVEL=top LAYOUT=$(TOP_FINAL_DEF) $(OPENROAD_RUN) checks/clock_trunk.tcl)
-	$(call own_check,clock_flat,$(STA_RUN) checks/clock_flat.tcl)
+	$(call own_check,clock_flat,EXTRACT_DIR=$(OWNCHECK_DIR) $(STA_RUN) checks/clock_flat.tcl)
 
 # $(call timing_flat_rule,MODE,CORNER)
 define timing_flat_rule
 .PHONY: check-timing-flat-$(1)-$(2)
 check-timing-flat-$(1)-$(2): $(OWNCHECK_DIR)/channel/final.spef $(OWNCHECK_DIR)/top/final.spef
-	$$(call own_check,timing_flat_$(1)_$(2),MODE=$(1) CORNER=$(2) $$(STA_RUN) checks/timing_flat.tcl)
+	$$(call own_check,timing_flat_$(1)_$(2),MODE=$(1) CORNER=$(2) EXTRACT_DIR=$(OWNCHECK_DIR) \
+	    REPORT_DIR=$(OWNCHECK_DIR)/timing $$(STA_RUN) checks/timing_flat.tcl)
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
     $(eval $(call timing_flat_rule,$(mode),$(corner)))))

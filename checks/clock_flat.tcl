@@ -34,7 +34,11 @@ require_file $check $sdc_file constraints
 # ============================================================================
 # Flat design at the slow corner
 # ============================================================================
-foreach lib [dict get $corner_libs slow] {
+# Every clock budget holds at the slow corner, the nominal ones included,
+# which are nominal only in being taken without derates
+set corner slow
+set scale [dict get $corner_cap_scale $corner]
+foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
 foreach netlist $netlists {
@@ -45,12 +49,10 @@ link_design $flat_top
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $top_spef
-foreach inst $partitions {
-    read_spef -path $inst $partition_spef
-}
 puts "Design $flat_top, netlists [join $netlists {, }]"
-puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}]"
+puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}],\
+      capacitance $scale x extracted"
+read_corner_parasitics $check $corner $flat_top $top_spef $partition_spef $partitions
 
 # ============================================================================
 # Clock network
@@ -94,14 +96,15 @@ foreach name $reached {
     }
 }
 verdict [expr {$latest <= $limit(flat_insertion_ns)}] \
-    [format "insertion %.3f ns late-derated at %s, at most %.1f ns" $latest $latest_pin $limit(flat_insertion_ns)]
+    [format "insertion %.3f ns late-derated at %s, %s, capacitance %.2f x extracted, at most %.1f ns" \
+         $latest $latest_pin $corner $scale $limit(flat_insertion_ns)]
 
 lassign [tree_skew [dict get $network root] $children $derated] skew latest_late earliest_early
 puts [format "Latest late %.3f ns, earliest early %.3f ns, %.3f ns apart before the common path" \
           $latest_late $earliest_early [expr {$latest_late - $earliest_early}]]
 verdict [expr {$skew <= $limit(flat_skew_ns)}] \
-    [format "skew %.3f ns, latest late minus earliest early less common path, at most %.1f ns" \
-         $skew $limit(flat_skew_ns)]
+    [format "skew %.3f ns, latest late minus earliest early less common path, %s,\
+             capacitance %.2f x extracted, at most %.1f ns" $skew $corner $scale $limit(flat_skew_ns)]
 
 # ============================================================================
 # Nominal spread and partition pins
@@ -119,7 +122,8 @@ set first [tcl::mathfunc::min {*}$arrivals]
 set last [tcl::mathfunc::max {*}$arrivals]
 puts [format "Nominal arrivals %.3f to %.3f ns" $first $last]
 verdict [expr {$last - $first <= $limit(flat_spread_ns)}] \
-    [format "nominal spread %.3f ns, at most %.1f ns" [expr {$last - $first}] $limit(flat_spread_ns)]
+    [format "nominal spread %.3f ns, %s, capacitance %.2f x extracted, at most %.1f ns" \
+         [expr {$last - $first}] $corner $scale $limit(flat_spread_ns)]
 
 foreach entry $entries {
     set loads [dict get $network behind $entry]
@@ -129,8 +133,8 @@ foreach entry $entries {
     }
     set arrival [tcl::mathfunc::max {*}[lmap name $loads {lindex [dict get $nominal $name] 0}]]
     verdict [expr {$arrival <= $limit(port_to_partition_ns)}] \
-        [format "%s to %s %.3f ns nominal at the first cell inside, at most %.1f ns" \
-             $clock_port $entry $arrival $limit(port_to_partition_ns)]
+        [format "%s to %s %.3f ns nominal at the first cell inside, %s, capacitance %.2f x extracted,\
+                 at most %.1f ns" $clock_port $entry $arrival $corner $scale $limit(port_to_partition_ns)]
 }
 
 finish $check

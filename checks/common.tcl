@@ -135,3 +135,144 @@ proc load_layout {check layout lefs} {
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
+
+# ============================================================================
+# Corner parasitics
+# ============================================================================
+# Corner factors on extracted capacitance, as the flow and sign-off use them
+source [file join $root_dir flow parasitics.tcl]
+
+set cap_units [dict create FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6]
+
+# Copies a nominal SPEF with the corner's factor on its *C_UNIT line, because
+# the timer has no scale of its own. A unit that is not a power of ten marks
+# a copy that is already scaled and would be scaled twice, so it is refused.
+# The capacitance of each net that lies wholly in the file (no port, no
+# partition pin, a plain name) is summed for read_corner_parasitics.
+proc scaled_spef_copy {check spef corner} {
+    global corner_cap_scale cap_units partition_design
+    set scale [dict get $corner_cap_scale $corner]
+    set in [open $spef]
+    set out [file tempfile copy spef_$corner.spef]
+    set names [dict create]
+    set totals [dict create]
+    set unit ""
+    set problem ""
+    set section ""
+    set net ""
+    while {[gets $in line] >= 0} {
+        switch -glob -- $line {
+            {\*C_UNIT*} {
+                if {![regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value name] ||
+                    ![string is double -strict $value] || $value <= 0 ||
+                    ![dict exists $cap_units [string toupper $name]]} {
+                    set problem "has an unreadable line '$line'"
+                    break
+                }
+                set exponent [expr {log10($value)}]
+                if {abs($exponent - round($exponent)) > 1e-9} {
+                    set problem "has *C_UNIT $value $name, so it is already scaled"
+                    break
+                }
+                set unit [expr {$value * [dict get $cap_units [string toupper $name]]}]
+                set line "*C_UNIT [expr {$value * $scale}] $name"
+            }
+            {\*NAME_MAP*} {
+                set section names
+            }
+            {\*PORTS*} {
+                set section ""
+            }
+            {\*D_NET *} {
+                regexp {^\*D_NET\s+(\S+)} $line -> token
+                set net [expr {[dict exists $names $token] ? [dict get $names $token] : $token}]
+                set whole [expr {[string first "\\" $net] < 0}]
+                set total 0.0
+                set section connections
+            }
+            {\*CAP*} {
+                set section capacitance
+            }
+            {\*RES*} {
+                set section ""
+            }
+            {\*END*} {
+                if {$net ne "" && $whole} {
+                    dict set totals $net $total
+                }
+                set net ""
+                set section ""
+            }
+            {\*P *} {
+                set whole 0
+            }
+            default {
+                if {$section eq "capacitance"} {
+                    set total [expr {$total + [lindex [split [string trimright $line]] end]}]
+                } elseif {$section eq "connections" && [string match "*\\*D $partition_design*" $line]} {
+                    set whole 0
+                } elseif {$section eq "names" && [regexp {^(\S+)\s+(\S+)} $line -> token name]} {
+                    dict set names $token $name
+                }
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$problem eq "" && $unit eq ""} {
+        set problem "has no *C_UNIT line"
+    }
+    if {$problem ne ""} {
+        file delete $copy
+        cannot_run $check "$spef $problem"
+    }
+    return [dict create path $copy scale $scale unit $unit totals $totals]
+}
+
+# Reads the top's SPEF and the partition's under each copy at the corner's
+# factor. Each read must leave the timer with that factor times the summed
+# capacitance of the file's own nets, so a factor lost on the way, or
+# capacitance the timer drops, fails here.
+proc read_corner_parasitics {check corner design top_spef partition_spef partitions} {
+    set copies [list [scaled_spef_copy $check $top_spef $corner]]
+    set reads [list $design "" [lindex $copies 0]]
+    if {[llength $partitions] > 0} {
+        lappend copies [scaled_spef_copy $check $partition_spef $corner]
+        foreach inst $partitions {
+            lappend reads $inst $inst/ [lindex $copies end]
+        }
+    }
+
+    set scene [sta::cmd_scene]
+    foreach {label prefix copy} $reads {
+        if {$prefix eq ""} {
+            read_spef [dict get $copy path]
+        } else {
+            read_spef -path $label [dict get $copy path]
+        }
+        set scale [dict get $copy scale]
+        set extracted 0.0
+        set read 0.0
+        set missing 0
+        dict for {name total} [dict get $copy totals] {
+            set net [get_nets -quiet $prefix$name]
+            if {$net eq ""} {
+                incr missing
+                continue
+            }
+            set extracted [expr {$extracted + $total * [dict get $copy unit]}]
+            set read [expr {$read + [$net wire_capacitance $scene max]}]
+        }
+        set count [dict size [dict get $copy totals]]
+        set ratio [expr {$extracted > 0.0 ? $read / $extracted : 0.0}]
+        verdict [expr {$missing == 0 && $extracted > 0.0 && abs($ratio - $scale) <= 0.001 * $scale}] \
+            [format "%s parasitics at %.3f x extracted capacitance, %s factor %.2f\
+                     (%.2f of %.2f pF on %d nets, %d not in the design)" \
+                 $label $ratio $corner $scale [expr {$read * 1e12}] [expr {$extracted * 1e12}] \
+                 $count $missing]
+    }
+    foreach copy $copies {
+        file delete [dict get $copy path]
+    }
+}

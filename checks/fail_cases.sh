@@ -78,6 +78,24 @@ expect fast_clock 'func slow setup' \
     FLAT_TOP_SPEF="$channel/final.spef" FLAT_PARTITIONS= FLAT_SDC="$out/fast_clock.sdc" \
     REPORT_DIR="$out" $STA_RUN checks/timing_flat.tcl
 
+# The partition's extraction already scaled for the slow corner, as the flow
+# writes it, which would be scaled a second time
+awk '$1 == "*C_UNIT" { $2 = $2 * 1.12 } { print }' "$channel/final.spef" > "$out/scaled_twice.spef"
+expect scaled_twice 'timing_flat_func_slow: cannot run, .* already scaled' \
+    MODE=func CORNER=slow FLAT_TOP=rte_channel FLAT_NETLISTS="$channel/final.v" \
+    FLAT_TOP_SPEF="$out/scaled_twice.spef" FLAT_PARTITIONS= FLAT_SDC=constraints/rte_channel.func.sdc \
+    REPORT_DIR="$out" $STA_RUN checks/timing_flat.tcl
+
+# 2 pF more on the first net without ports, at a pin that no cell has. The
+# timer drops it, so it holds less than the fast factor times the extraction.
+awk '$1 == "*D_NET" { port = 0 } $1 == "*P" { port = 1 }
+     $1 == "*CAP" && !port && !done { print; print "1 no_such_cell:A 2.0"; done = 1; next }
+     { print }' "$channel/final.spef" > "$out/lost_capacitance.spef"
+expect lost_capacitance 'rte_channel parasitics at [0-9.]+ x extracted capacitance, fast factor 0.88' \
+    MODE=func CORNER=fast FLAT_TOP=rte_channel FLAT_NETLISTS="$channel/final.v" \
+    FLAT_TOP_SPEF="$out/lost_capacitance.spef" FLAT_PARTITIONS= FLAT_SDC=constraints/rte_channel.func.sdc \
+    REPORT_DIR="$out" $STA_RUN checks/timing_flat.tcl
+
 # Power runs altered from the partition's own tracking runs. The typical
 # run is altered and the slow run read as it stands.
 power=$OWNCHECK_DIR/power/channel_tracking

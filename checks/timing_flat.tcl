@@ -47,20 +47,22 @@ link_design $flat_top
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $top_spef
-foreach inst $partitions {
-    read_spef -path $inst $partition_spef
-}
+set scale [dict get $corner_cap_scale $corner]
 puts "Design $flat_top, mode $mode, corner $corner"
 puts "Netlists [join $netlists {, }]"
-puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}]"
+puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}],\
+      capacitance $scale x extracted"
+read_corner_parasitics $check $corner $flat_top $top_spef $partition_spef $partitions
 
 # ============================================================================
 # Slack
 # ============================================================================
 file mkdir $report_dir
 set report $report_dir/${flat_top}_${mode}_$corner.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $report
+set file [open $report w]
+puts $file "Mode $mode, corner $corner, wire capacitance $scale x extracted"
+close $file
+report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} >> $report
 report_checks -path_delay min -fields {slew cap fanout} >> $report
@@ -75,9 +77,11 @@ foreach {name value} [list setup $setup hold $hold] {
     }
 }
 verdict [expr {$setup >= 0.0}] \
-    [format "%s %s setup worst slack %.3f ns, total %.3f ns, at least 0" $mode $corner $setup $setup_total]
+    [format "%s %s setup worst slack %.3f ns, total %.3f ns, capacitance %.2f x extracted, at least 0" \
+         $mode $corner $setup $setup_total $scale]
 verdict [expr {$hold >= 0.0}] \
-    [format "%s %s hold worst slack %.3f ns, total %.3f ns, at least 0" $mode $corner $hold $hold_total]
+    [format "%s %s hold worst slack %.3f ns, total %.3f ns, capacitance %.2f x extracted, at least 0" \
+         $mode $corner $hold $hold_total $scale]
 puts "Paths in $report"
 
 finish $check
