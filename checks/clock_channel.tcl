@@ -23,6 +23,9 @@ link_design $partition_design
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Every gate open, as in shift: the spare gate's flops see no clock in func
+set_case_analysis 1 [get_ports scan_en]
 read_spef $spef
 puts "Netlist $netlist"
 puts "Parasitics $spef"

@@ -49,6 +49,9 @@ link_design $flat_top
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Every gate open, as in shift: the spare gate's flops see no clock in func
+set_case_analysis 1 [get_ports scan_en]
 puts "Design $flat_top, netlists [join $netlists {, }]"
 puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}],\
       capacitance $scale x extracted"

@@ -56,6 +56,7 @@ set limit(top_die_area_um2)     5920000
 set limit(partition_ratio)       2.0
 set limit(ratio_tolerance)       0.01
 set limit(channel_um)            25.0
+set limit(top_spare_share)       {0.015 0.025}
 set limit(tap_layer)             TopMetal2
 set limit(taps_north)            {VDD VSS VDD VSS VDD}
 set limit(taps_south)            {VSS VDD VSS VDD VSS}

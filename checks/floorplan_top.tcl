@@ -169,6 +169,75 @@ for {set index 1} {$index < [llength $placed]} {incr index} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Spares lie in the column, never in the west margin, spread over the four
+# quarters of its height, and count about 2% of the top's cells. The set
+# they must hold comes from the layout's own settings, read in an
+# interpreter of their own so that none of this check's variables change.
+set layout_settings [interp create]
+$layout_settings eval [list source $root_dir/flow/top/settings.tcl]
+set spare_prefix [$layout_settings eval {set spare_prefix}]
+set spare_wanted [$layout_settings eval {spare_expected}]
+interp delete $layout_settings
+source $root_dir/flow/spare_list.tcl
+
+set margin_x1 0
+set column_x0 Inf
+foreach row [$block getRows] {
+    if {[string match MARGIN_ROW_* [$row getName]]} {
+        set margin_x1 [expr {max($margin_x1, [um [[$row getBBox] xMax]])}]
+    } else {
+        set column_x0 [expr {min($column_x0, [um [[$row getBBox] xMin]])}]
+    }
+}
+if {$margin_x1 == 0 || $column_x0 == Inf} {
+    cannot_run $check "no margin or column rows in $top_layout"
+}
+set die_height [um [$die dy]]
+proc spare_region {x y} {
+    global margin_x1 column_x0 die_height
+    if {$x <= $margin_x1} {
+        return margin
+    }
+    if {$x < $column_x0} {
+        return outside
+    }
+    return "column quarter [expr {min(3, int(4 * $y / $die_height))}]"
+}
+set census [spare_census $block spare_region]
+set spare_masters [dict get $census masters]
+set spare_regions [dict get $census regions]
+dict for {master_name count} $spare_wanted {
+    set found [expr {[dict exists $spare_masters $master_name] ? [dict get $spare_masters $master_name] : 0}]
+    verdict [expr {$found == $count}] "spares: $found $master_name, settings ask for $count"
+}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set region "column quarter $quarter"
+    set found [expr {[dict exists $spare_regions $region] ? [dict get $spare_regions $region] : 0}]
+    verdict [expr {$found > 0}] "spares: $found cells in $region (south to north)"
+}
+foreach region {margin outside} {
+    set found [expr {[dict exists $spare_regions $region] ? [dict get $spare_regions $region] : 0}]
+    verdict [expr {$found == 0}] "spares: $found cells in the region '$region', none allowed"
+}
+set spare_count [tcl::mathop::+ {*}[dict values $spare_masters]]
+set top_cells 0
+foreach inst [$block getInsts] {
+    set cell_master [$inst getMaster]
+    set cell_name [$cell_master getName]
+    if {![$cell_master isBlock] && [$cell_master getType] ne "CORE_SPACER" &&
+        ![string match sg13g2_fill_* $cell_name] && ![string match sg13g2_decap_* $cell_name]} {
+        incr top_cells
+    }
+}
+lassign $limit(top_spare_share) share_low share_high
+set share [expr {double($spare_count) / $top_cells}]
+verdict [expr {$share >= $share_low && $share <= $share_high}] \
+    [format "spares: %d of %d top cells, %.2f %%, %.1f to %.1f %%, %.1f um2" $spare_count $top_cells \
+         [expr {100 * $share}] [expr {100 * $share_low}] [expr {100 * $share_high}] [dict get $census area]]
+
+# ============================================================================
 # Pin edges of the top
 # ============================================================================
 proc edge_of {box outline} {

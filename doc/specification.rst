@@ -543,3 +543,95 @@ The design has full scan with one clock domain a chain, each chain at most
 ``TAPS`` = 32. The top has seven chains on ``clk_smp`` and one on
 ``clk_reg``. No chain ends on a synchronizer's first stage. MBIST is started
 and read through the register port.
+
+11 Spare cells and revision register
+====================================
+
+11.1 Spare cells
+----------------
+
+Both levels carry generic spare cells, so that a logic fix after tape-out
+needs new metal layers only. A combinational set holds the cells below,
+with every input on a tie-low cell (at most eight inputs a tie) and every
+output open.
+
+==================  ======  ==========
+Cell                Count   Area (um2)
+==================  ======  ==========
+``sg13g2_nand2_1``  2       14.52
+``sg13g2_nor2_1``   2       14.52
+``sg13g2_inv_2``    2       14.52
+``sg13g2_a22oi_1``  1       10.89
+``sg13g2_o21ai_1``  1       9.07
+``sg13g2_mux2_1``   1       18.14
+``sg13g2_xor2_1``   1       14.52
+``sg13g2_buf_2``    1       9.07
+``sg13g2_tielo``    3       21.77
+**set**             **14**  **127.01**
+==================  ======  ==========
+
+A flop group holds scan flops with reset (``sg13g2_sdfrbp_1``) behind one
+spare clock gate (``sg13g2_slgcp_1``). The flops' data, scan data and scan
+enable inputs and the gate's enable are tied low, and the resets tied high.
+The gate's test enable joins ``scan_en``, as every clock gate's does, so
+the group idles in ``func`` and is clocked in ``shift``, loading zeros.
+Each level's spares are given in the next table. The reach is the largest
+Manhattan distance from any point of the standard-cell area to its nearest
+set.
+
+==============  ====  ===========  =====  ==========  ==============  =========
+Level           Sets  Flop group   Cells  Area (um2)  Share           Reach (um)
+==============  ====  ===========  =====  ==========  ==============  =========
+``rte_channel`` 12    4 flops      176    1,852.5     0.19% of core   320.7
+``rte_top``     28    8 flops      406    4,174.9     about 2% of     272.3
+                                                      cells
+==============  ====  ===========  =====  ==========  ==============  =========
+
+The partition's spares are budgeted at 2,000 um2. Release 1.0 routed at
+52.05%, and the ceiling of section 7 is 52.5%. The spares' 1,852.5 um2 add
+0.19 points, which leaves about 0.15 points under 52.4% for the repair
+differences between builds, so the routed partition must stay at or below
+52.4% with every spare counted. At the top about 2% of the cells are
+spares, with a single flop group, because each spare gate takes a feed from
+its quarter's chain and the flat spread of section 8 had 24 ps left in
+release 1.0.
+
+A stage of its own inserts the spares after placement, on candidate points
+of a 10 um grid over the rows outside every placement blockage. At the top
+the west margin's rows take none. The first set and the flop group sit at
+the candidate point nearest the centroid of the area, and each further set
+at the point farthest from every set placed so far. The spares are
+legalized once and then fixed in place (``FIRM``).
+
+The spare gate's clock pin joins the clock root before the tree is built,
+and the tree builder takes it as a sink. At the top the gate, as every gate,
+gets a feed from its quarter's chain, and because its branch of eight flops
+is shallower than the chain allows for, delay buffers of its own ahead of
+its clock pin. Arrivals are balanced with every gate open, which is how a
+later change that drives the enable will clock the group.
+
+Spares are kept out of every later change as follows. The combinational
+spares, their tie cells and the tie nets are ``dont_touch`` from insertion.
+The spare flops and the spare gate stay free until the tree is built,
+because the tree builder must reconnect their clock pins, and are then made
+``dont_touch`` by their name prefix (``spare_``). The scan stitchers skip
+that prefix, and the spares arrive after stitching in any case. The spare
+stage writes the spare list (name, master, place, orientation and tie
+nets), and every later stage compares its database with it and stops on a
+spare that moved, changed master, was removed or was tied to another net.
+The same comparison runs on the routed DEF of each level.
+
+11.2 Revision register
+----------------------
+
+``REVISION`` (0x0022) reads the release number, 0x0101 in release 1.1, and
+``ECO_SPARE`` (0x0023) reads 0 (interface specification, register table).
+Each of their 48 bits is a flop in ``clk_smp``, cleared by the reset and
+loaded on every clock from a revision-bit cell, ``rte_revision_bit``, which
+holds a tie-high and a tie-low cell side by side with the flop's data input
+on one of them. A metal-only change of a bit moves that one connection.
+Because every read path starts at a flop, the paths are timed and closed in
+this release, whatever value the bits take later. Synthesis keeps the flops
+and both ties of every pair. The layout keeps the ties from the floorplan
+on, places each pair against its flop, fixes it there and compares it with
+the spare list after every stage.

@@ -20,7 +20,8 @@ CHANNEL_CORNER_VIEWS   := $(CHANNEL_VIEW_DIR)/rte_channel_typical.lib \
 CHANNEL_FINAL          := $(CHANNEL_FINAL_DEF) $(CHANNEL_FINAL_GDS) \
                           $(CHANNEL_VIEWS) $(CHANNEL_CORNER_VIEWS)
 
-CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl flow/parasitics.tcl
+CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl flow/parasitics.tcl \
+                          flow/spare_list.tcl
 CHANNEL_ENV            := CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
                           CHANNEL_SDC=$(SDC_channel) \
                           CHANNEL_BUILD=$(CHANNEL_DIR)
@@ -47,13 +48,19 @@ $(CHANNEL_DIR)/pdn.odb: $(CHANNEL_DIR)/scan_swap.odb $(CHANNEL_COMMON) \
                         $(CHANNEL_FLOW)/pdn.tcl
 	$(call channel_stage,pdn)
 
-$(CHANNEL_DIR)/place.odb $(CHANNEL_PLACED_DEF) $(CHANNEL_PLACED_NETLIST) \
-        $(CHANNEL_DIR)/reports/scan_chains.txt &: \
+$(CHANNEL_DIR)/place.odb $(CHANNEL_DIR)/reports/scan_chains.txt &: \
         $(CHANNEL_DIR)/pdn.odb $(CHANNEL_COMMON) \
         $(CHANNEL_FLOW)/place.tcl $(CHANNEL_FLOW)/scan_stitch.tcl
 	$(call channel_stage,place)
 
-$(CHANNEL_DIR)/cts.odb: $(CHANNEL_DIR)/place.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/cts.tcl
+# Spare cells over the placed design, with the list that later stages keep
+$(CHANNEL_DIR)/spares.odb $(CHANNEL_DIR)/spares.txt $(CHANNEL_PLACED_DEF) $(CHANNEL_PLACED_NETLIST) &: \
+        $(CHANNEL_DIR)/place.odb $(CHANNEL_COMMON) flow/spares.tcl
+	@mkdir -p $(CHANNEL_DIR)/logs
+	SPARE_LEVEL=channel $(CHANNEL_ENV) $(PNR_RUN) flow/spares.tcl > $(CHANNEL_DIR)/logs/spares.log 2>&1 \
+	    || { tail -30 $(CHANNEL_DIR)/logs/spares.log; exit 1; }
+
+$(CHANNEL_DIR)/cts.odb: $(CHANNEL_DIR)/spares.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/cts.tcl
 	$(call channel_stage,cts)
 
 $(CHANNEL_DIR)/grt.odb: $(CHANNEL_DIR)/cts.odb $(CHANNEL_COMMON) $(CHANNEL_FLOW)/global_route.tcl
@@ -132,11 +139,12 @@ $(CHANNEL_DIR)/routed.png: $(CHANNEL_FINAL_DEF) $(CHANNEL_FLOW)/picture.tcl
 	    || { tail -20 $(CHANNEL_DIR)/logs/routed_picture.log; exit 1; }
 	magick $(CHANNEL_DIR)/routed_full.png -colors 16 $@
 
-.PHONY: channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final
+.PHONY: channel-floorplan channel-place channel-spares channel-cts channel-grt channel-route channel-eco channel-final
 .PHONY: channel-gds channel-views channel-picture channel-routed-picture check-floorplan-channel
 .PHONY: check-floorplan-channel-final
 channel-floorplan: $(CHANNEL_DIR)/pdn.odb
-channel-place: $(CHANNEL_PLACED_DEF)
+channel-place: $(CHANNEL_DIR)/place.odb
+channel-spares: $(CHANNEL_PLACED_DEF)
 channel-cts: $(CHANNEL_DIR)/cts.odb
 channel-grt: $(CHANNEL_DIR)/grt.odb
 channel-route: $(CHANNEL_DIR)/route.odb

@@ -26,6 +26,8 @@ set target(supply_layer)    TopMetal1
 set target(sync_first)      {*stage1*}
 set target(clock_offset_um) 5.0
 set target(read_reach_um)   25.0
+set target(spare_area_max)  2000.0
+set target(routed_max)      0.524
 
 set failures 0
 proc verdict {ok text} {
@@ -126,6 +128,9 @@ if {$stage eq "final"} {
 verdict [expr {$judged >= $window_low && $judged <= $window_high}] \
     [format "%s %.2f %% (cells and SRAMs over the core), window %.1f to %.1f %%" \
          $label [expr {100 * $judged}] [expr {100 * $window_low}] [expr {100 * $window_high}]]
+verdict [expr {$judged <= $target(routed_max)}] \
+    [format "%s %.2f %%, spares counted, at most %.1f %%" $label [expr {100 * $judged}] \
+         [expr {100 * $target(routed_max)}]]
 
 verdict [expr {[llength $srams] == 2}] "[llength $srams] SRAMs, target 2"
 set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
@@ -344,6 +349,46 @@ if {$stage eq "final"} {
 verdict [expr {$high_wires == 0}] "no signal wire above $target(top_layer) ($high_wires nets)"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare lies in the logic region, outside both SRAMs and their halos;
+# each quarter of the core holds some, and their area keeps to the budget.
+set core_mid_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+set core_mid_y [expr {([um [$core yMin]] + [um [$core yMax]]) / 2.0}]
+proc spare_region {x y} {
+    global srams sram_halo core core_mid_x core_mid_y
+    foreach sram $srams {
+        set box [$sram getBBox]
+        if {$x >= [um [$box xMin]] - $sram_halo && $x <= [um [$box xMax]] + $sram_halo &&
+            $y >= [um [$box yMin]] - $sram_halo && $y <= [um [$box yMax]] + $sram_halo} {
+            return sram
+        }
+    }
+    if {$x < [um [$core xMin]] || $x > [um [$core xMax]] || $y < [um [$core yMin]] || $y > [um [$core yMax]]} {
+        return outside
+    }
+    return [expr {$y >= $core_mid_y ? "north" : "south"}][expr {$x >= $core_mid_x ? "east" : "west"}]
+}
+set census [spare_census $block spare_region]
+set spare_masters [dict get $census masters]
+set spare_regions [dict get $census regions]
+dict for {master_name count} [spare_expected] {
+    set found [expr {[dict exists $spare_masters $master_name] ? [dict get $spare_masters $master_name] : 0}]
+    verdict [expr {$found == $count}] "spares: $found $master_name, settings ask for $count"
+}
+foreach region {northwest northeast southwest southeast} {
+    set found [expr {[dict exists $spare_regions $region] ? [dict get $spare_regions $region] : 0}]
+    verdict [expr {$found > 0}] "spares: $found cells in the $region quarter of the core"
+}
+foreach region {sram outside} {
+    set found [expr {[dict exists $spare_regions $region] ? [dict get $spare_regions $region] : 0}]
+    verdict [expr {$found == 0}] "spares: $found cells in the region '$region', none allowed"
+}
+verdict [expr {[dict get $census area] <= $target(spare_area_max)}] \
+    [format "spares: %.1f um2 in %d cells, at most %.0f um2" [dict get $census area] \
+         [tcl::mathop::+ {*}[dict values $spare_masters]] $target(spare_area_max)]
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 proc is_repeater {inst} {
@@ -422,9 +467,11 @@ proc clock_source {inst} {
     return unclocked
 }
 
+# Spare flops stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm SCD] ne "NULL" &&
+        ![string match ${spare_prefix}* [$inst getName]]} {
         incr scan_flops
     }
 }

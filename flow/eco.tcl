@@ -161,6 +161,7 @@ set markers [count_router_markers $report_dir/eco_check.rpt]
 set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "ECO: $routed rounds routed, $markers router markers, $antenna_nets antenna nets"
 report_eco_state eco
+verify_spares $block $build_dir/spares.txt eco
 
 if {$markers > 0 || $antenna_nets > 0} {
     exit 1

@@ -12,7 +12,8 @@ TOP_PLACED_DEF     := $(TOP_DIR)/placed.def
 TOP_STUB_VIEWS     := $(TOP_STUB_DIR)/rte_channel.lef $(TOP_STUB_DIR)/rte_channel_slow.lib
 TOP_PARTITION_VIEWS ?= $(if $(CHANNEL_VIEWS),$(CHANNEL_VIEWS),$(TOP_STUB_VIEWS))
 
-TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl flow/parasitics.tcl
+TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl flow/parasitics.tcl \
+                      flow/spare_list.tcl
 TOP_ENV            := TOP_NETLIST=$(TOP_NETLIST) \
                       SDC_TOP=$(SDC_top) \
                       TOP_LAYOUT_DIR=$(TOP_DIR) \
@@ -53,8 +54,15 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl
 $(TOP_DIR)/stitch.odb $(TOP_DIR)/logs/stitch.log &: $(TOP_DIR)/pdn.odb $(TOP_COMMON) $(TOP_FLOW)/stitch.tcl
 	$(call top_stage,stitch)
 
-$(TOP_DIR)/place.odb $(TOP_PLACED_DEF) &: $(TOP_DIR)/stitch.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/stitch.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl
 	$(call top_stage,place)
+
+# Spare cells over the column, with the list that later stages keep
+$(TOP_DIR)/spares.odb $(TOP_DIR)/spares.txt $(TOP_PLACED_DEF) &: \
+        $(TOP_DIR)/place.odb $(TOP_COMMON) flow/spares.tcl
+	@mkdir -p $(TOP_DIR)/logs
+	SPARE_LEVEL=top $(TOP_ENV) $(PNR_RUN) flow/spares.tcl > $(TOP_DIR)/logs/spares.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/spares.log; exit 1; }
 
 # ============================================================================
 # Picture
@@ -77,7 +85,7 @@ TOP_FINAL_GDS      := $(TOP_DIR)/final.gds
 TOP_FINAL          := $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
 TOP_CORNER_VIEWS   := $(filter %_fast.lib,$(CHANNEL_CORNER_VIEWS))
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_CORNER_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/cts.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/spares.odb $(TOP_CORNER_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/cts.tcl
 	$(call top_stage,cts)
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) $(TOP_FLOW)/global_route.tcl
@@ -121,12 +129,13 @@ $(TOP_DIR)/routed.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/routed_picture.tcl
 	    || { tail -20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
 	magick $(TOP_DIR)/routed_full.png -colors 16 $@
 
-.PHONY: top-stub top-floorplan top-pdn top-place top-picture
+.PHONY: top-stub top-floorplan top-pdn top-place top-spares top-picture
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-picture
 top-stub: $(TOP_STUB_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
-top-place: $(TOP_PLACED_DEF)
+top-place: $(TOP_DIR)/place.odb
+top-spares: $(TOP_PLACED_DEF)
 top-picture: $(TOP_DIR)/placed.png
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
@@ -135,3 +144,4 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_FINAL_GDS)
 top-routed-picture: $(TOP_DIR)/routed.png
+include flow/spares.mk

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage place $repair_corners
+load_stage spares $repair_corners
 
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -111,7 +111,10 @@ foreach corner $loaded_corners {
     report_clock_latency -scenes $corner > $report_dir/cts_latency_$corner.rpt
 }
 
-# Insertion and spread are budgeted without derates, at the slow corner
+# Insertion and spread are budgeted without derates, at the slow corner,
+# with every gate open as in shift, since the spare gate's flops see no
+# clock in func
+set_case_analysis 1 [get_ports $scan_enable_port]
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -152,6 +155,16 @@ set_propagated_clock [all_clocks]
 set tree_faults [check_control_trees]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+# ============================================================================
+# Spares
+# ============================================================================
+# The tree builder has reconnected the spare flops' and gates' clock pins, so
+# from here on they are dont_touch like the other spares
+foreach inst [spare_instances [ord::get_db_block]] {
+    $inst setDoNotTouch 1
+}
+verify_spares [ord::get_db_block] $build_dir/spares.txt cts
 
 write_db $build_dir/cts.odb
 

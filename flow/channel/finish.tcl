@@ -36,6 +36,7 @@ set tree_faults [check_control_trees]
 # ============================================================================
 # The database and DEF go out before extraction, which drops the router's
 # patches
+verify_spares [ord::get_db_block] $build_dir/spares.txt final
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v

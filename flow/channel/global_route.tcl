@@ -86,6 +86,7 @@ puts "Antenna repair: [llength $antenna_diodes] diodes, $antenna_left nets still
 estimate_parasitics -global_routing
 report_corner_slack grt
 
+verify_spares [ord::get_db_block] $build_dir/spares.txt grt
 write_db $build_dir/grt.odb
 
 # ============================================================================

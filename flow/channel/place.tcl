@@ -136,8 +136,6 @@ puts [format "Placed setup: worst slack %.3f ns, limit %.3f ns" $worst $placemen
 # Outputs
 # ============================================================================
 write_db $build_dir/place.odb
-write_def $build_dir/placed.def
-write_verilog $build_dir/placed.v
 
 # Global routing only reads the congestion; its guides are not kept
 global_route -verbose -congestion_iterations 30 \

@@ -22,6 +22,7 @@ set route_markers [count_router_markers $report_dir/route_check.rpt]
 set antenna_left [check_antennas -report_file $report_dir/route_antenna.rpt]
 puts "Routed: $route_markers router markers, $antenna_left antenna nets"
 
+verify_spares [ord::get_db_block] $build_dir/spares.txt route
 write_db $build_dir/route.odb
 
 # ============================================================================

@@ -121,10 +121,12 @@ proc centre {inst} {
 # ============================================================================
 # Scan flops by clock domain
 # ============================================================================
+# Spare flops never join a chain
 set domains [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL"} {
+    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL" ||
+        [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     lassign [centre $inst] x y

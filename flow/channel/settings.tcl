@@ -145,6 +145,28 @@ set place_density       0.60
 set place_seed          1
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Twelve combinational sets and one group of four flops behind a spare gate,
+# 1,852 um2 in all, within the 2,000 um2 that keeps the routed partition at
+# or below 52.4% (design specification, section 11.1).
+set spare_prefix        spare_
+set spare_set_count     12
+set spare_set_cells     {sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_2 2  sg13g2_a22oi_1 1
+                         sg13g2_o21ai_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1}
+set spare_group_count   1
+set spare_group_flops   4
+set spare_flop_master   sg13g2_sdfrbp_1
+set spare_gate_master   sg13g2_slgcp_1
+set spare_tie_low       sg13g2_tielo
+set spare_tie_high      sg13g2_tiehi
+set spare_tie_fanout    8
+set spare_area_budget   2000.0
+set spare_grid_step     10.0
+set spare_row_span      40.0
+source [file join [file dirname [info script]] .. spare_list.tcl]
+
+# ============================================================================
 # Corners
 # ============================================================================
 # Cell and SRAM Liberty of each corner. The SRAM has no -40 C view, so its

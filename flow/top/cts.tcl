@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] views.tcl]
 set_thread_count $thread_count
 
-load_stage place $repair_corners
+load_stage spares $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 set block [ord::get_db_block]
@@ -392,7 +392,11 @@ detailed_placement
 # ============================================================================
 # Chains and feeds in rounds
 # ============================================================================
+# Arrivals are taken with every gate open, as in shift, so that the spare
+# gate's flops, which see no clock in func, are balanced with the rest
+set_case_analysis 1 [get_ports $scan_enable_port]
 nominal_derates
+set feed_delays 0
 set chain_count [lrepeat 4 0]
 set step $chain_step_guess
 set last_gaps {}
@@ -455,6 +459,21 @@ for {set round 0} {$round <= $chain_rounds} {incr round} {
         if {$wanted != $current && $round < $chain_rounds && $chains_settled} {
             [$feed findITerm A] disconnect
             [$feed findITerm A] connect [lindex $nets $wanted]
+            incr changed
+        }
+
+        # A gate with a shallow branch, such as the spare gate, can still be
+        # early at the chain's end: it gets a delay buffer of its own ahead
+        # of its clock pin
+        set last [expr {[llength $nets] - 2}]
+        set short [expr {[lindex $target $index] - [net_arrival [lindex $nets $wanted]] - $below}]
+        if {$wanted == $last && $short > $step / 2 && $round < $chain_rounds && $chains_settled} {
+            set gate_name [$gate getName]
+            insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $gate_name/CLK] \
+                -buffer_name clk_smp_gate_delay${feed_delays} -net_name clk_smp_gate_delay${feed_delays}
+            puts [format "round %d %s: short by %+.3f ns at the chain's end, delay buffer %d added" \
+                $round $gate_name $short $feed_delays]
+            incr feed_delays
             incr changed
         }
     }
@@ -630,5 +649,15 @@ foreach corner $loaded_corners {
     report_clock_latency -scenes $corner > $report_dir/cts_latency_$corner.rpt
 }
 report_tree cts
+
+# ============================================================================
+# Spares
+# ============================================================================
+# The tree builder has reconnected the spare flops' and gates' clock pins, so
+# from here on they are dont_touch like the other spares
+foreach inst [spare_instances [ord::get_db_block]] {
+    $inst setDoNotTouch 1
+}
+verify_spares [ord::get_db_block] $build_dir/spares.txt cts
 
 write_db $build_dir/cts.odb

@@ -274,6 +274,20 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude left:* -exclude top:* -exclude bottom:0-[format %.2f $column_x0] \
     -corner_avoidance 20
 
+# ============================================================================
+# Revision-bit ties
+# ============================================================================
+# One tie of each pair has no load until a metal-only change, so both are
+# kept from repair and removal from the start
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match $revision_tie_pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+puts "revision-bit ties kept: $revision_ties"
+
 file mkdir $build_dir
 write_db $build_dir/floorplan.odb
 puts "wrote $build_dir/floorplan.odb"

@@ -113,6 +113,7 @@ estimate_parasitics -global_routing
 report_corner_slack grt
 report_tree grt
 
+verify_spares [ord::get_db_block] $build_dir/spares.txt grt
 write_db $build_dir/grt.odb
 
 # ============================================================================

@@ -85,5 +85,4 @@ puts [format "worst setup slack %.3f ns against a placement target of %.2f ns: %
     $worst_setup $place_wns_target [expr {$worst_setup >= $place_wns_target ? "met" : "missed"}]]
 
 write_db  $build_dir/place.odb
-write_def $build_dir/placed.def
-puts "wrote $build_dir/place.odb and $build_dir/placed.def"
+puts "wrote $build_dir/place.odb"

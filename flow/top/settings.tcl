@@ -155,6 +155,28 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_e
 set place_wns_target      -0.38
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Twenty-eight combinational sets and one group of eight flops behind a
+# single spare gate, about 2% of the top's cells (design specification,
+# section 11.1).
+set spare_prefix           spare_
+set spare_set_count        28
+set spare_set_cells        {sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_2 2  sg13g2_a22oi_1 1
+                            sg13g2_o21ai_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1}
+set spare_group_count      1
+set spare_group_flops      8
+set spare_flop_master      sg13g2_sdfrbp_1
+set spare_gate_master      sg13g2_slgcp_1
+set spare_tie_low          sg13g2_tielo
+set spare_tie_high         sg13g2_tiehi
+set spare_tie_fanout       8
+set spare_grid_step        10.0
+set spare_row_span         40.0
+set revision_tie_pattern   *u_revision_bit.u_tie_*
+source [file join [file dirname [info script]] .. spare_list.tcl]
+
+# ============================================================================
 # Corners
 # ============================================================================
 # The tag SRAM has no -40 C view, so its -55 C view stands in at the fast
@@ -314,12 +336,15 @@ proc count_router_markers {report} {
 }
 
 # Insertion to the partition pins and to the top's own sinks at the slow
-# corner. The SDC derates every delay by 5%, so the derated arrivals are the
+# corner, with every clock gate open as in shift, since the spare gate's
+# flops see no clock in func. The SDC derates every delay by 5%, so the derated arrivals are the
 # nominal ones scaled. A partition's registers count as its pin's arrival
 # plus its own span of insertion, without common-path credit.
 proc report_tree {stage} {
     global clock_port register_clock_port report_dir partition_insertion_span
     global port_to_partition_limit port_to_sink_limit spread_limit skew_limit
+    global scan_enable_port
+    set_case_analysis 1 [get_ports $scan_enable_port]
     foreach kind {-cell_delay -net_delay} {
         set_timing_derate -early 1.0 $kind
         set_timing_derate -late  1.0 $kind

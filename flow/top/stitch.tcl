@@ -74,9 +74,10 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare flops never join a chain
 set flops_by_port [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![string match ${spare_prefix}* [$inst getName]]} {
         dict lappend flops_by_port [clock_port $inst] $inst
     }
 }

@@ -19,6 +19,8 @@ TOKEN = re.compile(r"""
 CELL_OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 PASS_THROUGH = (re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", False)
 INVERTER = (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True)
+# Spare flops are left off the chains on purpose
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -258,7 +260,7 @@ class Tracer:
                         for offset, net in enumerate(reversed(pin_bits(module, self.modules, instance, pin))):
                             loads[find(net)].append((instance, pin, offset))
                 continue
-            if "SCD" in instance.pins:
+            if "SCD" in instance.pins and not instance.name.startswith(SPARE_PREFIX):
                 scan_flops.append(instance)
             for pin, bits in instance.pins.items():
                 if pin not in CELL_OUTPUTS and not pin.startswith("A_DOUT"):
