@@ -633,5 +633,7 @@ on one of them. A metal-only change of a bit moves that one connection.
 Because every read path starts at a flop, the paths are timed and closed in
 this release, whatever value the bits take later. Synthesis keeps the flops
 and both ties of every pair. The layout keeps the ties from the floorplan
-on, places each pair against its flop, fixes it there and compares it with
+on, and the spare stage places each flop a row above or below the register
+bus's read flop of its bit (``acc_rdata``, within 18.2 um in a trial build)
+with its tie pair beside it, fixes the ties there and compares them with
 the spare list after every stage.

@@ -279,9 +279,26 @@ foreach place $group_places {
 # ============================================================================
 # Revision-bit cells
 # ============================================================================
-# Each tie pair goes side by side against the flop it loads, so that a
-# metal-only change of the bit moves one short connection.
+# Each revision or spare-word flop goes beside the register bus's read flop
+# of its bit, a row above or below it, and its tie pair side by side against
+# it, so that a metal-only change of the bit moves one short connection.
+proc read_flop_of {flop} {
+    global revision_read_flop
+    set plain [string map {\\ ""} [$flop getName]]
+    if {![regexp {\[(\d+)\]} $plain -> bit]} {
+        error "no bit index in [$flop getName]"
+    }
+    set wanted "$revision_read_flop\[$bit\]"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $wanted [string map {\\ ""} [$inst getName]]] == 0} {
+            return $inst
+        }
+    }
+    error "no read flop $wanted for [$flop getName]"
+}
+
 set revision_cells {}
+set revision_flops {}
 if {[info exists revision_tie_pattern]} {
     foreach high [$block getInsts] {
         set name [$high getName]
@@ -307,10 +324,14 @@ if {[info exists revision_tie_pattern]} {
         if {$flop eq "NULL"} {
             error "revision bit $name loads no flop"
         }
-        lassign [$flop getLocation] x y
-        set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
-        place_cells [list $high $low] [list [expr {$x - $width}] $y]
+        lassign [[read_flop_of $flop] getLocation] x y
+        set y [expr {[string match *eco_spare* $name] ? $y - $row_pitch : $y + $row_pitch}]
+        if {![dict exists $row_orient $y]} {
+            set y [expr {2 * [lindex [[read_flop_of $flop] getLocation] 1] - $y}]
+        }
+        place_cells [list $high $low $flop] [list $x $y]
         lappend revision_cells $high $low
+        lappend revision_flops [list $flop [read_flop_of $flop]]
     }
     puts "revision-bit ties placed beside their flops: [llength $revision_cells]"
 }
@@ -378,6 +399,17 @@ foreach line [list \
     [format "Spare area           %9.1f um2" $area] \
     [format "Candidate points     %6d on a %.0f um grid" [llength $points] $spare_grid_step] \
     [format "Reach                %9.1f um (Manhattan, farthest point to its nearest set)" $reach_um]] {
+    puts $line
+    puts $report $line
+}
+set revision_reach 0.0
+foreach pair $revision_flops {
+    lassign $pair flop read_flop
+    set revision_reach [expr {max($revision_reach, [manhattan [$flop getLocation] [$read_flop getLocation]] / double($dbu))}]
+}
+if {[llength $revision_flops] > 0} {
+    set line [format "Revision-bit flops   %6d, at most %.1f um from the read flop of their bit" \
+                  [llength $revision_flops] $revision_reach]
     puts $line
     puts $report $line
 }

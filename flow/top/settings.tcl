@@ -174,6 +174,7 @@ set spare_tie_fanout       8
 set spare_grid_step        10.0
 set spare_row_span         40.0
 set revision_tie_pattern   *u_revision_bit.u_tie_*
+set revision_read_flop     u_reg_bus.acc_rdata
 source [file join [file dirname [info script]] .. spare_list.tcl]
 
 # ============================================================================
