@@ -60,6 +60,14 @@ set smp_outside [at_mean_arrival clk_smp]
 set reg_outside [at_mean_arrival clk_reg]
 
 # ============================================================================
+# Transition limit
+# ============================================================================
+# Slopes are held to 0.6 ns. Below that sign-off times 99% of stages within
+# 20 ps of the layout flow, and above it increasingly later (48 ps at the
+# 1.47 ns NAND4 output behind run T16's setup miss).
+set_max_transition 0.60 [current_design]
+
+# ============================================================================
 # clk_smp interfaces
 # ============================================================================
 # Sample inputs from the adjacent front end

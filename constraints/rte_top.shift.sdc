@@ -54,6 +54,12 @@ set smp_tester [at_mean_arrival clk_smp]
 set reg_tester [at_mean_arrival clk_reg]
 
 # ============================================================================
+# Transition limit
+# ============================================================================
+# The functional mode's slope limit, since sign-off judges slopes in every mode
+set_max_transition 0.60 [current_design]
+
+# ============================================================================
 # clk_smp ports
 # ============================================================================
 set_input_delay  {*}$smp_tester -max $tester_ns $smp_inputs

@@ -411,6 +411,29 @@ the level that qualifies it is stable, and the path is bounded to one
 ``clk_smp`` period without clock latency so that the held data always
 arrives before the synchronized level.
 
+6.4 Transitions
+---------------
+
+Every net of the top is held to a transition of 0.6 ns in both modes. The
+layout flow times its own extraction with the kit's Liberty, and sign-off
+times its own extraction with the flow platform's copy of that library.
+On the release 1.0 top the two agree within 20 ps for 99% of the stages
+whose output transition is below 0.6 ns, and the flow reads such stages
+slower than sign-off at the median. Above 0.6 ns sign-off reads stages
+later: by 7 ps at the median between 0.6 and 0.7 ns, 18 ps between 0.9 and
+1.0 ns, and 55 ps between 1.4 and 2.0 ns, because its extraction reads long
+nets about 3.5% heavier and a weak cell's delay at a slow transition follows
+its load closely. Of the 609 endpoints within 1.5 ns of a setup miss, none
+whose path stays below 0.6 ns reads better in the flow than at sign-off,
+while paths with a slower stage read up to 106 ps better. The limit also
+equals the tag SRAM inputs' own limit at the slow corner (0.595 ns) and
+lies well inside the cell tables, which end at 2.51 ns. With it met, the
+routed repair keeps 0.05 ns of setup and an 8% slew margin.
+
+The partition carries no such limit, because the flow reads each of its
+endpoints at least 8 ps slower than sign-off at every transition up to its
+slowest, 1.18 ns.
+
 7 Floorplan
 ===========
 
