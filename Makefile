@@ -157,14 +157,26 @@ endef
 SIGNOFF_JOBS   := 3
 SIGNOFF_FLAGS  ?=
 
-# Groups run in CI at each level; mutants join once the level's bench passes
-GROUPS_channel := lock,design,bench,coverage,mutants
-GROUPS_top     := lock,design,bench,coverage,mutants
+# Groups run in CI at each level, as two runs that go side by side. The
+# mutants take longest, so they run on their own, with more workers at the
+# top. Each run empties its own --out folder, so no two may share one.
+GROUPS_checks  := lock,design,bench,coverage
+GROUPS_mutants := mutants
+MUTANT_JOBS_channel := $(SIGNOFF_JOBS)
+MUTANT_JOBS_top     := 9
 
 .PHONY: signoff-groups-channel signoff-groups-top
-signoff-groups-channel signoff-groups-top: signoff-groups-%:
-	$(SIGNOFF) run signoff/rte_$*.toml -j $(SIGNOFF_JOBS) --only $(GROUPS_$*) \
-	    --out $(BUILD)/signoff/rte_$*.groups
+signoff-groups-channel signoff-groups-top: signoff-groups-%: signoff-checks-% signoff-mutants-%
+
+.PHONY: signoff-checks-channel signoff-checks-top
+signoff-checks-channel signoff-checks-top: signoff-checks-%:
+	$(SIGNOFF) run signoff/rte_$*.toml -j $(SIGNOFF_JOBS) --only $(GROUPS_checks) \
+	    --out $(BUILD)/signoff/rte_$*.checks
+
+.PHONY: signoff-mutants-channel signoff-mutants-top
+signoff-mutants-channel signoff-mutants-top: signoff-mutants-%:
+	$(SIGNOFF) run signoff/rte_$*.toml -j $(MUTANT_JOBS_$*) --only $(GROUPS_mutants) \
+	    --out $(BUILD)/signoff/rte_$*.mutants
 
 # Constraints and taps before routing: the partition on its placed DEF, the
 # top on its synthesized netlist
@@ -192,7 +204,9 @@ signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-reset-channel check-reset-top check-reset-channel-netlist \
                  check-reset-bypass-selftest check-mbist-flat check-mbist-flat-selftest \
                  check-floorplan-channel-final ir-em-reports check-fail-cases \
-                 check-antenna-channel check-antenna-top check-antenna-fail-case
+                 check-antenna-channel check-antenna-top check-antenna-fail-case \
+                 check-spares-channel check-spares-top check-spares-fail-cases \
+                 check-spares-floorplan-fail-cases
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
@@ -201,15 +215,33 @@ signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Quick steps first, so that a broken netlist or constraint stops the run
-# before the benches are built.
-.PHONY: ci
-ci: check-designs \
-    synth-channel equiv-channel synth-top equiv-top \
-    channel-place equiv-place check-floorplan-channel \
-    early-channel early-top \
-    signoff-groups-channel signoff-groups-top
-	@echo "make ci: every step passed"
+# The steps run side by side in a second make, longest first: the top's
+# mutants, the other sign-off groups, then synthesis, placement and the early
+# runs. Three jobs at a time hold at most 15 workers and threads, nine of them
+# the top's mutants. Every step runs even after one fails, and the failed ones
+# are listed at the end.
+CI_JOBS        := 3
+CI_LOG         := $(BUILD)/ci.log
+CI_STEPS       := signoff-mutants-top signoff-mutants-channel \
+                  signoff-checks-top signoff-checks-channel \
+                  check-designs \
+                  synth-channel equiv-channel synth-top equiv-top \
+                  channel-spares equiv-place check-floorplan-channel \
+                  early-channel early-top
+
+.PHONY: ci ci-steps
+ci:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps 2>&1 \
+	        | tee $(CI_LOG); then \
+	    echo "make ci: every step passed"; \
+	 else \
+	    echo "make ci: failed steps"; \
+	    sed -n -E 's/^make.*\*\*\* \[[^]]*:[0-9]+: ([^]]+)\].*/    \1/p' $(CI_LOG); \
+	    exit 1; \
+	 fi
+
+ci-steps: $(CI_STEPS)
 
 .PHONY: clean
 clean:

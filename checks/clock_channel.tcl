@@ -24,8 +24,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Every gate open, as in shift: the spare gate's flops see no clock in func
+# Every gate open, the spare gates too, whose enable is tied low: their
+# flops are timed as a later change that drives the enable will clock them
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -hierarchical *spare_group*_gate/GATE]
 read_spef $spef
 puts "Netlist $netlist"
 puts "Parasitics $spef"

@@ -50,8 +50,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Every gate open, as in shift: the spare gate's flops see no clock in func
+# Every gate open, the spare gates too, whose enable is tied low: their
+# flops are timed as a later change that drives the enable will clock them
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -hierarchical *spare_group*_gate/GATE]
 puts "Design $flat_top, netlists [join $netlists {, }]"
 puts "Parasitics $top_spef[expr {[llength $partitions] ? ", $partition_spef under $partitions" : ""}],\
       capacitance $scale x extracted"
@@ -123,7 +125,9 @@ set nominal [rise_arrivals $names]
 set arrivals [lmap name $reached {lindex [dict get $nominal $name] 0}]
 set first [tcl::mathfunc::min {*}$arrivals]
 set last [tcl::mathfunc::max {*}$arrivals]
-puts [format "Nominal arrivals %.3f to %.3f ns" $first $last]
+set first_pin [lindex $reached [lsearch -exact -real $arrivals $first]]
+set last_pin [lindex $reached [lsearch -exact -real $arrivals $last]]
+puts [format "Nominal arrivals %.3f ns at %s to %.3f ns at %s" $first $first_pin $last $last_pin]
 verdict [expr {$last - $first <= $limit(flat_spread_ns)}] \
     [format "nominal spread %.3f ns, %s, capacitance %.2f x extracted, at most %.1f ns" \
          [expr {$last - $first}] $corner $scale $limit(flat_spread_ns)]

@@ -20,7 +20,7 @@ CHANNEL_CORNER_VIEWS   := $(CHANNEL_VIEW_DIR)/rte_channel_typical.lib \
 CHANNEL_FINAL          := $(CHANNEL_FINAL_DEF) $(CHANNEL_FINAL_GDS) \
                           $(CHANNEL_VIEWS) $(CHANNEL_CORNER_VIEWS)
 
-CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl flow/parasitics.tcl \
+CHANNEL_COMMON         := $(CHANNEL_FLOW)/settings.tcl $(CHANNEL_FLOW)/load.tcl flow/parasitics.tcl flow/repair.tcl \
                           flow/spare_list.tcl
 CHANNEL_ENV            := CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
                           CHANNEL_SDC=$(SDC_channel) \

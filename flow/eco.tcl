@@ -72,8 +72,8 @@ while {($round == 0 || [eco_needed]) && $round < $eco_rounds} {
     }
 
     global_route -start_incremental
-    repair_design -case_ports -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_limits $eco_cap_margin $eco_slew_margin
+    repair_setup $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent
 
     set locked {}

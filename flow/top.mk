@@ -12,7 +12,7 @@ TOP_PLACED_DEF     := $(TOP_DIR)/placed.def
 TOP_STUB_VIEWS     := $(TOP_STUB_DIR)/rte_channel.lef $(TOP_STUB_DIR)/rte_channel_slow.lib
 TOP_PARTITION_VIEWS ?= $(if $(CHANNEL_VIEWS),$(CHANNEL_VIEWS),$(TOP_STUB_VIEWS))
 
-TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl flow/parasitics.tcl \
+TOP_COMMON         := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl flow/parasitics.tcl flow/repair.tcl \
                       flow/spare_list.tcl
 TOP_ENV            := TOP_NETLIST=$(TOP_NETLIST) \
                       SDC_TOP=$(SDC_top) \

@@ -50,8 +50,8 @@ report_corner_slack tree
 # ============================================================================
 # The case ports are included so that scan_en and the reset keep their
 # buffer trees within the fanout limit
-repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_limits 0 0
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -64,8 +64,8 @@ report_corner_slack grt_first
 # Repair on global routes
 # ============================================================================
 global_route -start_incremental
-repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_limits 0 0
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 global_route -end_incremental

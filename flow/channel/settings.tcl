@@ -166,6 +166,13 @@ set spare_grid_step     10.0
 set spare_row_span      40.0
 source [file join [file dirname [info script]] .. spare_list.tcl]
 
+# Ports whose case analysis is lifted for limit repair: none in the
+# partition, whose scan control nets meet their limits at sign-off as they
+# are, and where lifting it added 0.26 points of utilization
+set case_analysis_ports {}
+set port_buffer_pattern  ""
+source [file join [file dirname [info script]] .. repair.tcl]
+
 # ============================================================================
 # Corners
 # ============================================================================

@@ -622,8 +622,8 @@ report_corner_slack matched
 # Repair
 # ============================================================================
 # The case ports are included so that scan_en and the resets get buffer trees
-repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_limits $cap_margin $slew_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 check_placement -verbose

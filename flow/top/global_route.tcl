@@ -90,8 +90,8 @@ report_corner_slack grt_first
 # Repair on global routes
 # ============================================================================
 global_route -start_incremental
-repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_limits $cap_margin $slew_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 global_route -end_incremental

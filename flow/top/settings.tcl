@@ -177,6 +177,13 @@ set revision_tie_pattern   *u_revision_bit.u_tie_*
 set revision_read_flop     u_reg_bus.acc_rdata
 source [file join [file dirname [info script]] .. spare_list.tcl]
 
+# Ports that the func SDC holds by case analysis. Setup repair leaves the
+# port buffers in place, since it took the buffer of rmt_valid once the
+# 0.6 ns slope limit made repair busier.
+set case_analysis_ports  {test_mode scan_en}
+set port_buffer_pattern  port_buffer_*
+source [file join [file dirname [info script]] .. repair.tcl]
+
 # ============================================================================
 # Corners
 # ============================================================================
@@ -222,10 +229,11 @@ set chain_buffer           sg13g2_buf_2
 set quarter_root_buffer    sg13g2_buf_8
 
 # Internal insertion of a partition at the slow corner, nominal: its own
-# tree reaches its registers 1.534 to 1.607 ns after its clock pin in run
-# P8, so the top's quarters aim at the middle.
-set partition_insertion    1.57
-set partition_insertion_span {1.53 1.61}
+# tree reaches its registers 1.740 to 1.810 ns after its clock pin with the
+# spares in place (1.534 to 1.607 ns in run P8 without them), so the top's
+# quarters aim at the middle.
+set partition_insertion    1.78
+set partition_insertion_span {1.74 1.81}
 set chain_step_guess       0.12
 set chain_rounds           10
 
