@@ -46,3 +46,33 @@ check-spares-floorplan-fail-cases: check-spares-fail-cases $(TOP_FINAL_DEF) $(CH
 	    echo "FAIL: the top floorplan check passed a spare in the west margin"; exit 1; \
 	fi
 	@echo "top floorplan check fails as it should: $$(grep -m1 "^FAIL  spares: 1 cells in the region 'margin'" $(BUILD)/spare_faults/top/margin.log)"
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# Spares are marked in red and revision-bit ties in blue, each at least five
+# pixels across, over the routed layout
+SPARE_MARK_AWK := '{ cx = ($$2 + $$4) / 2; cy = ($$3 + $$5) / 2; \
+                     half_x = ($$4 - $$2) / 2 < 2.5 ? 2.5 : ($$4 - $$2) / 2; \
+                     half_y = ($$5 - $$3) / 2 < 2.5 ? 2.5 : ($$5 - $$3) / 2; \
+                     printf "fill %s rectangle %.1f,%.1f %.1f,%.1f\n", \
+                         ($$1 == "spare" ? "red" : "blue"), cx - half_x, cy - half_y, cx + half_x, cy + half_y }'
+
+# $(call spare_picture,LEVEL,DEF,DIR,ENV)
+define spare_picture
+	$(4) SPARE_LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(3)/spares_full.png \
+	    PICTURE_MARKS=$(3)/spares_marks.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/spare_picture.tcl \
+	    > $(3)/logs/spare_picture.log 2>&1 || { tail -20 $(3)/logs/spare_picture.log; exit 1; }
+	awk $(SPARE_MARK_AWK) $(3)/spares_marks.txt > $(3)/spares_marks.mvg
+	magick $(3)/spares_full.png -draw "$$(cat $(3)/spares_marks.mvg)" -colors 16 $(3)/spares.png
+endef
+
+.PHONY: spare-pictures
+spare-pictures: $(CHANNEL_DIR)/spares.png $(TOP_DIR)/spares.png
+
+$(CHANNEL_DIR)/spares.png: $(CHANNEL_FINAL_DEF) flow/spare_picture.tcl
+	$(call spare_picture,channel,$(CHANNEL_FINAL_DEF),$(CHANNEL_DIR),$(CHANNEL_ENV))
+
+$(TOP_DIR)/spares.png: $(TOP_FINAL_DEF) $(CHANNEL_VIEWS) flow/spare_picture.tcl
+	$(call spare_picture,top,$(TOP_FINAL_DEF),$(TOP_DIR),$(TOP_ENV))
