@@ -85,26 +85,26 @@ the test or run that covers it.
 ======  ==========================================  ========  ==========================================  ==========================================
 ID      Failing case                                Severity  Fix                                         Covered by
 ======  ==========================================  ========  ==========================================  ==========================================
-ER-1    A ``dont_touch`` spare flop or gate is a    serious   Only the combinational spares, their ties   @ER1@
+ER-1    A ``dont_touch`` spare flop or gate is a    serious   Only the combinational spares, their ties   tree stage of both levels in P12 and T23; spare list after every stage and ``make check-spares-*``
         sink whose clock pin the tree builder                 and tie nets are ``dont_touch`` at
         must reconnect; the database refuses and              insertion; flops and gate are made so by
         the tree stage of both levels stops.                  name once the tree stands; the spare list
                                                               is compared after every stage.
-ER-2    Spares at a 100 um reach (about 40 sets,    serious   The partition's spares are held to          @ER2@
+ER-2    Spares at a 100 um reach (about 40 sets,    serious   The partition's spares are held to          routed floorplan check of P12: 52.23%, 1,852.5 um2 of spares
         8,130 um2) take the partition to 52.86%,              2,000 um2 (12 sets and four flops,
         over its 52.5% ceiling.                               1,852.5 um2); the reach follows, 320.7 um.
-ER-3    Revision bits taken straight from ties      serious   Each bit is a kept flop loaded every        @ER3@
+ER-3    Revision bits taken straight from ties      serious   Each bit is a kept flop loaded every        top ``regs`` on the RTL and in the gatesim of T23; flat MBIST bench; T23 timing
         are constants: synthesis folds their read             cycle from its tie pair, so the read path
         term, or the timer never times the path               starts at a flop and is closed in this
         that a later metal change makes live.                 release.
-ER-4    The first-fail fields of a later MBIST      serious   ``ECO_SPARE`` (0x0023), 32 kept flops with  @ER4@
+ER-4    The first-fail fields of a later MBIST      serious   ``ECO_SPARE`` (0x0023), 32 kept flops with  top ``regs`` (0x0023 reads 0) on the RTL and in the gatesim of T23
         change have no read path, and splicing                tied inputs, reading 0, so that a later
         one in by metal adds 0.2 to 0.3 ns to the             change loads them without a new read path.
         worst register-bus reads.
 ER-5    The planned metal-only change moved         serious   That change locks every cell, runs no       the metal-only change's own sign-off with
         spares and reused the repair stage, whose             repair, routes only the changed nets and    a ``[frozen]`` table (not part of this
         margins and diodes change base layers.                has its own ``[frozen]`` table.             release)
-ER-6    Spares in the top's west margin stop its    minor     No spares in the margin; one spare gate     @ER6@
+ER-6    Spares in the top's west margin stop its    minor     No spares in the margin; one spare gate     top floorplan check and its margin fail case; flat spread 0.139 ns
         placement guard; each spare gate takes a              at the top; every spare gate's test
         feed and spread; a gate with its test                 enable on ``scan_en``.
         enable tied low stays shut in shift.

@@ -75,8 +75,8 @@ every port in ``shift``               25.0        25.0
 ====================================  ==========  ===========
 
 Seen from the clock port, an input budget is later and an output budget
-earlier by the reference register's insertion, which is 2.241, 1.423 and
-0.962 ns for ``clk_smp`` and 0.437, 0.307 and 0.219 ns for ``clk_reg`` at
+earlier by the reference register's insertion, which is 2.469, 1.567 and
+1.057 ns for ``clk_smp`` and 0.432, 0.304 and 0.218 ns for ``clk_reg`` at
 the slow, typical and fast corners (``make check-handoff-arcs``, nominal).
 The ``func`` budgets then read as follows. An input figure is the latest
 that data may reach the pin after the clock edge at the block's clock
@@ -86,9 +86,9 @@ the receiving block may take.
 =========  ==============  ==============  ===============  ==============  ===============
 Corner     sample in       stream in       stream out       register in     register out
 =========  ==============  ==============  ===============  ==============  ===============
-slow       5.641           6.041           0.759            11.437          10.563
-typical    4.823           5.223           1.577            11.307          10.693
-fast       4.362           4.762           2.038            11.219          10.781
+slow       5.869           6.269           0.531            11.432          10.568
+typical    4.967           5.367           1.433            11.304          10.696
+fast       4.457           4.857           1.943            11.218          10.782
 =========  ==============  ==============  ===============  ==============  ===============
 
 Every input is driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` on the clock
@@ -116,25 +116,26 @@ section 8, which removes that pessimism.
 Clock      Corner   Sinks  Earliest  Mean   Latest  Spread  Skew
                            (ns)      (ns)   (ns)    (ns)    (ns)
 =========  =======  =====  ========  =====  ======  ======  =====
-clk_smp    slow     13616  2.122     2.179  2.327   0.204   0.461
-clk_smp    typical  13616  1.354     1.391  1.480   0.126   0.294
-clk_smp    fast     13616  0.921     0.954  0.997   0.076   0.199
-clk_reg    slow     91     0.437     0.480  0.634   0.197   0.271
-clk_reg    typical  91     0.306     0.334  0.435   0.128   0.183
-clk_reg    fast     91     0.218     0.242  0.309   0.090   0.131
+clk_smp    slow     13664  2.387     2.424  2.538   0.151   0.443
+clk_smp    typical  13664  1.503     1.536  1.617   0.114   0.296
+clk_smp    fast     13664  1.018     1.042  1.092   0.074   0.201
+clk_reg    slow     91     0.432     0.478  0.702   0.269   0.347
+clk_reg    typical  91     0.304     0.332  0.480   0.176   0.233
+clk_reg    fast     91     0.217     0.240  0.342   0.124   0.167
 =========  =======  =====  ========  =====  ======  ======  =====
 
-At the slow and typical corners the earliest ``clk_smp`` sinks lie inside
-the partitions and the latest in the top's logic. At the fast corner both
-lie in the top's logic.
+At every corner the earliest ``clk_smp`` sinks lie inside the partitions
+and the latest in the top's logic.
 
-The ``clk_smp`` spread of 0.204 ns at the slow corner is taken under the
+The ``clk_smp`` spread of 0.151 ns at the slow corner is taken under the
 hand-off's conditions above, with the wire capacitance at 1.12 x the
 extraction. The 0.2 ns limit of the design specification, section 8, is
-judged by ``make check-clock-flat``, which times the slow corner on the
-unscaled extraction of both levels with the SDC's driver at the clock port.
-It finds a nominal spread of 0.176 ns and, with common-path credit, a skew
-of 0.392 ns.
+judged by ``make check-clock-flat``, which times the slow corner at the
+same 1.12 x with the SDC's driver at the clock port. It finds a nominal
+spread of 0.139 ns and, with common-path credit, a skew of 0.408 ns. The
+``clk_reg`` spread is that of its register port's 91 registers, which have
+no spread limit of their own. The spare flops see no clock in the ``func``
+mode and are not among the sinks.
 
 To balance with the modem and the framer, their clocks should reach their
 own registers at the insertion of the block's reference register, which
@@ -195,10 +196,10 @@ corner's supply, averaged over the run.
 Workload          Corner   Top own (mW)  Partition     Block (mW)    Current (mA)
                                          (mW)
 ================  =======  ============  ============  ============  ============
-tracking          typical  22.22         25.73         125.13        104.3
-tracking          slow     17.92         20.91         101.55        94.0
-MBIST             typical  22.71         23.10         115.10        95.9
-MBIST             slow     18.32         18.68         93.02         86.1
+tracking          typical  22.98         25.67         125.66        104.7
+tracking          slow     18.55         20.86         101.99        94.4
+MBIST             typical  23.44         23.06         115.68        96.4
+MBIST             slow     18.94         18.64         93.50         86.6
 within one cycle  both     not measured  not measured  not measured  not measured
 ================  =======  ============  ============  ============  ============
 
@@ -210,18 +211,18 @@ of its own.
 The static drop at 1.25 x the peak current is listed below, in % of 1.08 V
 (``make ir-em-reports``, report ``ir_em_block.txt``). The grid of each
 level is solved on its own at the slow corner. Every instance draws the
-larger of its two corners' currents, 104.29 mA in all for tracking and
-95.93 mA for MBIST, and the solution takes 1.25 x that. The block's figure
+larger of its two corners' currents, 104.74 mA in all for tracking and
+96.41 mA for MBIST, and the solution takes 1.25 x that. The block's figure
 adds the partition's worst drop over its four copies to the top's worst
 drop, so it is an upper bound.
 
 =========  ===  ==========  =======  =======
 Workload   Net  Partition   Top      Block
 =========  ===  ==========  =======  =======
-tracking   VDD  0.193%      1.075%   1.269%
-tracking   VSS  0.197%      1.059%   1.256%
-MBIST      VDD  0.167%      1.004%   1.171%
-MBIST      VSS  0.220%      0.970%   1.190%
+tracking   VDD  0.196%      1.139%   1.335%
+tracking   VSS  0.190%      1.062%   1.252%
+MBIST      VDD  0.132%      1.066%   1.199%
+MBIST      VSS  0.190%      0.972%   1.163%
 =========  ===  ==========  =======  =======
 
 5 Test
@@ -246,24 +247,25 @@ and ``test_mode`` at 1. It has no SDC of its own and was not timed.
 5.2 Scan chains
 ---------------
 
-All 13,697 flops are on 40 chains, one clock domain a chain, stitched by
-location. The chains are listed below. The partition's chains were traced
-from its final layout by ``make check-floorplan-channel-final``, and the
-top's chains are those that its stitch step reported in run T17
-(``build/top/logs/stitch.log``). ``make check-scan-top``, which traces
-every chain of the block and shifts data through it, was not run on the
-final layouts, so the shift through them was not simulated.
+All 13,745 flops but the spare flops are on 40 chains, one clock domain a
+chain, stitched by location. The chains are listed below. The partition's
+chains were traced from its final layout by ``make
+check-floorplan-channel-final``, and the top's chains are those that its
+stitch step reported for run T23 (``build/top/logs/stitch.log``). ``make
+check-scan-top`` traced every chain of the block on the final layouts and
+shifted data through all 40. The spare flops (four in each partition and
+eight at the top) are on no chain.
 
 =================  ===========  =======  ==========================
 Scan bits          Clock        Chains   Flops a chain
 =================  ===========  =======  ==========================
 8k to 8k+7         ``clk_smp``  8 each   314 to 319 (partition ``u_chk``)
-32 to 38           ``clk_smp``  7        484 to 489
+32 to 38           ``clk_smp``  7        490 to 496
 39                 ``clk_reg``  1        91
 =================  ===========  =======  ==========================
 
 The longest chain sets the shift length. At 50 ns a shift of the longest
-chain of 489 flops takes 24.45 us. As the design specification, section
+chain of 496 flops takes 24.8 us. As the design specification, section
 10, requires, no chain of the partition ends on the first stage of a
 synchronizer (``make check-floorplan-channel-final``). The top's stitch step
 stitches each synchronizer's two stages as one unit, so none of its chains
@@ -409,7 +411,7 @@ Target                      Checks                                        Result
                             corner
 ``check-handoff-arcs``      each model's port slacks against flat         12 of 12 models pass; the
                             timing of the same level, at its mode and     partition's within 2 ps,
-                            corner                                        the top's within 13 ps
+                            corner                                        the top's within 39 ps
 ==========================  ============================================  ===========================
 
 The arc check times every port of the model and of the flat netlist under
@@ -423,11 +425,11 @@ data arrival plus its capture clock delay. Half of that share is for the
 model itself: the interpolation of its tables at the test transition and
 load, the partitions' models inside the top's model, and the reduction of
 each port's paths to one arc. The other half is for the delay calculation
-of the layout tool's timer, which wrote the models. The largest difference
-is 12.2 ps, at the setup slack of ``scan_out[1]`` at the slow corner, 0.3%
-of that 3.68 ns path. The largest share of the allowance is 9.8 ps of
-32 ps, at the hold slack of ``reg_addr[7]`` at the slow corner. No port of
-the partition differs by more than 1.8 ps.
+of the layout tool's timer, which wrote the models. On the release 1.1
+views the largest difference, and the largest share of the allowance, is
+38.5 ps of 81.7 ps at the hold slack of ``rmt_valid`` at the slow corner,
+whose flat path is 3.58 ns. No port of the partition differs by more than
+1.6 ps.
 
 On the views of runs P8 and T13, the slow model of the partition, timed
 against the typical corner, missed at 392 of 394 ports by up to 1.49 ns,
@@ -436,7 +438,7 @@ and a model that counted the clock uncertainty would have missed by
 views.
 
 The resets are reported and not judged, because their bound ignores the
-clock latency, which a model's arc cannot (section 8).
+clock latency, which a model's arc cannot (section 9).
 
 Each check was seen to fail on a broken view (``make
 check-handoff-fail-cases``): a pin moved by one track in the abstract, the
@@ -444,8 +446,8 @@ clock pin written as a signal, the top's GDS with the partition cell left
 empty, a misspelt port in the SDC, the sign-off command's SDC file sourced
 again, a port delay left as an expression, one net taken out of the SPEF,
 the slow model under the fast one's name, and the slow model relabelled as
-the typical one and timed against the typical corner. The fail cases were
-not run again on the final views.
+the typical one and timed against the typical corner. The fail cases ran
+again on the release 1.1 views, and each check failed as it should.
 
 7.4 Estimates
 -------------
@@ -458,7 +460,38 @@ each level's grid on its own. The MBIST time comes from a simulation of the
 routed netlists without delays. The budgets of section 2.2 are the
 specification's, not measurements.
 
-8 Known limits
+8 Spare cells and revision register
+===================================
+
+Release 1.1 carries spare cells at both levels for metal-only changes after
+tape-out, and a revision register. The spares are given in the next table
+(design specification, section 11). Their inputs are tied low through tie
+cells and their outputs are open. They are fixed in place, ``dont_touch``,
+named with the prefix ``spare_``, and on no scan chain.
+
+================  ====================================  =====  ==========
+Level             Spares                                Cells  Area (um2)
+================  ====================================  =====  ==========
+``rte_channel``   12 sets, 4 flops behind one gate      176    1,852.5
+                  (in each of the four partitions)
+``rte_top``       28 sets, 8 flops behind one gate      406    4,174.9
+================  ====================================  =====  ==========
+
+A set holds two NAND2, two NOR2, two inverters, an AOI22, an OAI21, a MUX2,
+an XOR2 and a buffer, with three tie-low cells. The spare flops are scan
+flops with reset. Their gate's enable is tied low and its test enable is on
+``scan_en``, so the flops are clocked only in the ``shift`` mode, where they
+load zeros. In the ``func`` mode their clock pins are constant, and a timer
+reports them as unclocked registers whose data inputs are tied. Their clock
+arrival was balanced with the gate held open.
+
+``REVISION`` (0x0022) reads 0x0101 and ``ECO_SPARE`` (0x0023) reads 0
+(interface specification, register table). Software should read
+``REVISION`` to tell releases apart, and treat ``ECO_SPARE`` as reserved.
+A later metal-only change may give ``ECO_SPARE`` a meaning and raise
+``REVISION``, without a change to the read path's timing.
+
+9 Known limits
 ==============
 
 The views leave out the following, which the integrator must cover by
@@ -482,8 +515,8 @@ other means.
   resistance is the same at every corner.
 - The SPEF of each level stops at its own pins. Flat timing reads the
   top's SPEF with ``rte_channel_<corner>.spef`` under each of the four
-  partition instances. Eight buffers a level have no load and no net, and
-  no SPEF entry.
+  partition instances. The spare cells' outputs have no net and no SPEF
+  entry.
 - The netlists have no supply connections and no fill cells. They hold the
   antenna diodes.
 - The abstracts block every layer from Metal1 to TopMetal2 over the whole

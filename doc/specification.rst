@@ -602,13 +602,13 @@ Each level's spares are given in the next table. The reach is the largest
 Manhattan distance from any point of the standard-cell area to its nearest
 set.
 
-==============  ====  ===========  =====  ==========  ==============  =========
-Level           Sets  Flop group   Cells  Area (um2)  Share           Reach (um)
-==============  ====  ===========  =====  ==========  ==============  =========
-``rte_channel`` 12    4 flops      176    1,852.5     0.19% of core   320.7
-``rte_top``     28    8 flops      406    4,174.9     about 2% of     272.3
-                                                      cells
-==============  ====  ===========  =====  ==========  ==============  =========
+================  ====  ===========  =====  ==========  ==============  ==========
+Level             Sets  Flop group   Cells  Area (um2)  Share           Reach (um)
+================  ====  ===========  =====  ==========  ==============  ==========
+``rte_channel``   12    4 flops      176    1,852.5     0.19% of core   320.7
+``rte_top``       28    8 flops      406    4,174.9     about 2% of     272.3
+                                                        cells
+================  ====  ===========  =====  ==========  ==============  ==========
 
 The partition's spares are budgeted at 2,000 um2. Release 1.0 routed at
 52.05%, and the ceiling of section 7 is 52.5%. The spares' 1,852.5 um2 add

@@ -358,9 +358,10 @@ build/top/final.def does not exist``.
 - The rail bound counts only cells whose Metal1 supply pins meet a
   horizontal Metal1 supply wire, and cuts rails only at vias from Metal1.
   No cell fell outside it in these runs.
-- The flat timing check reads one nominal extraction at both corners,
-  while sign-off and the flow scale capacitance by 1.12 at the slow and
-  0.88 at the fast corner, so its slack differs a little from theirs.
+- Up to release 1.0 the flat timing and clock checks read one nominal
+  extraction at both corners. Since release 1.1 they read it scaled by
+  1.12 at the slow and 0.88 at the fast corner, as sign-off and the flow
+  do; the figures of release 1.1 are in ``runs/release_1_1.rst``.
 - In the top SPEF, 481 coupling entries name nodes of the nets
   ``clk_smp_gate_feed0`` to ``5``, whose buffers carry the same names. The
   timer takes them for pins and drops them (warning 1652), so a few coupling

@@ -112,7 +112,8 @@ stopped with a difference.
 4 Survivors that stay
 =====================
 
-The three survivors below stay, with the reason given for each.
+The four survivors below stay, with the reason given for each. Mutant 5
+is new in release 1.1 (section 6).
 
 - 13, ``work_x0`` never reset: the filter writes it in the predict state
   before any use. The innovation, the update, the result sender and the
@@ -138,6 +139,15 @@ The three survivors below stay, with the reason given for each.
   words of 0. The mutant drives the SRAMs' write enables in the reads, and
   the equivalence checker compares macros at their pins, so no proof was
   tried.
+- 5, ``!rd_wait1`` stuck at 0 in ``rd_req && mbist_active && !rd_wait1``
+  (``rte_epoch_tags``, the answer of 0 to a tag read left waiting when MBIST
+  starts): the register bus sends no tag read while MBIST is busy, and
+  answers it with 0 itself, and MBIST starts only by a register write,
+  which the register port accepts only after the last read has been
+  answered. No tag read can therefore wait in the tag memories when MBIST
+  starts, and the term that the mutant removes is never true. No proof was
+  tried: it would take the register port, the register bus and the tag
+  memories together, where the proof of mutant 13 on the top gave no answer.
 
 5 Not checked
 =============
@@ -148,3 +158,15 @@ functional mode. With ``test_mode`` high the reset bypasses the synchronizer
 and the mutant was not judged there. The harness proof rests on the harness
 joining the modules exactly as ``rte_channel`` does, which was checked by
 reading, not by a tool.
+
+6 Release 1.1
+=============
+
+The two registers that release 1.1 adds to the register bus changed the
+draw of mutants over the top's RTL. In run T23 the bench caught 27 of the
+30 mutants of the 'all' draw (90%, bar 85%) and 16 of the 20 control
+mutants (80%, bar 70%). The survivors are 3, 5 and 13 of the 'all' draw
+and 96, 103, 104 and 107 of the control draw; 96, 103 and 107 are the
+mutants proved equal in section 3 (``make proof-mutants`` passed again in
+the record checkout), and 5 is new.
+

@@ -9,19 +9,21 @@ range and clock offset, runs a two-state Kalman filter of offset and drift
 for each link, and holds the time base, the epoch tag SRAMs, MBIST for all
 ten SRAMs and the register port.
 
-![Top level after routing, clock wiring shown (run T17)](runs/top_routed.png)
+![Top level after routing, clock wiring shown (run T23)](runs/top_routed.png)
+
+The spare cells of both levels after routing, in red, with the revision-bit
+ties in blue (run T23): `runs/top_spares.png` and `runs/channel_spares.png`.
 
 ## Status
 
-Release 1.0 is the commit tagged v1.0 (0facf05). Both levels have passed
-the whole sign-off at the final outline from clean checkouts: the channel
-partition in runs P9 (recorded, at 9f7c503) and P10 (release, at v1.0),
-and the top with its four partitions in runs T18 and T19, each SIGNOFF
-PASS; the release runs passed the release bars and matched the record.
-Every own check passed in the same checkouts. The RTL is frozen (last RTL
-change dd3b845). The outlines are those of the design specification,
-section 7.1: the partition is 1,421.28 x 710.64 um at 52.05% utilization,
-and the die 1,974.24 x 2,986.20 um. Nothing is open in `signoff/pending`.
+Release 1.1 is the commit tagged v1.1. It adds spare cells
+at both levels for metal-only changes after tape-out, a revision register
+(`REVISION`, 0x0022, reading 0x0101) and a reserved word (`ECO_SPARE`,
+0x0023, reading 0), at the frozen outlines of release 1.0. From a clean
+checkout with an empty build folder both levels gave SIGNOFF PASS: the
+partition in run P12 and the top in run T23, recorded at 8886291. Every own
+check passed in the same checkout. Nothing is open in `signoff/pending`. Release 1.0 is the commit
+tagged v1.0 (0facf05) and stays buildable there.
 
 ## Targets and measured results
 
@@ -31,37 +33,66 @@ commit of its inputs. Own checks are the project's scripts run by
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Channel size at the chosen TAPS | about 16,000 cells | 16,040 cells at TAPS = 21 (16,912 with buffers and ties) | first synthesis, abf9ab3; P9, 9f7c503 |
-| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,314 cells (19,350 with buffers and ties) | first synthesis, 53eadb6; T7, 6d4fd67 |
-| Partition outline, 2:1 at 52% | 51.5 to 52.5% | 1,421.28 x 710.64 um, 52.05% routed | P9, 9f7c503 |
-| Partition die area | at most 1,016,000 um2 | 1,010,018 um2 | P9, 9f7c503 |
-| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T17, 9f7c503 |
-| Channels between partitions | 25 um | 20.16 um | own checks, 9f7c503 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | P9, 9f7c503; P10, 0facf05 |
-| Channel setup and hold | 0 ns | +1.083 ns slow, +0.097 ns fast | P9, 9f7c503 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks | T18, 9f7c503; T19, 0facf05 |
-| Top setup and hold | 0 ns | +0.097 ns slow, +0.117 ns fast | T18, 9f7c503 |
-| Channel power, peak workload | larger of two | 25.73 mW tracking at 64 cycles (MBIST 23.10 mW), typical | P9, 9f7c503 |
-| Block power, peak workload | larger of two | 125.1 mW tracking (MBIST 115.1 mW) typical, 101.6 mW slow | own checks, 9f7c503; runs/power_workloads.rst |
-| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.104% | P9, 9f7c503 |
-| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.554% | T18, 9f7c503 |
-| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.220% (VSS, MBIST) | own checks, 9f7c503 |
-| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.075% (VDD, tracking) | own checks, 9f7c503 |
-| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.269% VDD, 1.256% VSS | own checks, 9f7c503 |
-| Supply current density at 1.25 x peak | 50% of LEF limit | 62% of that half-limit at worst (partition Metal1 rail bound), 24% on vias | own checks, 9f7c503 |
-| Flat timing, func | 0 ns | +0.404 ns setup slow, +0.089 ns hold fast | own checks, 9f7c503 |
-| Clock insertion, flat, late-derated | 5.1 ns | 2.358 ns | own checks, 9f7c503 |
-| Clock skew, flat | 0.6 ns | 0.392 ns | own checks, 9f7c503 |
-| Clock spread, flat, nominal | 0.2 ns | 0.176 ns | own checks, 9f7c503 |
-| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.613 ns, 0.083 ns | own checks, 9f7c503 |
-| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, 9f7c503 |
-| Strict antenna deck on both GDS files | no marker | none | own checks, 9f7c503 |
+| Channel size at the chosen TAPS | about 16,000 cells | 16,058 cells at TAPS = 21 (16,912 with buffers and ties) | first synthesis, abf9ab3; P12, 8886291 |
+| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,586 cells (19,645 with buffers and ties) | first synthesis, 53eadb6; T23, 8886291 |
+| Partition outline, 2:1 at 52% | 51.5 to 52.5% | 1,421.28 x 710.64 um, 52.23% routed with its spares | P12, 8886291 |
+| Partition routed with spares | at most 52.4% | 52.23% | P12, 8886291 |
+| Partition die area | at most 1,016,000 um2 | 1,010,018 um2 | P12, 8886291 |
+| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T23, 8886291 |
+| Channels between partitions | 25 um | 20.16 um | own checks, 8886291 |
+| Partition spares | about 2,000 um2 | 176 cells, 1,852.5 um2, reach 320.7 um | own checks, 8886291 |
+| Top spares | about 2% of cells | 406 cells (2.1% of the 19,529 synthesized, 1.65% of the 24,635 placed), 4,174.9 um2, reach 272.3 um | own checks, 8886291 |
+| `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T23 bench and gatesim; flat MBIST bench, 8886291 |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P12, 8886291 |
+| Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P12, 8886291 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T23, 8886291 |
+| Top setup and hold | 0 ns | +0.599 ns slow, +0.119 ns fast | T23, 8886291 |
+| Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner | T23, 8886291 |
+| Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P12, 8886291 |
+| Block power, peak workload | larger of two | 125.7 mW tracking (MBIST 115.7 mW) typical, 102.0 mW slow | own checks, 8886291 |
+| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.103% | P12, 8886291 |
+| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.587% | T23, 8886291 |
+| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.196% (VDD, tracking) | own checks, 8886291 |
+| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.139% (VDD, tracking) | own checks, 8886291 |
+| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.335% VDD, 1.252% VSS | own checks, 8886291 |
+| Supply current density at 1.25 x peak | 50% of LEF limit | 68% of that half-limit at worst (top Metal1 rail bound), 10% on vias | own checks, 8886291 |
+| Flat timing, func | 0 ns | +0.470 ns setup slow at 1.12 x capacitance, +0.073 ns hold fast at 0.88 x | own checks, 8886291 |
+| Clock insertion, flat, late-derated | 5.1 ns | 2.628 ns (1.12 x) | own checks, 8886291 |
+| Clock skew, flat | 0.6 ns | 0.408 ns (1.12 x) | own checks, 8886291 |
+| Clock spread, flat, nominal | 0.2 ns | 0.139 ns (1.12 x) | own checks, 8886291 |
+| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, 8886291 |
+| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, 8886291 |
+| Strict antenna deck on both GDS files | no marker | none | own checks, 8886291 |
 | Dump to NCO rates | 40 cycles | 24 to 26 cycles (RTL assertion) | channel bench, c872c81 |
 | Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench, d3100f3 |
-| Samples per cycle, slowest channel | 1.0 | 1.0 | T18, 9f7c503 |
-| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P9, T18, 9f7c503 |
-| Mutants caught | 85%, control 70% | channel 93% and 100%; top 93% and 80% | P9, T18, 9f7c503 |
-| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 9f7c503 |
+| Samples per cycle, slowest channel | 1.0 | 1.0 | T23, 8886291 |
+| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
+| Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
+| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
+| CI from a clean clone | about 20 minutes | 455 s (7.6 minutes), the steps side by side | CI, Makefile of 8886291 on the tree of 092acbf |
+
+## Release 1.1
+
+Release 1.1 is the commit tagged v1.1. Against release 1.0
+it adds, at the frozen outlines:
+
+- spare cells at both levels, inserted by a stage of their own after
+  placement and compared with their list at the end of every later stage
+  and on the routed layouts (design specification, section 11.1);
+- `REVISION` and `ECO_SPARE`, whose 48 bits are flops loaded from tie pairs
+  beside the register bus, so that their reads are timed now and a later
+  metal-only change moves one connection a bit (section 11.2);
+- a 0.6 ns transition limit on every net of the top, which removed the
+  slow slope behind the 51 ps gap between the flow and sign-off and raised
+  the top's worst setup slack from +0.097 to +0.599 ns (section 6.4);
+- the own flat checks read capacitance scaled by corner as sign-off does,
+  the eight buffers that scan stitching left without a load in each
+  partition are gone, and CI runs its steps side by side.
+
+The record runs P12 and T23 ran in a clean checkout of 8886291 with an
+empty build folder (`make -k signoff-top SIGNOFF_FLAGS=--record` and
+`make -k signoff-scripts`). The runs, the own checks and a table of
+figures before and after are in `runs/release_1_1.rst`.
 
 ## Release 1.0
 
@@ -85,15 +116,20 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, synthesis and equivalence of both levels, the
-partition through placement with its equivalence proof and floorplan
-check, and the early sign-off runs of both levels. It passed from a clean
-clone with an empty home folder at c4bf93f in 22 minutes (1,338 s) with
-the machine to itself, and at v1.0 in 28 minutes while a release run
-shared the machine.
+partition through placement and its spares with its equivalence proof and
+floorplan check, and the early sign-off runs of both levels. The steps run
+side by side in a second make, longest first (the top's mutants on nine
+workers), every step runs even after one fails, and the failed ones are
+listed at the end; the log is kept in `build/ci.log`. With the steps side
+by side it passed from a clean clone with an empty home folder in 455 s,
+against 1,359 s with the same steps one after the other, on the tree of
+092acbf with the machine otherwise almost idle.
 
-`make -k signoff` rebuilds every level to GDS, with the ECO stage after
-routing, runs the whole sign-off of the partition and then of the top, and
-runs the project's own checks (`checks/`, `tests/`). `SIGNOFF_FLAGS=--record`
+`make -k signoff` rebuilds every level to GDS, with the spare stage after
+placement and the ECO stage after routing, runs the whole sign-off of the
+partition and then of the top, and runs the project's own checks
+(`checks/`, `tests/`, the spare checks of `flow/spares.mk`).
+`make spare-pictures` draws both routed levels with their spares marked. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs
 the release bars against them. `make handoff` builds the views for chip
 integration (GDS, LEF, Liberty by mode and corner, netlists, SPEF by
@@ -121,7 +157,22 @@ in `tools/README.rst`.
   not measured.
 - The hand-off timing models cannot express the reset ports' bounds, which
   ignore clock latency, and are optimistic there (integration notes,
-  section 8).
+  section 9).
+- The top's worst setup paths are still the register-bus reads into
+  `acc_rdata`. The address flops sit in the register port in the south
+  quarter of the clock tree and the read flops in the next quarter north,
+  which costs about 0.19 ns of clock skew, and the address fans out over
+  several hundred um. A trial that held the address and read flops in one
+  region near the read sources lost setup (run T21), so it was not kept.
+- The flow's extraction reads long nets about 3.5% lighter than
+  sign-off's; the 0.6 ns transition limit keeps the difference within
+  20 ps a stage, and the routed repair keeps 0.05 ns of setup for it.
+- With the spares in place the partition's own insertion rose from 1.61
+  to 1.82 ns, also in a trial with the spare gate kept off the tree, and
+  the tree builder used 34 rather than 45 of its largest buffers. Why it
+  did was not found; the top's quarters aim at the new figure.
+- The spare flops see no clock in the func mode, where their gate is shut,
+  and the timers report them as unclocked registers with tied data inputs.
 
 ## Contents
 
