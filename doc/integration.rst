@@ -20,9 +20,9 @@ given in the interface specification, sections 2 to 7, and the timing
 budgets in the design specification, section 6.
 
 Every figure below names the make target that produced it. Unless the text
-says otherwise, a figure was measured on the final layouts, those of run P9
-for the partition and run T17 for the top, built from commit 9f7c503. A
-quantity that was not measured is stated as such.
+says otherwise, a figure was measured on the final layouts of release 1.1,
+those of run P12 for the partition and run T23 for the top, built from
+commit 8886291. A quantity that was not measured is stated as such.
 
 2 Ports and budgets
 ===================

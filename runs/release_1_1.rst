@@ -2,9 +2,9 @@
 .. release_1_1.rst : spares, revision register and release 1.1 runs
 .. ===========================================================================
 
-=============================================
-Release 1.1 (runs P11, T20 to T22, P12, T23)
-=============================================
+======================================================
+Release 1.1 (runs P11, T20 to T22, P12, T23, P13, T24)
+======================================================
 
 1 What changed and why
 ======================
@@ -84,6 +84,8 @@ T21    8886291  top      flow, read-flop area trial   +0.092    +0.097    not ke
 T22    8886291  top      sign-off, 5 checks           +0.599    +0.119    all passed
 P12    8886291  channel  whole, --record              +1.099    +0.085    SIGNOFF PASS, 29 checks
 T23    8886291  top      whole, --record              +0.599    +0.119    SIGNOFF PASS, 30 checks
+P13    da95dab  channel  whole, --release             +1.099    +0.085    SIGNOFF PASS, 30 checks
+T24    da95dab  top      whole, --release             +0.599    +0.119    SIGNOFF PASS, 31 checks
 =====  =======  =======  ===========================  ========  ========  ====================================
 
 Setup is at the slow corner and hold at the fast corner, in ns; T21's are
@@ -103,10 +105,29 @@ too.
    SIGNOFF PASS rte_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS rte_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+P13 and T24 are the release runs of the commit tagged v1.1 (da95dab),
+which holds the figures of P12 and T23 in ``runs/signoff.csv``, in a clean
+checkout of its own with an empty build folder: ``make -k signoff-top
+SIGNOFF_FLAGS=--release``, with ``make -k signoff-scripts``, ``make
+handoff``, the hand-off checks and the mutant proofs beside it. The DEFs of
+both levels came out equal to those of P12 and T23 byte for byte (the GDS
+files carry their own time stamps), and both runs passed the record check
+(16 of 16 figures at each level).
+
+.. code-block:: text
+
+   SIGNOFF PASS rte_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rte_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The excerpts are in ``runs/excerpts/channel_signoff_7.txt`` and
+``top_signoff_7.txt`` (record) and ``channel_signoff_8.txt`` and
+``top_signoff_8.txt`` (release).
+
 3 Own checks
 ============
 
-Every own check passed in the record checkout. The new ones are the spare
+Every own check passed in the record checkout and again in the release
+checkout. The new ones are the spare
 list on both routed DEFs (176 and 502 entries, the top's including the 96
 revision-bit ties), the spare counts by master and region in both floorplan
 checks, and their fail cases: a spare moved by one site, resized, removed
@@ -150,12 +171,19 @@ The top's own drop rose with the spares, the repair that the transition
 limit called for and the revision logic; its share stays under 1.25%.
 The worst current density moved from a partition rail to a top rail.
 
+CI. ``make ci`` now runs its steps side by side in a second make, longest
+first, with the top's mutants on nine workers. From a clean clone with an
+empty home folder it passed at 092acbf in 455 s (1,359 s with the steps one
+after the other) and at v1.1 in 457 s, with the same mutants, benches and
+checks as before.
+
 5 Not checked or not met
 ========================
 
-- The hand-off views were rebuilt and their four checks passed, but the
-  figures of the integration notes, sections 2 and 3, were taken on the
-  release 1.0 views and were not all measured again.
+- The hand-off views were rebuilt and their checks and fail cases passed;
+  the integration notes carry the new insertion, budget, arc, power, drop
+  and chain figures. Their figures of runs P8 and T13 on a relabelled model
+  and on clock uncertainty were not measured again.
 - The spare flops see no clock in the func mode, so no check times them
   there; the flow and the own clock checks time them with the gate open.
 - The cause of the partition's higher insertion with the spares was not

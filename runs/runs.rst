@@ -52,6 +52,8 @@ T21     8886291  top        ECO        +0.092    0         +0.097    n/a       0
 T22     8886291  top        signed     +0.599    0         +0.119    n/a       0      n/a          release_1_1
 P12     8886291  channel    signed     +1.099    0         +0.085    n/a       0      332,774      release_1_1
 T23     8886291  top        signed     +0.599    0         +0.119    n/a       0      451,120      release_1_1
+P13     da95dab  channel    signed     +1.099    0         +0.085    n/a       0      332,774      release_1_1
+T24     da95dab  top        signed     +0.599    0         +0.119    n/a       0      451,120      release_1_1
 ======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -110,13 +112,14 @@ a clean checkout of 9f7c503, where P9's layout and T18's, which equals
 T17's, were rebuilt. P10 and T19 are the release runs of the commit tagged
 v1.0 (0facf05), in a clean checkout of their own.
 
-P11 to T23 are release 1.1, with spare cells, the revision register and the
+P11 to T24 are release 1.1, with spare cells, the revision register and the
 top's 0.6 ns transition limit (record ``release_1_1``). P11, T20 and T22
 are the sign-off command's timing and electrical groups; T20 failed the
 electrical check on four slopes of the ``test_mode`` net and one port
 without a buffer. T21 is a trial that held the register-bus flops in one
 area, with the flow's figures after the ECO stage; it was not kept. P12 and
-T23 are the whole runs with ``--record`` in a clean checkout of 8886291.
+T23 are the whole runs with ``--record`` in a clean checkout of 8886291,
+and P13 and T24 the release runs of the commit tagged v1.1 (da95dab).
 The top's area includes the spares and the repair that the transition
 limit called for.
 

@@ -16,13 +16,14 @@ ties in blue (run T23): `runs/top_spares.png` and `runs/channel_spares.png`.
 
 ## Status
 
-Release 1.1 is the commit tagged v1.1. It adds spare cells
+Release 1.1 is the commit tagged v1.1 (da95dab). It adds spare cells
 at both levels for metal-only changes after tape-out, a revision register
 (`REVISION`, 0x0022, reading 0x0101) and a reserved word (`ECO_SPARE`,
 0x0023, reading 0), at the frozen outlines of release 1.0. From a clean
 checkout with an empty build folder both levels gave SIGNOFF PASS: the
-partition in run P12 and the top in run T23, recorded at 8886291. Every own
-check passed in the same checkout. Nothing is open in `signoff/pending`. Release 1.0 is the commit
+partition in run P12 and the top in run T23, recorded at 8886291, and the
+release runs P13 and T24 of v1.1, which passed the record check. Every own
+check passed in the same checkouts. Nothing is open in `signoff/pending`. Release 1.0 is the commit
 tagged v1.0 (0facf05) and stays buildable there.
 
 ## Targets and measured results
@@ -43,9 +44,9 @@ commit of its inputs. Own checks are the project's scripts run by
 | Partition spares | about 2,000 um2 | 176 cells, 1,852.5 um2, reach 320.7 um | own checks, 8886291 |
 | Top spares | about 2% of cells | 406 cells (2.1% of the 19,529 synthesized, 1.65% of the 24,635 placed), 4,174.9 um2, reach 272.3 um | own checks, 8886291 |
 | `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T23 bench and gatesim; flat MBIST bench, 8886291 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P12, 8886291 |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | P12, 8886291; P13, da95dab |
 | Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P12, 8886291 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T23, 8886291 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks | T23, 8886291; T24, da95dab |
 | Top setup and hold | 0 ns | +0.599 ns slow, +0.119 ns fast | T23, 8886291 |
 | Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner | T23, 8886291 |
 | Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P12, 8886291 |
@@ -69,11 +70,11 @@ commit of its inputs. Own checks are the project's scripts run by
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
-| CI from a clean clone | about 20 minutes | 455 s (7.6 minutes), the steps side by side | CI, Makefile of 8886291 on the tree of 092acbf |
+| CI from a clean clone | about 20 minutes | 457 s (7.6 minutes), the steps side by side | CI, da95dab |
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged v1.1. Against release 1.0
+Release 1.1 is the commit tagged v1.1 (da95dab). Against release 1.0
 it adds, at the frozen outlines:
 
 - spare cells at both levels, inserted by a stage of their own after
@@ -91,8 +92,12 @@ it adds, at the frozen outlines:
 
 The record runs P12 and T23 ran in a clean checkout of 8886291 with an
 empty build folder (`make -k signoff-top SIGNOFF_FLAGS=--record` and
-`make -k signoff-scripts`). The runs, the own checks and a table of
-figures before and after are in `runs/release_1_1.rst`.
+`make -k signoff-scripts`), and the release runs P13 and T24 in a clean
+checkout of v1.1 (`SIGNOFF_FLAGS=--release`), where the DEFs of both
+levels came out equal to the recorded ones byte for byte and both runs
+passed the record check. The runs, the own checks
+and a table of figures before and after are in `runs/release_1_1.rst`.
+Commits after the release change only records and documents.
 
 ## Release 1.0
 
@@ -120,10 +125,10 @@ partition through placement and its spares with its equivalence proof and
 floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
 workers), every step runs even after one fails, and the failed ones are
-listed at the end; the log is kept in `build/ci.log`. With the steps side
-by side it passed from a clean clone with an empty home folder in 455 s,
-against 1,359 s with the same steps one after the other, on the tree of
-092acbf with the machine otherwise almost idle.
+listed at the end; the log is kept in `build/ci.log`. It passed from a
+clean clone of v1.1 (da95dab) with an empty home folder in 457 s, while
+the release checkout's own checks took one to two cores. With the same
+steps one after the other it had taken 1,359 s (at 092acbf).
 
 `make -k signoff` rebuilds every level to GDS, with the spare stage after
 placement and the ECO stage after routing, runs the whole sign-off of the
