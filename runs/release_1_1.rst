@@ -127,7 +127,8 @@ The excerpts are in ``runs/excerpts/channel_signoff_7.txt`` and
 ============
 
 Every own check passed in the record checkout and again in the release
-checkout. The new ones are the spare
+checkout, and so did ``make handoff`` with the four hand-off checks, their
+fail cases and the mutant proofs. The new ones are the spare
 list on both routed DEFs (176 and 502 entries, the top's including the 96
 revision-bit ties), the spare counts by master and region in both floorplan
 checks, and their fail cases: a spare moved by one site, resized, removed

@@ -12,7 +12,8 @@ ten SRAMs and the register port.
 ![Top level after routing, clock wiring shown (run T23)](runs/top_routed.png)
 
 The spare cells of both levels after routing, in red, with the revision-bit
-ties in blue (run T23): `runs/top_spares.png` and `runs/channel_spares.png`.
+ties in blue (runs T23 and P12): `runs/top_spares.png` and
+`runs/channel_spares.png`.
 
 ## Status
 
@@ -23,8 +24,8 @@ at both levels for metal-only changes after tape-out, a revision register
 checkout with an empty build folder both levels gave SIGNOFF PASS: the
 partition in run P12 and the top in run T23, recorded at 8886291, and the
 release runs P13 and T24 of v1.1, which passed the record check. Every own
-check passed in the same checkouts. Nothing is open in `signoff/pending`. Release 1.0 is the commit
-tagged v1.0 (0facf05) and stays buildable there.
+check passed in the same checkouts. Nothing is open in `signoff/pending`.
+Release 1.0 is the commit tagged v1.0 (0facf05) and stays buildable there.
 
 ## Targets and measured results
 
