@@ -151,8 +151,10 @@ in `tools/README.rst`.
 
 ## Open and known limits
 
-- Five mutants survive, each with its reason in `runs/channel_mutants.rst`
+- Six mutants survive, each with its reason in `runs/channel_mutants.rst`
   and `runs/top_mutants.rst`; three more are proved equal to the design.
+  Top mutant 5, new in the draw of release 1.1, guards a tag read that the
+  register port cannot leave waiting when MBIST starts; it was not proved.
 - The top is 53% over the 12,000 cells first planned, because of the
   Kalman filter (about 6,400 cells); the specification now plans 18,300.
 - The top's column is close to its old width because the routing passages
