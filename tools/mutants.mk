@@ -81,6 +81,8 @@ endef
 # Proofs
 # ----------------------------------------------------------------------------
 LOOP_SOURCES   := rtl/common/rte_reset_sync.sv rtl/channel/rte_ch_aid_mult.sv rtl/channel/rte_ch_loop.sv
+TAG_SOURCES    := rtl/common/rte_sync2.sv rtl/common/rte_revision_bit.sv rtl/common/rte_sram_256x32.sv \
+                  rtl/top/rte_reg_port.sv rtl/top/rte_reg_bus.sv rtl/top/rte_mbist.sv rtl/top/rte_epoch_tags.sv
 
 # The divider's step count without its reset
 $(eval $(call mutant_proof,steps_left_no_reset,rte_divider,rtl/top/rte_divider.sv,clk,rst_n,,,))
@@ -91,6 +93,12 @@ $(eval $(call mutant_proof,aid_step_inverted,rte_ch_aid_mult,rtl/channel/rte_ch_
 # The aiding product's done flag without its reset, behind the channel's
 # reset synchronizer in the functional mode
 $(eval $(call mutant_proof,aid_done_no_reset,rte_ch_loop_harness,$(LOOP_SOURCES),clk,rst_n,test_mode,,loop_harness.sv))
+
+# The tag read answer at the MBIST start taken out, behind the register port,
+# register bus and MBIST controller that keep a tag read from waiting there.
+# The checker finds no relation within its budget, so this proof stays out of
+# proof-mutants.
+$(eval $(call mutant_proof,rd_wait1_stuck_0,rte_tag_read_harness,$(TAG_SOURCES),clk_smp clk_reg,rst_smp_n rst_reg_n,,,tag_read_harness.sv))
 
 # A divider that stops one step early: the same job must end in a difference
 $(eval $(call mutant_proof,steps_left_load_47,rte_divider,rtl/top/rte_divider.sv,clk,rst_n,,,,1))
