@@ -145,9 +145,31 @@ is new in release 1.1 (section 6).
   answers it with 0 itself, and MBIST starts only by a register write,
   which the register port accepts only after the last read has been
   answered. No tag read can therefore wait in the tag memories when MBIST
-  starts, and the term that the mutant removes is never true. No proof was
-  tried: it would take the register port, the register bus and the tag
-  memories together, where the proof of mutant 13 on the top gave no answer.
+  starts, and the term that the mutant removes is never true. A proof was
+  tried on a harness (``tests/cases/mutants/tag_read_harness.sv``) that
+  joins the register port, the register bus, the MBIST controller and the
+  tag memories as the top does. Both clocks and both resets are free there,
+  without the reset synchronizers, and so are the other inputs. The target
+  ``proof-mutant-rd_wait1_stuck_0`` of the patch
+  ``tests/cases/mutants/rd_wait1_stuck_0.patch`` was run once on three
+  cores. The netlist check passed in 2 s, and the proof gave no answer
+  (exit 2) after 1,230 s, with 2,640 s of processor time. The checker found
+  no relation between the registers. Under the pairing by name it proved
+  4,818 of 4,852 goals, and the 34 left are the next values of ``acc_done``,
+  ``acc_rdata`` and ``tag_rd_req`` of the register bus, which fail only in
+  states that no run reaches. The target is therefore not part of
+  ``make proof-mutants``. The tag memories alone are not equal to their
+  mutant, as the checker reports at once, because ``rd_req`` and
+  ``mbist_active`` are free there.
+
+  The invariant itself was checked with an open model checker (IC3 on one
+  core), on a copy of the same harness with an assertion added. From a reset
+  of both sides, ``tag_rd_req`` and ``mb_active`` are never high together,
+  which keeps the removed term at 0 in every reachable state. The check
+  passed in about 5 s. It failed, as it should, on a register bus that takes
+  a tag read while MBIST is busy and on a register port that starts an
+  access before the last one is answered. That check is not part of the
+  project's files.
 
 5 Not checked
 =============
@@ -157,7 +179,10 @@ count 96, 103 and 107 as survivors. The proof of 107 holds only in the
 functional mode. With ``test_mode`` high the reset bypasses the synchronizer
 and the mutant was not judged there. The harness proof rests on the harness
 joining the modules exactly as ``rte_channel`` does, which was checked by
-reading, not by a tool.
+reading, not by a tool. The port connections of the four instances in the
+harness of mutant 5 were compared with those in ``rte_top`` once by a short
+script, which is not kept. They are the same except that the resets come
+from the harness inputs and not from the synchronizers.
 
 6 Release 1.1
 =============
@@ -168,5 +193,6 @@ draw of mutants over the top's RTL. In run T23 the bench caught 27 of the
 mutants (80%, bar 70%). The survivors are 3, 5 and 13 of the 'all' draw
 and 96, 103, 104 and 107 of the control draw; 96, 103 and 107 are the
 mutants proved equal in section 3 (``make proof-mutants`` passed again in
-the record checkout), and 5 is new.
+the record checkout), and 5 is new. The proof of mutant 5 that was tried
+afterwards gave no answer (section 4), so it stays a survivor.
 
