@@ -485,6 +485,24 @@ load zeros. In the ``func`` mode their clock pins are constant, and a timer
 reports them as unclocked registers whose data inputs are tied. Their clock
 arrival was balanced with the gate held open.
 
+The partition's insertion rose with the spares from 1.61 ns (release 1.0)
+to 1.82 ns, though not through the spare cells, their sinks or their sites.
+To legalize the spares, the spare stage moves 260 of the partition's own
+cells by up to 26 um. On that placement the clock tree builder drives the
+trunk from the root buffer towards the correlator's clock gate with three
+``sg13g2_buf_4`` instead of three ``sg13g2_buf_16``. This delays the clock
+at the gate by 0.18 ns of a 0.21 ns rise, in trial builds of the routed
+partition that reach their last register 1.637 ns (without spares) and
+1.847 ns (with spares) after the pin. With the spares taken out again and
+the moved cells left, the tree is as late, and with the moves undone as
+well it equals the tree without spares. Over seven placement seeds the
+insertion at the clock tree stage ranged from 1.62 to 1.98 ns without
+spares and from 1.60 to 1.97 ns with them, 0.02 ns lower with spares on
+average (run record "Partition clock insertion with and without spares",
+sections 2 and 3). The rise is therefore the builder's response to a small
+change of placement, and the figure of release 1.0 lies at the low end of
+that range. A fix would change the partition and waits for a later release.
+
 ``REVISION`` (0x0022) reads 0x0101 and ``ECO_SPARE`` (0x0023) reads 0
 (interface specification, register table). Software should read
 ``REVISION`` to tell releases apart, and treat ``ECO_SPARE`` as reserved.
