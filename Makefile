@@ -95,6 +95,7 @@ include tests/checks.mk
 include tests/mbist.mk
 include checks/checks.mk
 include checks/antenna.mk
+include checks/gds_layers.mk
 include flow/handoff.mk
 include checks/handoff.mk
 
