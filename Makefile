@@ -93,6 +93,7 @@ include flow/channel.mk
 include flow/top.mk
 include tests/checks.mk
 include tests/mbist.mk
+include tests/invariants.mk
 include checks/checks.mk
 include checks/antenna.mk
 include checks/gds_layers.mk

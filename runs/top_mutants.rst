@@ -69,7 +69,8 @@ the pair.
 ========================
 
 Three survivors were proved equal to the original design by the
-equivalence checker. Each proof applies a patch of ``tests/cases/mutants``
+equivalence checker, and mutant 5 by an open model checker (section 3.1).
+Each equivalence proof applies a patch of ``tests/cases/mutants``
 to a copy of the RTL and synthesizes the smallest unit that shows the
 mutant from that copy. The netlist is first proved equal to the mutated RTL,
 as the flow's own netlist check does, and then equal to the original RTL of
@@ -109,11 +110,117 @@ checker reports a difference, which it does. The targets of mutants 96 and
 divider, and the channel's ``product_start`` without its reset), and both
 stopped with a difference.
 
+3.1 Mutant 5 by model checking
+------------------------------
+
+Mutant 5 sets ``!rd_wait1`` to 0 in ``rd_req && mbist_active && !rd_wait1``
+(``rte_epoch_tags``, the answer of 0 to a tag read left waiting when MBIST
+starts). The register bus sends no tag read while MBIST is busy, and answers
+it with 0 itself, and MBIST starts only by a register write, which the
+register port accepts only after the last read has been answered. No tag
+read can therefore wait in the tag memories when MBIST starts, and the term
+that the mutant removes is never true.
+
+The equivalence checker gave no answer on this mutant. The target
+``proof-mutant-rd_wait1_stuck_0`` of the patch
+``tests/cases/mutants/rd_wait1_stuck_0.patch`` runs it on a harness
+(``tests/cases/mutants/tag_read_harness.sv``) that joins the register port,
+the register bus, the MBIST controller and the tag memories as the top does.
+Both clocks and both resets are free there, without the reset
+synchronizers, and so are the other inputs. The target was run once on
+three cores. The netlist check passed in 2 s, and the proof gave no answer
+(exit 2) after 1,230 s, with 2,640 s of processor time. The checker found no
+relation between the registers. Under the pairing by name it proved 4,818 of
+4,852 goals, and the 34 left are the next values of ``acc_done``,
+``acc_rdata`` and ``tag_rd_req`` of the register bus, which fail only in
+states that no run reaches. That target is therefore not part of
+``make proof-mutants``. The tag memories alone are not equal to their
+mutant, as the checker reports at once, because ``rd_req`` and
+``mbist_active`` are free there.
+
+The invariant behind the argument was proved instead with SymbiYosys and
+ABC's PDR engine (SBY 0.68, Yosys 0.69 and its ABC), on the same harness.
+The make fragment ``tests/invariants.mk`` copies ``rtl/`` into its build
+folder, cuts the concurrent assertions from the copy and runs the job
+``tests/cases/mutants/tag_read_invariant.sby`` pinned to one core. The
+module ``tests/cases/mutants/tag_read_invariant.sv`` is bound into the
+harness and holds the properties below.
+
+==========  ======================================  ==========================================
+Kind        Expression                              Checked
+==========  ======================================  ==========================================
+Assertion   ``!(tag_rd_req && mb_active)``          in every step, reset included
+Assumption  ``!rst_smp_n``                          until the first edge of ``clk_smp``
+Cover       ``tag_rd_req``                          after the first edge of ``clk_smp``
+Cover       ``mb_active``                           after the first edge of ``clk_smp``
+==========  ======================================  ==========================================
+
+The mutant and the design differ only in ``rd_done``, and its two
+expressions differ only where ``rd_req`` and ``mbist_active`` are both high.
+In the harness, as in ``rte_top``, these are ``tag_rd_req`` of the register
+bus and ``mb_active`` of the MBIST controller. Started in the same state with
+the same inputs, the two therefore take the same step from every state that
+the design can reach, because the invariant holds there, and by induction
+over the steps they agree at every register and output of every run from
+the sample domain's reset. The invariant is proved for any inputs, so this
+also holds wherever the top drives the harness inputs, and mutant 5 is equal
+to the design in the scope below.
+
+The proof covers the harness with both clocks free, in any ratio and order
+of edges. The register domain starts at any value and its reset is free
+throughout. The sample domain's reset is free after the first sample clock
+edge, and every other input is free in every step, the differencer's tag
+accesses, the channel buses and the MBIST fail inputs included. The
+following caveats apply.
+
+- The sample domain must start in reset. Without the assumption the check
+  fails in its first step, from a power-up state with both signals high. A
+  reset of the register domain was not needed.
+- The six concurrent assertions of ``rte_sram_256x32``, ``rte_mbist`` and
+  ``rte_epoch_tags`` are cut from the copy by a ``sed`` command of the make
+  rule, because the open SystemVerilog reader takes no SVA. They were goals,
+  not assumptions, so the proof loses nothing by it, but they are not
+  checked here. The rule fails if a ``property`` is left in the copy.
+- The SRAM macro is replaced by a stub whose read data is free in every
+  step, and the tie cells by constants
+  (``tests/cases/mutants/tag_read_stubs.sv``). The proof holds for any
+  memory contents and says nothing of the macro itself.
+- Every register takes its input exactly at its clock edge. Metastability,
+  setup and hold at the clock domain crossings are outside the proof.
+- The proof is of the harness, not of ``rte_top``. Section 5 gives how the
+  harness was compared with the top.
+
+``make proof-mutant-tag-read-invariant`` runs the prove task and then the
+cover task, and fails unless the single assertion is proved and both covers
+are reached. ``make check-tag-read-invariant-fail-cases`` runs the prove
+task on two broken copies and fails unless each ends in a counterexample of
+the invariant. The patches are ``tag_read_bus_busy_ignored.patch``, a
+register bus that takes a tag read while MBIST is busy, and
+``tag_read_port_early_start.patch``, a register port that starts an access
+before the last one is answered. The run times on one core are given below.
+
+=====================================  ================  ==========================  ======
+Target                                 Copy and task     Result                      Time
+=====================================  ================  ==========================  ======
+proof-mutant-tag-read-invariant        design, prove     proved in frame 25          7 s
+proof-mutant-tag-read-invariant        design, cover     both reached (steps 9, 11)  7 s
+check-tag-read-invariant-fail-cases    bus copy, prove   counterexample, step 17     7 s
+check-tag-read-invariant-fail-cases    port copy, prove  counterexample, step 17     8 s
+=====================================  ================  ==========================  ======
+
+Each target took 15 to 16 s. The frame of the proof and the step of a
+counterexample are not fixed, since PDR does not look for the shortest
+trace, and the bus copy gave step 19 in an earlier run of the same job. The
+rule was also seen to fail, by hand and with a scratch makefile that was not
+kept, on a prove task that expected a counterexample of the design, on a
+time-out (exit 124), on ``sby`` missing from the path (exit 127), and on a
+copy in which MBIST never starts, where the invariant is proved but the
+cover of ``mb_active`` is not reached.
+
 4 Survivors that stay
 =====================
 
-The four survivors below stay, with the reason given for each. Mutant 5
-is new in release 1.1 (section 6).
+The three survivors below stay, with the reason given for each.
 
 - 13, ``work_x0`` never reset: the filter writes it in the predict state
   before any use. The innovation, the update, the result sender and the
@@ -139,43 +246,12 @@ is new in release 1.1 (section 6).
   words of 0. The mutant drives the SRAMs' write enables in the reads, and
   the equivalence checker compares macros at their pins, so no proof was
   tried.
-- 5, ``!rd_wait1`` stuck at 0 in ``rd_req && mbist_active && !rd_wait1``
-  (``rte_epoch_tags``, the answer of 0 to a tag read left waiting when MBIST
-  starts): the register bus sends no tag read while MBIST is busy, and
-  answers it with 0 itself, and MBIST starts only by a register write,
-  which the register port accepts only after the last read has been
-  answered. No tag read can therefore wait in the tag memories when MBIST
-  starts, and the term that the mutant removes is never true. A proof was
-  tried on a harness (``tests/cases/mutants/tag_read_harness.sv``) that
-  joins the register port, the register bus, the MBIST controller and the
-  tag memories as the top does. Both clocks and both resets are free there,
-  without the reset synchronizers, and so are the other inputs. The target
-  ``proof-mutant-rd_wait1_stuck_0`` of the patch
-  ``tests/cases/mutants/rd_wait1_stuck_0.patch`` was run once on three
-  cores. The netlist check passed in 2 s, and the proof gave no answer
-  (exit 2) after 1,230 s, with 2,640 s of processor time. The checker found
-  no relation between the registers. Under the pairing by name it proved
-  4,818 of 4,852 goals, and the 34 left are the next values of ``acc_done``,
-  ``acc_rdata`` and ``tag_rd_req`` of the register bus, which fail only in
-  states that no run reaches. The target is therefore not part of
-  ``make proof-mutants``. The tag memories alone are not equal to their
-  mutant, as the checker reports at once, because ``rd_req`` and
-  ``mbist_active`` are free there.
-
-  The invariant itself was checked with an open model checker (IC3 on one
-  core), on a copy of the same harness with an assertion added. From a reset
-  of both sides, ``tag_rd_req`` and ``mb_active`` are never high together,
-  which keeps the removed term at 0 in every reachable state. The check
-  passed in about 5 s. It failed, as it should, on a register bus that takes
-  a tag read while MBIST is busy and on a register port that starts an
-  access before the last one is answered. That check is not part of the
-  project's files.
 
 5 Not checked
 =============
 
 The proofs are not part of the sign-off command's figures, which still
-count 96, 103 and 107 as survivors. The proof of 107 holds only in the
+count 5, 96, 103 and 107 as survivors. The proof of 107 holds only in the
 functional mode. With ``test_mode`` high the reset bypasses the synchronizer
 and the mutant was not judged there. The harness proof rests on the harness
 joining the modules exactly as ``rte_channel`` does, which was checked by
@@ -193,6 +269,7 @@ draw of mutants over the top's RTL. In run T23 the bench caught 27 of the
 mutants (80%, bar 70%). The survivors are 3, 5 and 13 of the 'all' draw
 and 96, 103, 104 and 107 of the control draw; 96, 103 and 107 are the
 mutants proved equal in section 3 (``make proof-mutants`` passed again in
-the record checkout), and 5 is new. The proof of mutant 5 that was tried
-afterwards gave no answer (section 4), so it stays a survivor.
+the record checkout), and 5 is new. The equivalence checker gave no answer on
+mutant 5, and an open model checker then proved it equal to the design in
+the harness of section 3.1, from a reset of the sample domain.
 
