@@ -99,6 +99,7 @@ include checks/antenna.mk
 include checks/gds_layers.mk
 include flow/handoff.mk
 include checks/handoff.mk
+include eco/eco.mk
 
 # ============================================================================
 # Synthesis
@@ -199,7 +200,7 @@ CHANNEL_FINAL  ?=
 TOP_FINAL      ?=
 
 .PHONY: signoff signoff-channel signoff-top signoff-scripts
-signoff: signoff-channel signoff-top signoff-scripts
+signoff: signoff-channel signoff-top signoff-eco signoff-scripts
 
 # The project's own checks of what the sign-off command does not measure
 signoff-scripts: check-own check-scan-channel check-scan-top \
