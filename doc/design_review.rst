@@ -109,3 +109,34 @@ ER-6    Spares in the top's west margin stop its    minor     No spares in the m
         feed and spread; a gate with its test                 enable on ``scan_en``.
         enable tied low stays shut in shift.
 ======  ==========================================  ========  ==========================================  ==========================================
+
+4 Findings on the release 1.2 plan
+==================================
+
+The plan of the metal-only change of release 1.2 was worked through with the
+facts of the release 1.1 layout before the change was written. Each finding
+is listed with its failing case, the fix now in the specification (section
+12 and the interface specification, section 5.1) and the test or run that
+covers it. Runs of the patched bench are named as in section 1.
+
+======  ==========================================  ========  ==========================================  ==========================================
+ID      Failing case                                Severity  Fix                                         Covered by
+======  ==========================================  ========  ==========================================  ==========================================
+ECO-1   A start after a failing run: the flags of   serious   The capture is cleared with MBIST_FAIL in   patched bench: a failing run followed by a
+        the old run stay visible at the top for               the cycle after the start and is armed      passing one, on the RTL and on the ECO
+        two cycles after the clear, and an armed              only from the first cycle after the         netlist
+        capture takes one of them.                            settle state.
+ECO-2   One offset per SRAM kind misreports the     serious   The capture holds the element and the       patched bench: history and tag faults found
+        address of every fault found first in a               operation too, and the interface            first in an ascending and in a descending
+        descending element, and of a read of 255              specification gives the compare latency     element
+        compared in the next element.                         of each kind and the march positions.
+ECO-3   Seventeen captured bits against eight       serious   ECO_SPARE's own flops are the capture       ``[frozen]`` clock_tree of the ECO's
+        spare flops 500 um away; moving flops onto            register, each with a hold term of spare    sign-off; equiv with one register a bit
+        the spare gate changes the tree's sinks.              cells; spare group, chains and reset stay.
+ECO-4   A tapped net destroyed and rerouted whole   minor     A tapped net keeps its wires and gets a     ``[frozen]`` layers (passed on the first
+        moves closed paths and may use TopMetal1.             branch below TopMetal1; every changed net   ECO layout) and the ECO's wire check
+                                                              is held to the transition limit.
+ECO-5   The kit's SRAM models never fail, so the    minor     The patched bench plants stuck cells from   patched bench on the RTL and the ECO
+        capture's load branch is never taken in               a generated copy of the SRAM model, as the  netlist; flat MBIST run
+        the bench.                                            flat MBIST bench does.
+======  ==========================================  ========  ==========================================  ==========================================

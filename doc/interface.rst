@@ -281,35 +281,35 @@ Beat  Bits        Field
 Top registers are listed below. Reset values apply on ``rst_smp_n``. A read
 of an address that is not listed returns 0, and a write to it is ignored.
 
-=============  ==============  ====  ===========  ==================================================
-Address        Name            Acc   Reset        Description
-=============  ==============  ====  ===========  ==================================================
-0x0000         ID              R     0x52544531   block identifier
-0x0001         CTRL            RW    0            [0] run: time base runs; [7:4] link_en
-0x0002         EPOCH_PERIOD    RW    4096         [23:0] epoch period in cycles, at least 1024
-0x0003         STATUS          R/W1C 0            [0] refused (sticky), [1] mbist_busy, [2] mbist_done,
-                                                  [3] mbist_pass
-0x0004         TIME_LO         R     0            local time [31:0]; a read latches TIME_HI
-0x0005         TIME_HI         R     0            local time [63:32] as latched
-0x0006         EPOCH           R     0            [9:0] current epoch number
-0x0007         RES_DROP        R/W   0            result records dropped; any write clears it
-0x0008         DROP_COUNT      R/W   0            measurement records dropped; any write clears it
-0x0009         PAIR_COUNT      R/W   0            pairs formed; any write clears it
-0x0010         KF_Q0           RW    16           process noise of x0
-0x0011         KF_Q1           RW    1            process noise of x1
-0x0012         KF_R            RW    256          measurement noise, at least 1
-0x0013         KF_P_INIT       RW    0x00100000   initial P00 and P11
-0x0014         KF_RESET        W     0            [3:0] reset the Kalman state of each link
-0x0018+2l      KF_X0_l         R     0            x0 of link l
-0x0019+2l      KF_X1_l         R     0            x1 of link l
-0x0020         MBIST_CTRL      W     0            [0] start
-0x0021         MBIST_FAIL      R     0            [9:0] fail per SRAM
-0x0022         REVISION        R     0x0101       [15:8] major, [7:0] minor
-0x0023         ECO_SPARE       R     0            reserved for a later metal-only change
-0x0200-0x02FF  LOCAL_TAG       R     undefined    local tag SRAM word at address - 0x0200
-0x0300-0x03FF  REMOTE_TAG      R     undefined    remote tag SRAM word at address - 0x0300
-0x1000-0x4FFF  channel window  RW                 channel k at 0x1000 * (k + 1), offset [11:0]
-=============  ==============  ====  ===========  ==================================================
+=============  ==============  =====  ===========  ==================================================
+Address        Name            Acc    Reset        Description
+=============  ==============  =====  ===========  ==================================================
+0x0000         ID              R      0x52544531   block identifier
+0x0001         CTRL            RW     0            [0] run: time base runs; [7:4] link_en
+0x0002         EPOCH_PERIOD    RW     4096         [23:0] epoch period in cycles, at least 1024
+0x0003         STATUS          R/W1C  0            [0] refused (sticky), [1] mbist_busy, [2] mbist_done,
+                                                   [3] mbist_pass
+0x0004         TIME_LO         R      0            local time [31:0]; a read latches TIME_HI
+0x0005         TIME_HI         R      0            local time [63:32] as latched
+0x0006         EPOCH           R      0            [9:0] current epoch number
+0x0007         RES_DROP        R/W    0            result records dropped; any write clears it
+0x0008         DROP_COUNT      R/W    0            measurement records dropped; any write clears it
+0x0009         PAIR_COUNT      R/W    0            pairs formed; any write clears it
+0x0010         KF_Q0           RW     16           process noise of x0
+0x0011         KF_Q1           RW     1            process noise of x1
+0x0012         KF_R            RW     256          measurement noise, at least 1
+0x0013         KF_P_INIT       RW     0x00100000   initial P00 and P11
+0x0014         KF_RESET        W      0            [3:0] reset the Kalman state of each link
+0x0018+2l      KF_X0_l         R      0            x0 of link l
+0x0019+2l      KF_X1_l         R      0            x1 of link l
+0x0020         MBIST_CTRL      W      0            [0] start
+0x0021         MBIST_FAIL      R      0            [9:0] fail per SRAM
+0x0022         REVISION        R      see text     [15:8] major, [7:0] minor
+0x0023         ECO_SPARE       R      0            MBIST first-fail capture (section 5.1)
+0x0200-0x02FF  LOCAL_TAG       R      undefined    local tag SRAM word at address - 0x0200
+0x0300-0x03FF  REMOTE_TAG      R      undefined    remote tag SRAM word at address - 0x0300
+0x1000-0x4FFF  channel window  RW                  channel k at 0x1000 * (k + 1), offset [11:0]
+=============  ==============  =====  ===========  ==================================================
 
 A write of EPOCH_PERIOD[23:0] below 1024, or of KF_R as 0, is refused: the
 register keeps its value and ``STATUS.refused`` is set. Writing 1 to
@@ -327,45 +327,109 @@ one, and carries epoch number 1.
 MBIST_FAIL bit 2k+m is history SRAM m of channel k, bit 8 the local tag SRAM
 and bit 9 the remote tag SRAM. A start while MBIST is busy is ignored.
 
-Each bit of REVISION and ECO_SPARE is a register that is cleared by the
-reset and loaded from a tie cell on every ``clk_smp`` edge. REVISION
-therefore reads 0x0101 from the first clock after the synchronized reset is
-released. ECO_SPARE reads 0, and writes to either register are ignored.
+Each bit of REVISION is a register that is cleared by the reset and loaded
+from a tie cell on every ``clk_smp`` edge. REVISION therefore reads the
+release number from the first clock after the synchronized reset is
+released: 0x0101 in release 1.1 and 0x0102 in release 1.2. Writes to
+REVISION and ECO_SPARE are ignored. In release 1.1 every bit of ECO_SPARE is
+built the same way and reads 0.
 
 Tag SRAM addresses are {link[1:0], epoch[4:0], word}, where word 0 holds
 record bits 31:0 and word 1 bits 63:32.
+
+5.1 MBIST first-fail capture
+----------------------------
+
+From release 1.2, ECO_SPARE holds the position of the first MBIST failure
+of a run. Its fields are listed below. The bits that are not listed read 0.
+
+=======  ========  =============================================================
+Bits     Field     Description
+=======  ========  =============================================================
+31       VALID     a failure has been captured since the last start
+27:24    SRAM      MBIST_FAIL bit of the first flag; the lowest when several are
+                   first seen in the same cycle
+22:20    ELEMENT   march element of the controller's command in the capture
+                   cycle, 0 to 5
+16       WRITE     operation of that command: 0 read, 1 write
+7:0      ADDRESS   address of that command
+=======  ========  =============================================================
+
+The capture is cleared by ``rst_smp_n`` and in the cycle after an accepted
+MBIST start, the cycle in which the tag SRAMs' flags of MBIST_FAIL are
+cleared. It is armed from the first cycle after the controller's settle
+state, at least five cycles after the start, until the controller is idle
+again. That covers every compare of the run and none of the flags of an
+earlier run, which stay visible for two cycles after the clear. In the first
+armed cycle in which any MBIST_FAIL flag is 1, VALID is set and the fields
+take the controller's command of that same cycle. The capture then holds
+until the next start. While VALID is 0, ECO_SPARE reads 0.
+
+The controller issues one command a cycle, in this order, 2,560 commands in
+all:
+
+=======  ===========  ==========================  ===============================
+Element  Direction    Commands at each address    Position p of the command
+=======  ===========  ==========================  ===============================
+0        up           write 0                     a
+1        up           read 0, write 1             256 + 2a + WRITE
+2        up           read 1, write 0             768 + 2a + WRITE
+3        down         read 0, write 1             1280 + 2(255 - a) + WRITE
+4        down         read 1, write 0             1792 + 2(255 - a) + WRITE
+5        up           read 0                      2304 + a
+=======  ===========  ==========================  ===============================
+
+A read that fails raises its flag at the top a fixed number of commands
+after it was issued, the compare latency of its SRAM kind:
+
+=============================  ========  =================================================
+SRAM kind                      Latency   Stages after the command
+=============================  ========  =================================================
+history SRAM (bits 0 to 7)     4         partition command register, read, output
+                                         register, compare into the flag
+tag SRAM (bits 8 and 9)        3         read, output register, compare into the flag
+=============================  ========  =================================================
+
+The failing read is therefore the command at position p - L, where p is the
+position of the captured fields and L the latency of the SRAM kind that
+SRAM names. The step back crosses element boundaries in the order above, so
+that a read of address 255 at the end of an ascending element is found from
+a capture in the next element. After the last command, the controller keeps
+element 5, address 255 and a read in the fields. A failure first found by
+one of the last L reads of the march is captured with that last position,
+and its address then lies between 256 - L and 255.
 
 6 Channel registers
 ===================
 
 Each channel has the registers below, at offset [11:0] in its window.
 
-=============  ===============  ====  ==========  ==================================================
-Offset         Name             Acc   Reset       Description
-=============  ===============  ====  ==========  ==================================================
-0x000          CTRL             RW    0           [0] enable, [1] carrier loop closed,
-                                                  [2] code loop closed
-0x001          STATUS           R/W1C 0           [0] refused (sticky), [1] mbist_active,
-                                                  [7:4] newest slot, [8] history valid
-0x002          COH_LEN          RW    1000        [15:0] coherent period in cycles, at least 64
-0x003          CODE_LEN         RW    1023        [9:0] code length in chips, 2 to 1023
-0x004          CODE_G2_INIT     RW    0x3FF       [9:0] start state of the G2 register
-0x005          CARR_RATE        RW    0           write: loads the carrier integrator and rate;
-                                                  read: current carrier rate
-0x006          CODE_RATE_NOM    RW    0           nominal code rate
-0x007          CODE_AID         RW    0           [15:0] carrier aiding factor, unsigned Q0.16
-0x008          GAINS            RW    0           [3:0] K1, [11:8] K2, [19:16] Kc
-0x009          EPL              RW    TAPS/2, 1   [4:0] prompt tap p, [9:8] spacing s (1 or 2)
-0x00A          CHIP_INIT        RW    0           [23:0] chip count loaded when enable rises
-0x00B          CODE_RATE        R     0           current code rate
-0x00C          DISC             R     0           [31:16] code error e_c, [15:0] carrier error e_p
-0x00D          MEAS_LO          R     0           last measurement record [31:0]; a read latches MEAS_HI
-0x00E          MEAS_HI          R     0           last measurement record [63:32] as latched
-0x00F          DUMP_COUNT       R     0           dumps of tap 0 since enable (wraps)
-0x010          SAMPLE_COUNT     R     0           samples taken by the correlator since enable (wraps)
-0x011          TAPS             R     TAPS        number of taps
-0x400-0x7FF    HISTORY          R     undefined   history word, offset [9:0] = {slot[3:0], tap[4:0], half}
-=============  ===============  ====  ==========  ==================================================
+=============  ===============  =====  ==========  ==================================================
+Offset         Name             Acc    Reset       Description
+=============  ===============  =====  ==========  ==================================================
+0x000          CTRL             RW     0           [0] enable, [1] carrier loop closed,
+                                                   [2] code loop closed
+0x001          STATUS           R/W1C  0           [0] refused (sticky), [1] mbist_active,
+                                                   [7:4] newest slot, [8] history valid
+0x002          COH_LEN          RW     1000        [15:0] coherent period in cycles, at least 64
+0x003          CODE_LEN         RW     1023        [9:0] code length in chips, 2 to 1023
+0x004          CODE_G2_INIT     RW     0x3FF       [9:0] start state of the G2 register
+0x005          CARR_RATE        RW     0           write: loads the carrier integrator and rate;
+                                                   read: current carrier rate
+0x006          CODE_RATE_NOM    RW     0           nominal code rate
+0x007          CODE_AID         RW     0           [15:0] carrier aiding factor, unsigned Q0.16
+0x008          GAINS            RW     0           [3:0] K1, [11:8] K2, [19:16] Kc
+0x009          EPL              RW     TAPS/2, 1   [4:0] prompt tap p, [9:8] spacing s (1 or 2)
+0x00A          CHIP_INIT        RW     0           [23:0] chip count loaded when enable rises
+0x00B          CODE_RATE        R      0           current code rate
+0x00C          DISC             R      0           [31:16] code error e_c, [15:0] carrier error e_p
+0x00D          MEAS_LO          R      0           last measurement record [31:0]; a read latches MEAS_HI
+0x00E          MEAS_HI          R      0           last measurement record [63:32] as latched
+0x00F          DUMP_COUNT       R      0           dumps of tap 0 since enable (wraps)
+0x010          SAMPLE_COUNT     R      0           samples taken by the correlator since enable (wraps)
+0x011          TAPS             R      TAPS        number of taps
+0x400-0x7FF    HISTORY          R      undefined   history word, offset [9:0] = {slot[3:0], tap[4:0], half}
+=============  ===============  =====  ==========  ==================================================
 
 A write is refused, leaving the register unchanged and setting
 ``STATUS.refused``, for COH_LEN below 64, CODE_LEN below 2, EPL with s not 1
