@@ -164,7 +164,7 @@ Number System Theory, Analysis and Design*, chapter 2 (logarithmic
 conversion and LNS addition). Log values are unsigned fixed point with 8
 fraction bits.
 
-**Logarithm.** For a 32-bit signed value x, let m = |x|. If m = 0 the value
+**Logarithm.** For a 32-bit signed value x, let m be its magnitude. If m = 0 the value
 is flagged zero and its log is 0. Otherwise k is the position of the leading
 one of m (0 to 31), f is the 6 bits below it (zero-filled where k < 6), and
 
@@ -172,14 +172,14 @@ one of m (0 to 31), f is the 6 bits below it (zero-filled where k < 6), and
 
 **Magnitude.** For a complex value (a, b) the log magnitude is
 
-    M = max(lg a, lg b) + SB[i],   i = min(|lg a - lg b| >> 4, 63)
+    M = max(lg a, lg b) + SB[i],   i = min(abs(lg a - lg b) >> 4, 63)
 
     SB[i] = round(128 * log2(1 + 2^(-2 * (i + 0.5) / 16)))
 
 If one part is zero, M is the log of the other. If both are zero, M is
 flagged zero. ME, MP and ML are the log magnitudes of early, prompt and late.
 
-**Code error.** With d = ME - ML (signed) and j = min(|d| >> 4, 127),
+**Code error.** With d = ME - ML (signed) and j = min(abs(d) >> 4, 127),
 
     e_c = sign(d) * TD[j],   TD[j] = round(16384 * tanh((j / 16) * ln(2) / 2))
 
@@ -188,8 +188,8 @@ Logarithmic Number System ALU*, section on the log-domain ratio). If early
 is zero and late is not, e_c = -16383; if late is zero and early is not,
 e_c = +16383; if both are zero, e_c = 0.
 
-**Carrier error.** With a = |PI|, b = |PQ|, r = lg(PQ) - lg(PI) (signed) and
-j = min(|r| >> 4, 127), the first-quadrant angle in units of 2^-16 cycle is
+**Carrier error.** With a = abs(PI), b = abs(PQ), r = lg(PQ) - lg(PI) (signed) and
+j = min(abs(r) >> 4, 127), the first-quadrant angle in units of 2^-16 cycle is
 
     t = AT[j] for r <= 0, and t = 16384 - AT[j] for r > 0,
 
@@ -379,14 +379,14 @@ way, clears the tag valid bits and history slot counts, and drops
 The port budgets of the top are listed below. Each delay counts from the
 mean clock arrival at the registers that serve the port.
 
-==============================  ============  ============
-Ports                           Input (ns)    Output (ns)
-==============================  ============  ============
+==============================  ==============  ==============
+Ports                           Input (ns)      Output (ns)
+==============================  ==============  ==============
 ``smp_ch*``                     3.4
-``rmt_*``, ``res_*``            3.8           3.0
-``reg_*``                       11.0          11.0
-scan and test ports             50% of period 50% of period
-==============================  ============  ============
+``rmt_*``, ``res_*``            3.8             3.0
+``reg_*``                       11.0            11.0
+scan and test ports             50% of period   50% of period
+==============================  ==============  ==============
 
 6.2 Partition ports
 -------------------
@@ -660,3 +660,84 @@ on, and the spare stage places each flop a row above or below the register
 bus's read flop of its bit (``acc_rdata``, within 18.2 um in a trial build)
 with its tie pair beside it, fixes the ties there and compares them with
 the spare list after every stage.
+
+12 Release 1.2: metal-only change of the top
+=============================================
+
+Release 1.2 adds an MBIST first-fail capture to the top (interface
+specification, section 5.1) and sets ``REVISION`` to 0x0102, by connections
+alone on the routed release 1.1 top. The partition, its views and the
+release 1.1 RTL and scripts do not change. The change of RTL and bench is a
+patch that make applies to a copy of the release 1.1 sources, and the copy's
+synthesized netlist is the reference of the change's equivalence.
+
+12.1 Capture logic
+------------------
+
+The capture register is ``ECO_SPARE``'s own flops, 17 of its 32, so that
+the clock tree, the scan chains and the reset net stay as they are. With
+``clr`` the controller's clear pulse, ``armed`` its state past the settle
+state, ``any`` the OR of the ten flags and V the valid flop, each captured
+bit k with its new value n(k) takes
+
+- V' = not clr and (V or (armed and any))
+- load = armed and any and not V and not clr, hold = not clr and not load
+- Q'(k) = hold and Q(k) or load and n(k)
+
+The index is the lowest flag set, formed from the flags of channels 0 and 1
+where they pass the register bus (about 500 um north of the capture) and
+from the other six where they pass the capture. The element and the arming
+come from the controller, 1.3 mm north, over legs driven by spare inverters
+and driven again half way. The address and the operation are taken from the
+controller's broadcast, the flags from their own nets, each where it passes
+nearest. A net that the capture taps keeps its wires and gains a branch. One
+load of ``element[1]``, whose net already has the fanout limit of 8, moves
+behind the spare buffer that starts that leg.
+
+12.2 Spare map
+--------------
+
+The map (``eco/spare_map.tcl``) is written by a script from the release 1.1
+spare list: each gate of the logic above takes a spare cell of a master
+that can serve it (a NAND or NOR with joined inputs as an inverter, an
+OAI21 with joined OR inputs as a NAND), and the assignment is improved by
+annealing against each net's length and the wire that its driver can take
+within 0.55 ns at the slow corner. The table below compares the cells that
+the map uses with those of the sets within 450 um of the capture flops.
+
+===============  ==========  ===========================
+Master           Map uses    Sets within 450 um (5 sets)
+===============  ==========  ===========================
+inv_2            21          10
+nor2_1           20          10
+nand2_1          16          10
+mux2_1           10          5
+a22oi_1          6           5
+buf_2            6           5
+o21ai_1          5           5
+===============  ==========  ===========================
+
+The capture's own part (hold terms, load and valid, the index of the
+southern flags) takes about 63 cells near the flops against 55 in those five
+sets, and no master matches. The rest of the map lies 450 to 1,300 um from
+the capture. Sixteen of the 28 sets serve the map (84 cells).
+
+12.3 The change
+---------------
+
+The change is a stage on the rebuilt release 1.1 routed top
+(``eco/metal_eco.tcl``). It locks every instance, moves the connections
+that the map gives (spare inputs off their ties, the capture flops' data
+inputs off theirs, ``REVISION`` bits 0 and 1 to the other tie of their
+pairs, and the one moved load), and routes only the changed nets, below
+TopMetal1. A tapped net keeps its wires and the router adds its branch; a
+net that lost a pin, such as a spare's tie net, is routed anew. Antennas
+are mended by layer changes alone. No cell is added, removed, resized or
+moved, and no repair runs.
+
+The change's own sign-off configuration (``signoff/rte_top_eco.toml``)
+includes the top's locked limits and a ``[frozen]`` table whose start is the
+release 1.1 routed DEF, keeping ports, pins and their order, outline,
+placement, base layers and clock tree, and holding TopVia1, TopMetal1,
+TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
+moved at 0.
