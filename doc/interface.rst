@@ -366,7 +366,8 @@ take the controller's command of that same cycle. The capture then holds
 until the next start. While VALID is 0, ECO_SPARE reads 0.
 
 The controller issues one command a cycle, in this order, 2,560 commands in
-all:
+all. A write of 0 or 1 writes that value to every bit of the word, and a
+read expects it in every bit.
 
 =======  ===========  ==========================  ===============================
 Element  Direction    Commands at each address    Position p of the command
@@ -396,8 +397,8 @@ SRAM names. The step back crosses element boundaries in the order above, so
 that a read of address 255 at the end of an ascending element is found from
 a capture in the next element. After the last command, the controller keeps
 element 5, address 255 and a read in the fields. A failure first found by
-one of the last L reads of the march is captured with that last position,
-and its address then lies between 256 - L and 255.
+one of the last L + 1 reads of the march is captured with that last
+position, and its address then lies between 255 - L and 255.
 
 6 Channel registers
 ===================
