@@ -47,15 +47,15 @@ it with DPL-0033 (DPL-9532: fixed cells under a placement blockage).
 
 The results on the early netlist before and after the fix are listed below.
 
-===============================  ===========  ===========
-Figure                           Before       After
-===============================  ===========  ===========
-Worst setup slack                +0.68 ns     +1.00 ns
-Worst SRAM read path slack       +0.68 ns     +1.23 ns
-Read register to its pin         up to 330 um under 25 um
-Global route usage               11.95%       11.80%
-Placed utilization               47.2%        47.2%
-===============================  ===========  ===========
+===============================  ============  ============
+Figure                           Before        After
+===============================  ============  ============
+Worst setup slack                +0.68 ns      +1.00 ns
+Worst SRAM read path slack       +0.68 ns      +1.23 ns
+Read register to its pin         up to 330 um  under 25 um
+Global route usage               11.95%        11.80%
+Placed utilization               47.2%         47.2%
+===============================  ============  ============
 
 The worst path is now in the loop filter, at +1.00 ns. The floorplan check
 holds every read register to within 25 um of its pin edge.

@@ -124,12 +124,12 @@ whose measured arrival meets the quarter's target. In T13 the feeds
 settled by round 5, and the spread after the tree fell from 0.314 to
 0.103 ns.
 
-====  ==========  ========  ==========  ===========  =======================
+====  ==========  =========  ==========  ===========  =======================
 Run   Setup slow  Hold fast  Spread      Skew, flat   Cells (um2)
-====  ==========  ========  ==========  ===========  =======================
+====  ==========  =========  ==========  ===========  =======================
 T11   +0.090      +0.086     0.336       0.579        n/a
 T13   +0.045      +0.087     0.123       0.365        418,715
-====  ==========  ========  ==========  ===========  =======================
+====  ==========  =========  ==========  ===========  =======================
 
 Figures in this section are the flow's own, on the corner-scaled
 extraction. T13's route left -0.082 ns at the slow corner, which one ECO

@@ -14,47 +14,47 @@ of a global route, where one was run. Area is the placed standard-cell area
 without the SRAMs. A run whose inputs were not yet committed names the
 commit that followed it.
 
-======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
-Run     Commit   Level      Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (um2)   Record
-======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
-P1      6ff46e2  channel    placement  +0.68     0         n/a       0         n/a    n/a          channel_read_registers
-P2      6ff46e2  channel    placement  +1.01     0         n/a       0         n/a    n/a          channel_read_registers
-T1      9209cdf  top        placement  -0.89     -4.65     -0.13     n/a       n/a    n/a          top_first_place
-T2      9209cdf  top        placement  +0.39     0         -0.05     n/a       n/a    n/a          top_first_place
-P3      abf9ab3  channel    placement  +0.91     0         n/a       n/a       n/a    300,955      this table
-T3      abf9ab3  top        placement  -0.07     -0.07     -0.04     n/a       n/a    382,352      this table
-P4      2473f5e  channel    routed     +1.040    0         +0.087    0         0      n/a          channel_signoff_1
-P5      a663674  channel    signed     +1.147    0         +0.085    0         0      328,555      channel_signoff_1
-T4      4d7ef7e  top        routed     +0.17     0         +0.11     1 track   27     n/a          top_routed
-T5      a36a061  top        signed     +0.436    0         +0.100    n/a       0      417,020      top_signoff_1
-T6      1858746  top        signed     -0.004    -0.004    +0.117    n/a       0      416,750      top_signoff_1
-P6      f2a1807  channel    signed     +1.147    0         +0.085    n/a       0      328,555      top_signoff_2
-T7      6d4fd67  top        signed     +0.451    0         +0.119    n/a       0      417,680      top_signoff_2
-P7      1dd647c  channel    routed     +0.992    0         +0.057    0         0      332,721      closure_52
-P8      1dd647c  channel    routed     +1.082    0         +0.089    0         0      330,796      closure_52
-T8      1dd647c  top        global rt  n/a       n/a       n/a       1,867     n/a    n/a          closure_52
-T9      df6f139  top        global rt  +0.713    0         +0.100    140       n/a    n/a          closure_52
-T10     df6f139  top        routed     n/a       n/a       n/a       9         353    n/a          closure_52
-T11     df6f139  top        ECO        +0.090    0         +0.086    n/a       0      n/a          closure_52
-T12     df6f139  top        ECO        +0.234    0         +0.077    n/a       0      n/a          closure_52
-T13     df6f139  top        routed     +0.062    0         +0.114    n/a       0      418,715      closure_52
-T14     914742d  top        routed     +0.099    0         +0.113    n/a       0      n/a          closure_52
-T15     a132ae8  top        routed     +0.093    0         +0.108    n/a       0      n/a          closure_52
-T16     bbdc547  top        routed     -0.008    -0.008    +0.117    n/a       0      n/a          closure_52
-T17     bbdc547  top        routed     +0.097    0         +0.117    n/a       0      417,343      closure_52
-P9      9f7c503  channel    signed     +1.083    0         +0.097    n/a       0      330,901      release_1_0
-T18     9f7c503  top        signed     +0.097    0         +0.117    n/a       0      417,343      release_1_0
-P10     0facf05  channel    signed     +1.083    0         +0.097    n/a       0      330,901      release_1_0
-T19     0facf05  top        signed     +0.097    0         +0.117    n/a       0      417,343      release_1_0
-P11     cc0b502  channel    signed     +1.099    0         +0.085    n/a       0      n/a          release_1_1
-T20     cc0b502  top        signed     +0.627    0         +0.118    n/a       0      n/a          release_1_1
-T21     8886291  top        ECO        +0.092    0         +0.097    n/a       0      n/a          release_1_1
-T22     8886291  top        signed     +0.599    0         +0.119    n/a       0      n/a          release_1_1
-P12     8886291  channel    signed     +1.099    0         +0.085    n/a       0      332,774      release_1_1
-T23     8886291  top        signed     +0.599    0         +0.119    n/a       0      451,120      release_1_1
-P13     da95dab  channel    signed     +1.099    0         +0.085    n/a       0      332,774      release_1_1
-T24     da95dab  top        signed     +0.599    0         +0.119    n/a       0      451,120      release_1_1
-======  =======  =========  =========  ========  ========  ========  ========  =====  ===========  =======================
+======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
+Run     Commit   Level      Stage      WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC    Area (um2)   Record
+======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
+P1      6ff46e2  channel    placement  +0.68     0         n/a         0         n/a    n/a          channel_read_registers
+P2      6ff46e2  channel    placement  +1.01     0         n/a         0         n/a    n/a          channel_read_registers
+T1      9209cdf  top        placement  -0.89     -4.65     -0.13       n/a       n/a    n/a          top_first_place
+T2      9209cdf  top        placement  +0.39     0         -0.05       n/a       n/a    n/a          top_first_place
+P3      abf9ab3  channel    placement  +0.91     0         n/a         n/a       n/a    300,955      this table
+T3      abf9ab3  top        placement  -0.07     -0.07     -0.04       n/a       n/a    382,352      this table
+P4      2473f5e  channel    routed     +1.040    0         +0.087      0         0      n/a          channel_signoff_1
+P5      a663674  channel    signed     +1.147    0         +0.085      0         0      328,555      channel_signoff_1
+T4      4d7ef7e  top        routed     +0.17     0         +0.11       1 track   27     n/a          top_routed
+T5      a36a061  top        signed     +0.436    0         +0.100      n/a       0      417,020      top_signoff_1
+T6      1858746  top        signed     -0.004    -0.004    +0.117      n/a       0      416,750      top_signoff_1
+P6      f2a1807  channel    signed     +1.147    0         +0.085      n/a       0      328,555      top_signoff_2
+T7      6d4fd67  top        signed     +0.451    0         +0.119      n/a       0      417,680      top_signoff_2
+P7      1dd647c  channel    routed     +0.992    0         +0.057      0         0      332,721      closure_52
+P8      1dd647c  channel    routed     +1.082    0         +0.089      0         0      330,796      closure_52
+T8      1dd647c  top        global rt  n/a       n/a       n/a         1,867     n/a    n/a          closure_52
+T9      df6f139  top        global rt  +0.713    0         +0.100      140       n/a    n/a          closure_52
+T10     df6f139  top        routed     n/a       n/a       n/a         9         353    n/a          closure_52
+T11     df6f139  top        ECO        +0.090    0         +0.086      n/a       0      n/a          closure_52
+T12     df6f139  top        ECO        +0.234    0         +0.077      n/a       0      n/a          closure_52
+T13     df6f139  top        routed     +0.062    0         +0.114      n/a       0      418,715      closure_52
+T14     914742d  top        routed     +0.099    0         +0.113      n/a       0      n/a          closure_52
+T15     a132ae8  top        routed     +0.093    0         +0.108      n/a       0      n/a          closure_52
+T16     bbdc547  top        routed     -0.008    -0.008    +0.117      n/a       0      n/a          closure_52
+T17     bbdc547  top        routed     +0.097    0         +0.117      n/a       0      417,343      closure_52
+P9      9f7c503  channel    signed     +1.083    0         +0.097      n/a       0      330,901      release_1_0
+T18     9f7c503  top        signed     +0.097    0         +0.117      n/a       0      417,343      release_1_0
+P10     0facf05  channel    signed     +1.083    0         +0.097      n/a       0      330,901      release_1_0
+T19     0facf05  top        signed     +0.097    0         +0.117      n/a       0      417,343      release_1_0
+P11     cc0b502  channel    signed     +1.099    0         +0.085      n/a       0      n/a          release_1_1
+T20     cc0b502  top        signed     +0.627    0         +0.118      n/a       0      n/a          release_1_1
+T21     8886291  top        ECO        +0.092    0         +0.097      n/a       0      n/a          release_1_1
+T22     8886291  top        signed     +0.599    0         +0.119      n/a       0      n/a          release_1_1
+P12     8886291  channel    signed     +1.099    0         +0.085      n/a       0      332,774      release_1_1
+T23     8886291  top        signed     +0.599    0         +0.119      n/a       0      451,120      release_1_1
+P13     da95dab  channel    signed     +1.099    0         +0.085      n/a       0      332,774      release_1_1
+T24     da95dab  top        signed     +0.599    0         +0.119      n/a       0      451,120      release_1_1
+======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
 and after the SRAM read registers were locked beside their pins. T1 and T2
