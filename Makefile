@@ -100,6 +100,7 @@ include checks/gds_layers.mk
 include flow/handoff.mk
 include checks/handoff.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # ============================================================================
 # Synthesis
@@ -209,7 +210,8 @@ signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-floorplan-channel-final ir-em-reports check-fail-cases \
                  check-antenna-channel check-antenna-top check-antenna-fail-case \
                  check-spares-channel check-spares-top check-spares-fail-cases \
-                 check-spares-floorplan-fail-cases
+                 check-spares-floorplan-fail-cases proof-mutant-tag-read-invariant \
+                 check-tag-read-invariant-fail-cases signoff-scripts-eco
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)

@@ -362,6 +362,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--moves", type=int, default=300000)
     parser.add_argument("--repeater-rounds", type=int, default=0)
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocked", help="spare cells whose pins the router cannot reach")
     args = parser.parse_args()
 
@@ -386,7 +387,7 @@ def main():
 
     # Annealing, then a repeater on each net that is still over its reach,
     # until none is or no buffer is left
-    chooser = random.Random(1)
+    chooser = random.Random(args.seed)
     anneal(placement, chooser, args.moves, 300.0, 0.01)
     for round_number in range(args.repeater_rounds):
         added = add_repeaters(placement, round_number)

@@ -18,7 +18,11 @@ module mbist_flat_tb;
     localparam logic [15:0] ADDR_REVISION   = 16'h0022;
     localparam logic [15:0] ADDR_ECO_SPARE  = 16'h0023;
     localparam logic [31:0] BLOCK_ID        = 32'h5254_4531;
+`ifdef ECO_CAPTURE
+    localparam logic [31:0] REVISION        = 32'h0000_0102;
+`else
     localparam logic [31:0] REVISION        = 32'h0000_0101;
+`endif
 
     localparam int STATUS_BUSY = 1;
     localparam int STATUS_DONE = 2;
@@ -92,14 +96,22 @@ module mbist_flat_tb;
     // ========================================================================
     // Stuck cells of the self-test
     // ========================================================================
-    // Needs the copy of the SRAM core model that takes these parameters
+    // One cell in each of two SRAMs, by MBIST_FAIL bit, address, bit and
+    // stuck value. Needs the copy of the SRAM core model that takes these
+    // parameters.
+    localparam int STUCK_COUNT                = 2;
+    localparam int STUCK_FLAGS     [STUCK_COUNT] = '{5, 9};
+    localparam int STUCK_ADDRESSES [STUCK_COUNT] = '{165, 60};
+    localparam int STUCK_BITS      [STUCK_COUNT] = '{37, 12};
+    localparam int STUCK_VALUES    [STUCK_COUNT] = '{1, 0};
+
 `ifdef STUCK_CELLS
-    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_ADDRESS = 165;
-    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_BIT     = 37;
-    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_VALUE   = 1;
-    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_ADDRESS = 60;
-    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_BIT     = 12;
-    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_VALUE   = 0;
+    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_ADDRESS = STUCK_ADDRESSES[0];
+    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_BIT     = STUCK_BITS[0];
+    defparam dut.u_ch2.\u_history.u_sram_odd.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_VALUE   = STUCK_VALUES[0];
+    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_ADDRESS = STUCK_ADDRESSES[1];
+    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_BIT     = STUCK_BITS[1];
+    defparam dut.\u_epoch_tags.u_remote_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.STUCK_VALUE   = STUCK_VALUES[1];
 `endif
 
     // ========================================================================
@@ -112,6 +124,91 @@ module mbist_flat_tb;
         return index == 8 ? "local tag SRAM (u_epoch_tags.u_local_sram)"
                           : "remote tag SRAM (u_epoch_tags.u_remote_sram)";
     endfunction
+
+`ifdef ECO_CAPTURE
+    // ========================================================================
+    // First-fail capture in ECO_SPARE
+    // ========================================================================
+    // Fields and march order as the interface specification gives them in
+    // section 5.1. Each element's reads hold all zeros or all ones.
+    localparam int HISTORY_LATENCY = 4;
+    localparam int TAG_LATENCY     = 3;
+
+    typedef struct {
+        int element;
+        int write;
+        int address;
+    } march_command_t;
+
+    // Command at a position of the march; past the last one the controller
+    // holds element 5, address 255 and a read
+    function automatic march_command_t march_command(int position);
+        int offset;
+
+        if (position >= MARCH_ACCESSES)
+            return '{5, 0, 255};
+        if (position < 256)
+            return '{0, 1, position};
+        if (position >= 2304)
+            return '{5, 0, position - 2304};
+        offset = position - 256;
+        if (offset < 1024)
+            return '{1 + offset / 512, offset % 2, (offset % 512) / 2};
+        offset -= 1024;
+        return '{3 + offset / 512, offset % 2, 255 - (offset % 512) / 2};
+    endfunction
+
+    // Position of the first read of an address that expects the opposite of
+    // the stuck value
+    function automatic int first_failing_read(int address, int stuck_value);
+        int read_positions [5] = '{256 + 2 * address, 768 + 2 * address, 1280 + 2 * (255 - address),
+                                   1792 + 2 * (255 - address), 2304 + address};
+        int read_values    [5] = '{0, 1, 0, 1, 0};
+
+        for (int read = 0; read < 5; read++)
+            if (read_values[read] != stuck_value)
+                return read_positions[read];
+        return -1;
+    endfunction
+
+    function automatic int compare_latency(int flag);
+        return flag < 8 ? HISTORY_LATENCY : TAG_LATENCY;
+    endfunction
+
+    function automatic logic [31:0] capture_word(int flag, march_command_t command);
+        return {1'b1, 3'b0, 4'(flag), 1'b0, 3'(command.element), 3'b0, 1'(command.write),
+                8'b0, 8'(command.address)};
+    endfunction
+
+    // Expected ECO_SPARE after the run: the flag seen first, the lowest
+    // index on a tie, with the command of that cycle; 0 when nothing fails
+    function automatic logic [31:0] expected_capture(output int flag, output int read_position);
+        int first = -1;
+
+        flag = -1;
+        read_position = -1;
+`ifdef STUCK_CELLS
+        for (int index = 0; index < STUCK_COUNT; index++) begin
+            int read = first_failing_read(STUCK_ADDRESSES[index], STUCK_VALUES[index]);
+            int seen = read + compare_latency(STUCK_FLAGS[index]);
+
+            if (read >= 0 && (first < 0 || seen < first || (seen == first && STUCK_FLAGS[index] < flag))) begin
+                first         = seen;
+                flag          = STUCK_FLAGS[index];
+                read_position = read;
+            end
+        end
+`endif
+        if (first < 0)
+            return 32'h0;
+        return capture_word(flag, march_command(first));
+    endfunction
+
+    function automatic string command_text(march_command_t command);
+        return $sformatf("element %0d, %s of address %0d", command.element,
+                         command.write ? "write" : "read", command.address);
+    endfunction
+`endif
 
     // ========================================================================
     // Register port
@@ -282,6 +379,35 @@ module mbist_flat_tb;
             fail($sformatf("STATUS 0x%08h after the run: done not set", status));
         if (status[STATUS_PASS] !== (failed == 0))
             fail($sformatf("STATUS.mbist_pass is %b with %0d SRAMs failed", status[STATUS_PASS], failed));
+
+`ifdef ECO_CAPTURE
+        // First-fail capture
+        begin
+            logic [31:0]    capture;
+            logic [31:0]    expected;
+            int             flag;
+            int             read_position;
+            march_command_t command;
+
+            reg_read(ADDR_ECO_SPARE, capture);
+            expected = expected_capture(flag, read_position);
+            command  = '{int'(capture[22:20]), int'(capture[16]), int'(capture[7:0])};
+            if (capture[31] === 1'b1)
+                $display("ECO_SPARE 0x%08h: VALID 1, SRAM %0d, %s", capture, capture[27:24],
+                         command_text(command));
+            else
+                $display("ECO_SPARE 0x%08h: VALID %b", capture, capture[31]);
+            if (capture !== expected) begin
+                fail($sformatf("ECO_SPARE reads 0x%08h, expected 0x%08h", capture, expected));
+            end else if (flag >= 0) begin
+                $display("ECO CAPTURE PASS: SRAM %0d, %s, the failing read %0d commands earlier is %s",
+                         flag, command_text(command), compare_latency(flag),
+                         command_text(march_command(read_position)));
+            end else begin
+                $display("ECO CAPTURE PASS: nothing captured, as no SRAM failed");
+            end
+        end
+`endif
 
         if (failed != 0)
             fail($sformatf("%0d of %0d SRAMs failed the march", failed, SRAMS));
