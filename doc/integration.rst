@@ -504,10 +504,20 @@ change of placement, and the figure of release 1.0 lies at the low end of
 that range. A fix would change the partition and waits for a later release.
 
 ``REVISION`` (0x0022) reads 0x0101 and ``ECO_SPARE`` (0x0023) reads 0
-(interface specification, register table). Software should read
-``REVISION`` to tell releases apart, and treat ``ECO_SPARE`` as reserved.
-A later metal-only change may give ``ECO_SPARE`` a meaning and raise
-``REVISION``, without a change to the read path's timing.
+in release 1.1 (interface specification, register table). Software should
+read ``REVISION`` to tell releases apart.
+
+Release 1.2 is a metal-only change of the top that gives ``ECO_SPARE`` the
+MBIST first-fail capture and reads 0x0102 in ``REVISION`` (interface
+specification, section 5.1). It uses 84 of the top's 308 combinational
+spares and none of the spare flops or the spare gate, and it changes only
+the masks of Metal2 to Metal5 and Via1 to Via4. The partition and its views
+are those of release 1.1. The top's views of release 1.2 are written from
+the changed database into their own folder (``make eco-handoff``), and
+passed the same hand-off checks as release 1.1's. Release 1.2 is not signed
+off: its capture paths miss setup at 133 MHz (section 9), so a capture
+read after a run at speed may be wrong. The rest of the top is timed as in
+release 1.1.
 
 9 Known limits
 ==============
@@ -539,6 +549,10 @@ other means.
   antenna diodes.
 - The abstracts block every layer from Metal1 to TopMetal2 over the whole
   outline, so no chip route may cross the block.
+- In release 1.2 the paths into the first-fail capture miss setup by up
+  to 5.5 ns at the slow corner, and 133 pins on them exceed the 0.6 ns
+  transition limit (run record of the release 1.2 change, trial E3). They
+  lie inside the top, so its timing models do not show them.
 - The GDS holds no metal fill and no seal ring. Its pin shapes are on
   datatype 2 with their labels on datatype 25.
 - The SDC's port budgets count from a named register inside the block. A

@@ -740,4 +740,24 @@ includes the top's locked limits and a ``[frozen]`` table whose start is the
 release 1.1 routed DEF, keeping ports, pins and their order, outline,
 placement, base layers and clock tree, and holding TopVia1, TopMetal1,
 TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
-moved at 0.
+moved at 0, and the rerouted nets at 184: 143 routed anew (the 84 output
+nets of the spares used, the 37 tie nets whose spare inputs moved, the 17
+tie nets that the capture flops leave, the four tie nets of ``REVISION``
+bits 0 and 1, and the net of the moved load) and 41 tapped (24 tapped
+signals and the 17 outputs of the capture flops).
+
+12.4 Status
+-----------
+
+The change is not signed off. With every other net held, the best map
+(trial E3 of the change's run record) misses setup by 5.5 ns at the slow
+corner and puts 133 pins over the 0.6 ns transition limit, all on the
+capture's own paths. The capture's load path is ten levels deep and, for
+want of cells near the flops, each level crosses 300 to 500 um from a cell
+of drive 1. Everything else that the change is held to was met: no cell
+added, removed, resized or moved, the clock tree, base layers and held
+layers unchanged, the changed netlist proved equal to the patched copy's
+synthesis, and only Metal2 to Metal5 and Via1 to Via4 changed in the GDS.
+A capture that meets timing needs spare cells within about 300 um of the
+``ECO_SPARE`` flops in the number that section 12.2 gives, which only a
+change of the base layers can place.

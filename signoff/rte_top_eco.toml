@@ -47,6 +47,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The nets that the change routes: 143 anew (84 spare outputs, 37 spare tie
+# nets, 17 capture ties, 4 revision ties, one moved load) and 41 tapped
+# (design specification, section 12.3)
+[[goal]]
+figure = "nets_rerouted"
+max = 184
+
 # ============================================================================
 # Kit views
 # ============================================================================
