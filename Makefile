@@ -220,15 +220,15 @@ signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The steps run side by side in a second make, longest first: the top's
-# mutants, the other sign-off groups, then synthesis, placement and the early
-# runs. Three jobs at a time hold at most 15 workers and threads, nine of them
-# the top's mutants. Every step runs even after one fails, and the failed ones
-# are listed at the end.
+# The steps run side by side in a second make, longest first: the mutants of
+# the top, of the changed top and of the partition, the other sign-off
+# groups, then synthesis, placement and the early runs. Three jobs at a time
+# hold at most 15 workers and threads, nine of them the top's mutants. Every
+# step runs even after one fails, and the failed ones are listed at the end.
 CI_JOBS        := 3
 CI_LOG         := $(BUILD)/ci.log
-CI_STEPS       := signoff-mutants-top signoff-mutants-channel \
-                  signoff-checks-top signoff-checks-channel \
+CI_STEPS       := signoff-mutants-top signoff-mutants-eco signoff-mutants-channel \
+                  signoff-checks-top signoff-checks-eco signoff-checks-channel \
                   check-designs \
                   synth-channel equiv-channel synth-top equiv-top \
                   channel-spares equiv-place check-floorplan-channel \

@@ -259,3 +259,12 @@ check-eco: check-eco-map check-eco-wires check-eco-wires-fail-case check-spares-
 .PHONY: signoff-eco
 signoff-eco: signoff-top $(ECO_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FAULT_CORE)
 	$(SIGNOFF) run signoff/rte_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Groups of the change's configuration in CI, on the patched copy
+.PHONY: signoff-checks-eco signoff-mutants-eco
+signoff-checks-eco: $(ECO_SRC)/applied $(ECO_FAULT_CORE)
+	$(SIGNOFF) run signoff/rte_top_eco.toml -j $(SIGNOFF_JOBS) --only $(GROUPS_checks) \
+	    --out $(BUILD)/signoff/rte_top_eco.checks
+signoff-mutants-eco: $(ECO_SRC)/applied $(ECO_FAULT_CORE)
+	$(SIGNOFF) run signoff/rte_top_eco.toml -j $(SIGNOFF_JOBS) --only $(GROUPS_mutants) \
+	    --out $(BUILD)/signoff/rte_top_eco.mutants
