@@ -54,6 +54,12 @@ P12     8886291  channel    signed     +1.099    0         +0.085      n/a      
 T23     8886291  top        signed     +0.599    0         +0.119      n/a       0      451,120      release_1_1
 P13     da95dab  channel    signed     +1.099    0         +0.085      n/a       0      332,774      release_1_1
 T24     da95dab  top        signed     +0.599    0         +0.119      n/a       0      451,120      release_1_1
+P14     35ae0df  channel    signed     +1.099    0         +0.085      n/a       0      332,774      eco_1_2
+T25     35ae0df  top        signed     +0.599    0         +0.119      n/a       0      451,120      eco_1_2
+E1      a3e7dc9  top        metal ECO  -1.501    -17.998   +0.101      n/a       0      451,120      eco_1_2
+E2      a3e7dc9  top        metal ECO  -6.588    n/a       +0.101      n/a       0      451,120      eco_1_2
+E3      a3e7dc9  top        metal ECO  -5.513    -80.131   +0.100      n/a       0      451,120      eco_1_2
+E4      57da318  top        signed     -5.600    -81.3     +0.117      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -122,4 +128,14 @@ T23 are the whole runs with ``--record`` in a clean checkout of 8886291,
 and P13 and T24 the release runs of the commit tagged v1.1 (da95dab).
 The top's area includes the spares and the repair that the transition
 limit called for.
+
+P14 and T25 are whole runs of both release 1.1 levels in a clean checkout
+of 35ae0df, with DEFs equal to the recorded ones byte for byte; the record
+check passed at both. E1 to E3 are trials of the release 1.2 metal-only
+change on that top, with the flow's own figures (record ``eco_1_2``): E1
+let the router move other wires, E2 added buffers to E1, and E3 held every
+other wire. The hold figure is the fast corner's. E4 is the whole sign-off
+of the change's configuration in the checkout of P14 and T25, advanced to
+57da318: SIGNOFF FAIL on slack, electrical and record, with every other
+check passed.
 

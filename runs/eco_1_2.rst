@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E3, run E4
+.. ===========================================================================
+
+==================================================================
+Release 1.2 metal-only change of the top (trials E0 to E3, run E4)
+==================================================================
+
+1 What was built
+================
+
+The change adds the MBIST first-fail capture and ``REVISION`` 0x0102 to the
+rebuilt release 1.1 top by connections alone (design specification,
+section 12). The release 1.1 top was rebuilt from its own sources first,
+and its DEF was equal byte for byte to the recorded one of run T24. The
+patched copy of the sources synthesizes to 19,730 cells (19,651 in release
+1.1). The change moves 84 spare cells of 16 of the 28 sets onto the capture
+logic, moves the data inputs of 17 ``ECO_SPARE`` flops and of ``REVISION``
+bits 0 and 1, and moves one load of ``element[1]`` behind a spare buffer.
+Every trial below kept cells, places, the clock tree and the held layers:
+the ``[frozen]`` check of the change's sign-off configuration passed all 11
+items on E1, with 0 cells added, removed, resized or moved.
+
+2 Trials
+========
+
+E0. Hold terms first, each in the nearest set that holds a whole term, at
+most the reach of its last cell from its flop. The map stopped at the
+thirteenth term: no set in reach was left for the hold term of bit 3. The
+five sets within 450 um of the capture flops hold 55 cells, and the capture
+needs about 63 there.
+
+E1. Every gate on a cell, by annealing against each net's length and the
+wire its driver can take within 0.55 ns. Routed in the top's own session,
+where the router may move other wires to make way. The flow's timing read
+-1.501 ns of setup at the slow corner on the new paths (TNS -18.0 ns),
++0.323 ns and +0.101 ns of hold at the slow and fast corners, and 99 pins
+over the 0.6 ns transition limit (worst 1.40 ns, on the ``load`` net). The
+change's wire check then showed that the router had moved the wires of 36
+nets that the change does not name, and one wire of a tapped net, which the
+plan forbids. Sign-off's ``[frozen]`` check counted 220 rerouted nets, the
+184 of the change and those 36.
+
+E2. E1 with a spare buffer put before the far loads of every net over its
+reach, in up to twelve rounds. The buffers came from all 28 sets and the
+paths grew: -6.588 ns, 93 pins over the transition limit.
+
+E3. Every other net held: the changed nets are routed in sessions of their
+own from the connected DEF, in which every other net is special wiring, and
+their routes are joined to the design. The tapped nets get their branches
+first, with their old wires in place, and the nets routed anew follow. With
+other wires fixed, the router found no way into a pin of 11 spare cells,
+which the map now leaves out. The map was annealed against a delay and
+transition model of the spares' Liberty tables at 0.2 fF/um. The result
+keeps every unchanged net's wires (26,938 nets), routes 143 nets anew and
+taps 41, with 0 router markers and 0 antenna violations: -5.513 ns of setup
+(TNS -80.1 ns), +0.320 ns and +0.100 ns of hold, 133 pins over the
+transition limit (worst 1.73 ns). Four tapped nets (``net6220``,
+``net6956``, ``net7390`` and ``u_reg_bus.eco_spare_q[25]``) lost some of
+their old wires in their session, where they are still routed as regular
+nets; a trial that made their guides from their old wires first lost wires
+on eight.
+
+The worst path of E3, from the flag of channel 2 to ``ECO_SPARE[4]``,
+crosses six sets on its way (report of the flow's timing at the slow
+corner, in ns):
+
+::
+
+    2.657    3.300 v u_ch2/mb_fail[0] (rte_channel)
+    0.791    4.092 ^ spare_set13_nor2_1_0/Y (sg13g2_nor2_1)
+    1.412    5.504 v spare_set27_nand2_1_1/Y (sg13g2_nand2_1)
+    1.391    6.894 ^ spare_set20_nor2_1_1/Y (sg13g2_nor2_1)
+    1.235    8.129 v spare_set14_nand2_1_0/Y (sg13g2_nand2_1)
+    1.346    9.475 ^ spare_set26_nand2_1_1/Y (sg13g2_nand2_1)
+    1.373   10.848 v spare_set22_nor2_1_0/Y (sg13g2_nor2_1)
+    1.330   12.178 ^ spare_set22_nor2_1_1/Y (sg13g2_nor2_1)
+    0.821   12.999 ^ spare_set22_buf_2_0/X (sg13g2_buf_2)
+    0.994   13.993 v spare_set20_nand2_1_1/Y (sg13g2_nand2_1)
+    0.781   14.774 ^ spare_set05_nand2_1_0/Y (sg13g2_nand2_1)
+
+3 Diagnosis
+===========
+
+The capture logic is about 85 cells, and its flag-to-load path is ten
+levels deep. Release 1.1 spread its 28 sets evenly over the 0.5 x 2.9 mm
+column for a 272 um reach, so five sets lie within 450 um of the
+``ECO_SPARE`` flops and three within 300 um, where a capture flop's own
+output can still drive a hold term's input within the transition limit.
+Each level of the path then crosses 300 to 500 um of wire from a cell of
+drive 1, at 1.0 to 1.4 ns a stage. Three different maps (E1, E2, E3) missed
+both the setup and the transition limits, and the best map that keeps
+every other wire in place (E3) misses setup by 5.5 ns. This stands in
+``signoff/pending`` with that figure.
+
+4 Figures
+=========
+
+The table below gives each trial's result from the flow's own extraction at
+the slow and fast corners.
+
+=====  =======================  =========  ==========  ============  ======  ============
+Trial  Map                      Setup WNS  Hold WNS    Slew pins     Nets    Other nets
+                                (ns)       (ns)        over 0.6 ns   routed  moved
+=====  =======================  =========  ==========  ============  ======  ============
+E0     terms first, nearest     no map     no map      no map        none    none
+E1     annealed on length       -1.501     +0.101      99            184     36
+E2     E1 and buffers           -6.588     +0.101      93            225     not checked
+E3     annealed on delay, held  -5.513     +0.100      133           184     0
+=====  =======================  =========  ==========  ============  ======  ============
+
+5 Sign-off and own checks
+=========================
+
+Run E4 is the whole sign-off of the change's configuration in a clean
+checkout of 57da318, after runs P14 and T25 of the release 1.1 levels in
+the same checkout (both SIGNOFF PASS, with their DEFs equal to the recorded
+ones). The changed DEF and the patched copy's netlist were equal byte for
+byte to those of the working tree's trial E3. The verdict was SIGNOFF FAIL,
+29 checks passed, on these lines of the report
+(``runs/excerpts/eco_signoff_1.txt``):
+
+::
+
+    FAIL  electrical   13 of 19 items passed, 499 s
+    FAIL  slack        43 of 45 items passed, 501 s
+    setup/func/slow_1p08V_125C -5.5995 ns (at least 0), u_ch2/mb_fail[0]
+        to u_reg_bus.eco_spare_q[4]$_DFF_PP0_/D; 17 of 7638 endpoints miss
+    slew/func/slow_1p08V_125C 131 pins over; worst spare_set22_nor2_1_0/A
+        1.733 ns (at most 0.6)
+    record: runs/signoff.csv has no row for rte_top_eco
+
+Everything else passed: ``frozen`` (11 of 11 items, no change of ports,
+pins, pin order, outline, placement, base layers or clock tree, and none
+of TopVia1, TopMetal1, TopVia2 or TopMetal2), the goals (0 cells added,
+removed, resized or moved, 184 nets rerouted against at most 184),
+``equiv`` and ``rtl``, DRC, LVS, antennas, routing, the grid, power
+(125.69 mW) and IR drop (0.588%), the patched bench (16 of 16 items) and
+its gate-level runs on both netlists (24 of 24), coverage (98.9% of lines,
+97.7% of branches) and mutants (96.7% and 80%). The three failed checks
+stand in ``signoff/pending``.
+
+The own checks of the changed top (``make signoff-scripts-eco`` at
+57da318) passed apart from two. Flat timing read -5.745 ns of setup at the
+slow corner with 1.12 times the capacitance, and the wire check found the
+four tapped nets of E3. Fast-corner timing (+2.310 ns setup, +0.073 ns
+hold), the clock figures (insertion 2.635 ns, skew 0.415 ns, spread
+0.142 ns), the scan shift (40 of 40 chains), the four-state reset, IR drop
+and current density (top 1.141% of the 1.25% share, block 1.337%, worst 68%
+of half the EM limit), the spare list with the 84 spares used and its four
+planted faults, and the strict antenna deck on the changed GDS all passed.
+The flat MBIST run of the routed netlists read ``ECO_SPARE`` 0x851000A7 for
+its two planted cells: valid, SRAM 5, element 1, a read of address 167, from
+which the specification's step back of four gives the read of address 165
+that the cell fails. The same bench failed on the release 1.1 netlist,
+where ``REVISION`` reads 0x0101 and ``ECO_SPARE`` 0. The hand-off views of
+the changed top were written and passed the hand-off checks.
+
+The GDS comparison of releases 1.1 and 1.2 (``runs/excerpts/eco_gds_layers.txt``)
+found changes on Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
+only. Metal1 has the same area with a different shape count, and no layer
+below Metal1 and none of the held layers differs. The picture
+``runs/top_eco.png`` marks the changed nets' wires in yellow and the spares
+used in red (E3).
+
+Not run: the release bars (``--release``), since the change is not signed
+off, and ``--record``, for the same reason.

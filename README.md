@@ -17,15 +17,18 @@ ties in blue (runs T23 and P12): `runs/top_spares.png` and
 
 ## Status
 
-Release 1.1 is the commit tagged v1.1 (da95dab). It adds spare cells
-at both levels for metal-only changes after tape-out, a revision register
-(`REVISION`, 0x0022, reading 0x0101) and a reserved word (`ECO_SPARE`,
-0x0023, reading 0), at the frozen outlines of release 1.0. From a clean
-checkout with an empty build folder both levels gave SIGNOFF PASS: the
-partition in run P12 and the top in run T23, recorded at 8886291, and the
-release runs P13 and T24 of v1.1, which passed the record check. Every own
-check passed in the same checkouts. Nothing is open in `signoff/pending`.
-Release 1.0 is the commit tagged v1.0 (0facf05) and stays buildable there.
+Release 1.2, a metal-only change of the top on the release 1.1 database
+(MBIST first-fail capture in `ECO_SPARE`, `REVISION` 0x0102), is built end
+to end but not signed off. Its sign-off run E4 gave SIGNOFF FAIL at 57da318:
+the capture paths miss setup by 5.600 ns and 131 pins exceed the 0.6 ns
+transition limit, because the spare cells within reach of the `ECO_SPARE`
+flops are too few for the capture logic; every other check passed. It
+stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
+is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
+checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
+release runs P13 and T24 of v1.1), and both again in runs P14 and T25 at
+35ae0df, with DEFs equal to the recorded ones. Release 1.0 is the commit tagged v1.0 (0facf05) and stays
+buildable there.
 
 ## Targets and measured results
 
@@ -45,9 +48,9 @@ commit of its inputs. Own checks are the project's scripts run by
 | Partition spares | about 2,000 um2 | 176 cells, 1,852.5 um2, reach 320.7 um | own checks, 8886291 |
 | Top spares | about 2% of cells | 406 cells (2.1% of the 19,529 synthesized, 1.65% of the 24,635 placed), 4,174.9 um2, reach 272.3 um | own checks, 8886291 |
 | `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T23 bench and gatesim; flat MBIST bench, 8886291 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | P12, 8886291; P13, da95dab |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks; 30 checks again | P12, 8886291; P13, da95dab; P14, 35ae0df |
 | Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P12, 8886291 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks | T23, 8886291; T24, da95dab |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks; 31 checks again | T23, 8886291; T24, da95dab; T25, 35ae0df |
 | Top setup and hold | 0 ns | +0.599 ns slow, +0.119 ns fast | T23, 8886291 |
 | Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner | T23, 8886291 |
 | Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P12, 8886291 |
@@ -71,7 +74,50 @@ commit of its inputs. Own checks are the project's scripts run by
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
+| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, record; 29 checks passed | E4, 57da318 |
+| Release 1.2 capture, setup at slow | 0 ns | -5.600 ns on 17 capture endpoints; the rest of the top as in release 1.1 | E4, 57da318 |
+| Release 1.2 transitions | 0.6 ns | 131 pins over the limit at slow, worst 1.733 ns | E4, 57da318 |
+| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E4, 57da318 |
+| Release 1.2 nets routed | at most 184 (design specification, section 12.3) | 184: 143 anew, 41 tapped; every other net's wires kept, four tapped nets lost some of theirs | E4, 57da318 |
+| Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks, 57da318 |
+| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 on the RTL; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E4 and own checks, 57da318 |
 | CI from a clean clone | about 20 minutes | 457 s (7.6 minutes), the steps side by side | CI, da95dab |
+
+## Release 1.2 (not signed off)
+
+Release 1.2 changes the top by connections alone on the rebuilt release 1.1
+routed top (design specification, section 12; record `runs/eco_1_2.rst`):
+
+- `ECO_SPARE` holds the MBIST first-fail capture: valid bit, index of the
+  first failing SRAM, and the controller's element, operation and address
+  in the cycle that flag is first seen, with the compare latency of each
+  SRAM kind (interface specification, section 5.1). `REVISION` reads
+  0x0102. The RTL and bench change is `eco/release_1_2.patch`, applied by
+  make to a copy of the sources (`make eco-synth`).
+- `make eco-final` maps the logic onto 84 spare cells of 16 sets
+  (`eco/spare_map.tcl`, written by `eco/map_spares.py`), moves the
+  connections on the locked database, and routes only the changed nets,
+  in sessions of their own with every other net held as special wiring.
+- `signoff/rte_top_eco.toml` signs the change off with the top's locked
+  limits, a `[frozen]` table on the release 1.1 DEF and goals of no cell
+  added, removed, resized or moved. `make check-eco` runs the change's own
+  checks (map, wires, spare list, masks), `make eco-handoff` and
+  `make check-eco-handoff` the top's views from the changed database.
+
+In its sign-off run E4 at 57da318 (after P14 and T25, which passed, in
+the same clean checkout) every check passed but three: the `[frozen]`
+items, the goals (no cell added, removed, resized or moved, 184 nets
+rerouted against at most 184), `equiv`, `rtl`, DRC, LVS, IR drop, the
+patched bench (12 runs) on the RTL and in gatesim on both netlists,
+coverage (98.9% and 97.7%) and mutants (96.7% and 80%). Setup at the slow
+corner (-5.600 ns on 17 endpoints) and the transition limit (131 pins)
+failed on the capture paths, and the record check, since the change is not
+recorded while it fails. The own checks found the same setup miss flat
+(-5.745 ns) and four tapped nets that lost some of their old wires; the
+rest passed, and the flat MBIST run read the captured fields of its planted
+cells. The masks that changed are Via1 to Via4 and Metal2 to Metal5, none
+below Metal1 and none of the held top metals. The changed top with its
+new wires (yellow) and the spares used (red): `runs/top_eco.png`.
 
 ## Release 1.1
 
@@ -121,7 +167,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesis and equivalence of both levels, the
+checks at both levels and on the patched copy of the release 1.2 change,
+synthesis and equivalence of both levels, the
 partition through placement and its spares with its equivalence proof and
 floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
@@ -132,29 +179,42 @@ the release checkout's own checks took one to two cores. With the same
 steps one after the other it had taken 1,359 s (at 092acbf).
 
 `make -k signoff` rebuilds every level to GDS, with the spare stage after
-placement and the ECO stage after routing, runs the whole sign-off of the
-partition and then of the top, and runs the project's own checks
-(`checks/`, `tests/`, the spare checks of `flow/spares.mk`).
+placement and the ECO stage after routing, applies the release 1.2 change
+to the rebuilt top (`eco/`), runs the whole sign-off of the partition, the
+top and the changed top, and runs the project's own checks (`checks/`,
+`tests/`, the spare checks of `flow/spares.mk`, and `eco/checks.mk` on the
+changed top).
 `make spare-pictures` draws both routed levels with their spares marked. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs
 the release bars against them. `make handoff` builds the views for chip
 integration (GDS, LEF, Liberty by mode and corner, netlists, SPEF by
 corner and stand-alone SDC by mode), and `make check-handoff-layout
 check-handoff-views check-handoff-arcs` checks them, as the integration
-notes describe. `make proof-mutants` proves the mutants that no test can
-catch equal to the design. Build results go to `build/`.
+notes describe; `make eco-handoff check-eco-handoff` does the same for
+the changed top. `make proof-mutants` and
+`make proof-mutant-tag-read-invariant` prove the mutants that no test can
+catch equal to the design, the second with the open model checker SymbiYosys.
+Build results go to `build/`.
 
 The project needs the installed `signoff` command, which is the project's
-sign-off, and the IHP SG13G2 PDK. The synthesis, layout, simulation and
+sign-off, the IHP SG13G2 PDK, and, for the proof of top mutant 5, SymbiYosys
+with Yosys, ABC and Yices. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are listed
 in `tools/README.rst`.
 
 ## Open and known limits
 
-- Six mutants survive, each with its reason in `runs/channel_mutants.rst`
-  and `runs/top_mutants.rst`; three more are proved equal to the design.
-  Top mutant 5, new in the draw of release 1.1, guards a tag read that the
-  register port cannot leave waiting when MBIST starts; it was not proved.
+- Release 1.2 misses setup by 5.513 ns and the transition limit on 133
+  pins of its capture paths (trial E3). The five spare sets within 450 um
+  of the `ECO_SPARE` flops hold 55 cells against the about 63 that the
+  capture needs there, so its ten-level load path crosses 300 to 500 um of
+  wire from drive-1 cells at each level. Three maps were tried
+  (`runs/eco_1_2.rst`). In E3 four tapped nets also lost some old wires.
+- Five mutants survive, each with its reason in `runs/channel_mutants.rst`
+  and `runs/top_mutants.rst`; four more are proved equal to the design.
+  Top mutant 5 is proved by an open model checker
+  (`make proof-mutant-tag-read-invariant`), on a harness whose SRAM data
+  is free, after the equivalence checker gave no answer.
 - The top is 53% over the 12,000 cells first planned, because of the
   Kalman filter (about 6,400 cells); the specification now plans 18,300.
 - The top's column is close to its old width because the routing passages
@@ -176,9 +236,11 @@ in `tools/README.rst`.
   sign-off's; the 0.6 ns transition limit keeps the difference within
   20 ps a stage, and the routed repair keeps 0.05 ns of setup for it.
 - With the spares in place the partition's own insertion rose from 1.61
-  to 1.82 ns, also in a trial with the spare gate kept off the tree, and
-  the tree builder used 34 rather than 45 of its largest buffers. Why it
-  did was not found; the top's quarters aim at the new figure.
+  to 1.82 ns. The spare stage's legalization moves some of the design's
+  cells, and the tree builder then sizes the trunk with `buf_4` in place of
+  `buf_16`; over seven placement seeds the spares changed the mean by
+  -0.02 ns (integration notes, section 8; `runs/partition_insertion.rst`).
+  A fix waits for a release that may change the partition.
 - The spare flops see no clock in the func mode, where their gate is shut,
   and the timers report them as unclocked registers with tied data inputs.
 
