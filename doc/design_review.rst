@@ -101,9 +101,9 @@ ER-4    The first-fail fields of a later MBIST      serious   ``ECO_SPARE`` (0x0
         change have no read path, and splicing                tied inputs, reading 0, so that a later
         one in by metal adds 0.2 to 0.3 ns to the             change loads them without a new read path.
         worst register-bus reads.
-ER-5    The planned metal-only change moved         serious   That change locks every cell, runs no       the metal-only change's own sign-off with
-        spares and reused the repair stage, whose             repair, routes only the changed nets and    a ``[frozen]`` table (not part of this
-        margins and diodes change base layers.                has its own ``[frozen]`` table.             release)
+ER-5    The planned metal-only change moved         serious   That change locks every cell, runs no       the release 1.2 sign-off's ``[frozen]``
+        spares and reused the repair stage, whose             repair, routes only the changed nets and    table (run E4, 11 of 11 items) and its
+        margins and diodes change base layers.                has its own ``[frozen]`` table.             GDS comparison by layer
 ER-6    Spares in the top's west margin stop its    minor     No spares in the margin; one spare gate     top floorplan check and its margin fail case; flat spread 0.139 ns
         placement guard; each spare gate takes a              at the top; every spare gate's test
         feed and spread; a gate with its test                 enable on ``scan_en``.
@@ -133,9 +133,9 @@ ECO-2   One offset per SRAM kind misreports the     serious   The capture holds 
 ECO-3   Seventeen captured bits against eight       serious   ECO_SPARE's own flops are the capture       ``[frozen]`` clock_tree of the ECO's
         spare flops 500 um away; moving flops onto            register, each with a hold term of spare    sign-off; equiv with one register a bit
         the spare gate changes the tree's sinks.              cells; spare group, chains and reset stay.
-ECO-4   A tapped net destroyed and rerouted whole   minor     A tapped net keeps its wires and gets a     ``[frozen]`` layers (passed on the first
-        moves closed paths and may use TopMetal1.             branch below TopMetal1; every changed net   ECO layout) and the ECO's wire check
-                                                              is held to the transition limit.
+ECO-4   A tapped net destroyed and rerouted whole   minor     A tapped net keeps its wires and gets a     ``[frozen]`` layers (run E4) and the
+        moves closed paths and may use TopMetal1.             branch below TopMetal1; every changed net   change's wire check, which four tapped
+                                                              is held to the transition limit.            nets still fail (open)
 ECO-5   The kit's SRAM models never fail, so the    minor     The patched bench plants stuck cells from   patched bench on the RTL and the ECO
         capture's load branch is never taken in               a generated copy of the SRAM model, as the  netlist; flat MBIST run
         the bench.                                            flat MBIST bench does.
