@@ -81,7 +81,7 @@ commit of its inputs. Own checks are the project's scripts run by
 | Release 1.2 nets routed | at most 184 (design specification, section 12.3) | 184: 143 anew, 41 tapped; every other net's wires kept, four tapped nets lost some of theirs | E4, 57da318 |
 | Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks, 57da318 |
 | Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 on the RTL; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E4 and own checks, 57da318 |
-| CI from a clean clone | about 20 minutes | 457 s (7.6 minutes), the steps side by side | CI, da95dab |
+| CI from a clean clone | about 20 minutes | 1,148 s (19.1 minutes) with the changed top's groups; 457 s before them | CI, bfd4682; CI, da95dab |
 
 ## Release 1.2 (not signed off)
 
@@ -174,9 +174,9 @@ floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
 workers), every step runs even after one fails, and the failed ones are
 listed at the end; the log is kept in `build/ci.log`. It passed from a
-clean clone of v1.1 (da95dab) with an empty home folder in 457 s, while
-the release checkout's own checks took one to two cores. With the same
-steps one after the other it had taken 1,359 s (at 092acbf).
+clean clone of bfd4682 with an empty home folder in 1,148 s, most of it the
+mutants of the top and of the changed top side by side; from a clean clone
+of v1.1 (da95dab), without the changed top's groups, it took 457 s.
 
 `make -k signoff` rebuilds every level to GDS, with the spare stage after
 placement and the ECO stage after routing, applies the release 1.2 change
