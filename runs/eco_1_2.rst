@@ -59,7 +59,12 @@ transition limit (worst 1.73 ns). Four tapped nets (``net6220``,
 ``net6956``, ``net7390`` and ``u_reg_bus.eco_spare_q[25]``) lost some of
 their old wires in their session, where they are still routed as regular
 nets; a trial that made their guides from their old wires first lost wires
-on eight.
+on eight. Routed alone in a session of its own, ``net6956`` kept every old
+wire and got its branch, so a further trial routed the tapped nets one a
+session, each on the result of the one before. In the list's order it
+stopped at the 36th net, on a spare pin that an earlier branch covered; in
+the reverse order it finished, but 15 nets lost old wires and two branches
+ran on TopMetal1. Neither was kept.
 
 The worst path of E3, from the flag of channel 2 to ``ECO_SPARE[4]``,
 crosses six sets on its way (report of the flow's timing at the slow
