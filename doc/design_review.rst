@@ -134,8 +134,9 @@ ECO-3   Seventeen captured bits against eight       serious   ECO_SPARE's own fl
         spare flops 500 um away; moving flops onto            register, each with a hold term of spare    sign-off; equiv with one register a bit
         the spare gate changes the tree's sinks.              cells; spare group, chains and reset stay.
 ECO-4   A tapped net destroyed and rerouted whole   minor     A tapped net keeps its wires and gets a     ``[frozen]`` layers (run E4) and the
-        moves closed paths and may use TopMetal1.             branch below TopMetal1; every changed net   change's wire check, which four tapped
-                                                              is held to the transition limit.            nets still fail (open)
+        moves closed paths and may use TopMetal1.             branch below TopMetal1; every changed net   change's wire check, which every tapped
+                                                              is held to the transition limit.            net passes from trial E8; the transition
+                                                                                                          limit is still missed (open)
 ECO-5   The kit's SRAM models never fail, so the    minor     The patched bench plants stuck cells from   patched bench on the RTL and the ECO
         capture's load branch is never taken in               a generated copy of the SRAM model, as the  netlist; flat MBIST run
         the bench.                                            flat MBIST bench does.

@@ -677,50 +677,85 @@ synthesized netlist is the reference of the change's equivalence.
 The capture register is ``ECO_SPARE``'s own flops, 17 of its 32, so that
 the clock tree, the scan chains and the reset net stay as they are. With
 ``clr`` the controller's clear pulse, ``armed`` its state past the settle
-state, ``any`` the OR of the ten flags and V the valid flop, each captured
-bit k with its new value n(k) takes
+state, ``any`` the OR of the ten flags and V the valid flop (bit 31), the
+flops take
 
 - V' = not clr and (V or (armed and any))
-- load = armed and any and not V and not clr, hold = not clr and not load
-- Q'(k) = hold and Q(k) or load and n(k)
+- Q'(k) = V ? Q(k) : n(k) for each field bit k, with n(k) its new value
 
-The index is the lowest flag set, formed from the flags of channels 0 and 1
-where they pass the register bus (about 500 um north of the capture) and
-from the other six where they pass the capture. The element and the arming
-come from the controller, 1.3 mm north, over legs driven by spare inverters
-and driven again half way. The address and the operation are taken from the
-controller's broadcast, the flags from their own nets, each where it passes
-nearest. A net that the capture taps keeps its wires and gains a branch. One
-load of ``element[1]``, whose net already has the fanout limit of 8, moves
-behind the spare buffer that starts that leg.
+and the read gates of the field bits take the register's select and V
+instead of the select alone, so that the fields read 0 while V is 0. While V
+is 0 the field flops follow the controller's address, element and operation
+and the index of the flags every cycle; in the cycle in which a flag is
+first seen armed, V rises and the fields hold that cycle's values from then
+on. What software reads is what the interface specification gives, and the
+flags reach only V's data input and the four index bits, through at most six
+gates each. The first form of the change (trials E0 to E4 of its run
+record), which loaded and cleared every field from a shared load signal,
+needed a load tree of ten levels from the flags to 17 flops and missed setup
+by 5.5 ns.
+
+The index is the lowest flag set (idx3 none of flags 0 to 7, idx2 none of
+0 to 3 and one of 4 to 7, idx1 and idx0 by multiplexers of the flag pairs),
+formed from the flags of channels 0 and 1 where they pass the register bus
+(about 500 um north of the capture) and from the other six where they pass
+the capture. With no flag set it gives 8, which is never read. The element
+and the arming come from the controller, 1.3 mm north, over legs driven by
+spare inverters and driven again half way. The address, the operation, the
+flags and the field flops' outputs are taken from existing nets where they
+pass nearest: the address from one of the copies of the controller's
+broadcast, a field flop's output from the read path's buffer of it. A net
+that the capture taps keeps its wires and gains a branch. One load of
+``element[1]``, whose net already has the fanout limit of 8, moves behind
+the spare buffer that starts that leg, and the read gates of the 16 field
+bits move from the register's select to three new select nets gated by V.
 
 12.2 Spare map
 --------------
 
 The map (``eco/spare_map.tcl``) is written by a script from the release 1.1
-spare list: each gate of the logic above takes a spare cell of a master
-that can serve it (a NAND or NOR with joined inputs as an inverter, an
-OAI21 with joined OR inputs as a NAND), and the assignment is improved by
-annealing against each net's length and the wire that its driver can take
-within 0.55 ns at the slow corner. The table below compares the cells that
-the map uses with those of the sets within 450 um of the capture flops.
+spare list and routed DEF: each gate of the logic above takes a spare cell
+of a master that can serve it (a NAND or NOR with joined inputs as an
+inverter, an OAI21 with joined OR inputs as a NAND, an AOI22 with joined
+pairs as a NOR), and the assignment is improved by annealing against each
+net's length, the wire that its driver can take within 0.55 ns at the slow
+corner, a delay model of the spares' Liberty tables, the fanout limit, and
+the time by which the capture flops and the moved read gates need their
+inputs. A tapped signal joins, among the existing nets that carry it (the
+copies of a broadcast, a field flop's output and the read path's buffer of
+it), the one whose top-layer wires pass nearest; a branch longer than
+300 um costs ten times as much in a last, cold round, because its metal
+would break the antenna ratio of the spare input at its end. Spare cells
+with a pin that the router cannot reach once every other net is held are
+left out; a probe session (``eco/probe_spares.tcl``) finds them. VALID's
+AOI22 and OAI21 are held on set 9, 140 um from VALID's flop, since an AOI22
+reaches 220 um and only sets 9 and 22 lie that near. The hold terms take
+several forms (AOI22 and inverter, multiplexer on not V, three NAND2 or
+three NOR2), so that each finds a cell of its kind near the nets it taps.
+The table below compares the cells that the map uses with those of the sets
+within 450 um of the capture flops.
 
-===============  ==========  ===========================
-Master           Map uses    Sets within 450 um (5 sets)
-===============  ==========  ===========================
-inv_2            21          10
-nor2_1           20          10
-nand2_1          16          10
-mux2_1           10          5
-a22oi_1          6           5
-buf_2            6           5
-o21ai_1          5           5
-===============  ==========  ===========================
+===============  ========  ===========  =========================
+Master           Map uses  Within       Usable in the sets within
+                           450 um       450 um (8 sets)
+===============  ========  ===========  =========================
+inv_2            26        12           16
+nand2_1          18        11           16
+nor2_1           16        10           15
+a22oi_1          10        5            7
+mux2_1           7         4            6
+o21ai_1          7         4            7
+buf_2            6         3            7
+**all**          **90**    **49**       **74**
+===============  ========  ===========  =========================
 
-The capture's own part (hold terms, load and valid, the index of the
-southern flags) takes about 63 cells near the flops against 55 in those five
-sets, and no master matches. The rest of the map lies 450 to 1,300 um from
-the capture. Sixteen of the 28 sets serve the map (84 cells).
+The sets within 450 um of a capture flop are sets 3, 5, 9, 13, 20, 22, 26
+and 27; usable cells are those whose pins the router reaches with every
+other net held. Fifteen of the 28 sets serve the map. The map is written
+with the annealing's seed 103 (``eco/eco.mk``): seeds give maps of unequal
+quality, and the one chosen is the first whose layout met setup, hold, the
+router's checks and the antenna rules together (trial E8 of the change's run
+record).
 
 12.3 The change
 ---------------
@@ -729,35 +764,45 @@ The change is a stage on the rebuilt release 1.1 routed top
 (``eco/metal_eco.tcl``). It locks every instance, moves the connections
 that the map gives (spare inputs off their ties, the capture flops' data
 inputs off theirs, ``REVISION`` bits 0 and 1 to the other tie of their
-pairs, and the one moved load), and routes only the changed nets, below
-TopMetal1. A tapped net keeps its wires and the router adds its branch; a
-net that lost a pin, such as a spare's tie net, is routed anew. Antennas
-are mended by layer changes alone. No cell is added, removed, resized or
-moved, and no repair runs.
+pairs, the moved load of ``element[1]`` and the ten moved read-gate inputs),
+and routes only the changed nets, below TopMetal1, with every other net
+held as special wiring (``eco/route_changed.tcl``). A tapped net is routed
+in a first session from its new pins to a pin placed on its own wires, and
+keeps all of its old wires; the branch joins a top-layer wire, or one that
+reaches the driver through its own layer and below, where one lies near,
+so that the antenna ratios of the old gates stay as they were and a new
+gate sees only its branch's metal below the junction. A net that lost a
+pin, such as a spare's tie net, is routed anew in a second session. No cell
+is added, removed, resized or moved, and no repair runs.
 
 The change's own sign-off configuration (``signoff/rte_top_eco.toml``)
 includes the top's locked limits and a ``[frozen]`` table whose start is the
 release 1.1 routed DEF, keeping ports, pins and their order, outline,
 placement, base layers and clock tree, and holding TopVia1, TopMetal1,
 TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
-moved at 0, and the rerouted nets at 184: 143 routed anew (the 84 output
-nets of the spares used, the 37 tie nets whose spare inputs moved, the 17
-tie nets that the capture flops leave, the four tie nets of ``REVISION``
-bits 0 and 1, and the net of the moved load) and 41 tapped (24 tapped
-signals and the 17 outputs of the capture flops).
+moved at 0, and the rerouted nets at 195: 153 routed anew
+(the 90 output nets of the spares used, the 35 tie nets whose spare inputs
+moved, the 17 tie nets that the capture flops leave and the four of
+``REVISION`` bits 0 and 1, and seven nets that lose a pin: ``element[1]``,
+two select nets and one select copy of the moved read gates, and the read
+path's copies of bits 24, 26 and 27) and 42 tapped (35 tapped signals and
+seven field flop outputs).
 
 12.4 Status
 -----------
 
-The change is not signed off. With every other net held, the best map
-(trial E3 of the change's run record) misses setup by 5.5 ns at the slow
-corner and puts 133 pins over the 0.6 ns transition limit, all on the
-capture's own paths. The capture's load path is ten levels deep and, for
-want of cells near the flops, each level crosses 300 to 500 um from a cell
-of drive 1. Everything else that the change is held to was met: no cell
-added, removed, resized or moved, the clock tree, base layers and held
-layers unchanged, the changed netlist proved equal to the patched copy's
-synthesis, and only Metal2 to Metal5 and Via1 to Via4 changed in the GDS.
-A capture that meets timing needs spare cells within about 300 um of the
-``ECO_SPARE`` flops in the number that section 12.2 gives, which only a
-change of the base layers can place.
+The change is not signed off. Trial E8 (the committed map) meets setup
+(+0.143 ns at the slow corner in the flow's timing) and hold (+0.098 ns at
+the fast corner), with 0 router markers, 0 antenna violations, every tapped
+net's old wires kept and nothing on the held layers, but 118 pins of 35 of
+its changed nets exceed the 0.6 ns transition limit at the slow corner
+(worst 2.61 ns), because the map's reach per driver was taken from an
+estimate of 0.2 fF/um of straight wire, while the routed nets run 1.3 to
+1.6 times their bounding box at about 0.3 fF/um: an inverter or buffer of
+drive 2 reaches about 420 um within the limit and a NAND2 of drive 1 about
+200 um, half of what the map allowed. The nets that break the limit are the
+VALID trees (buffers with up to eight loads spread over 1.4 mm of wire) and
+the hold terms' and index's long legs. A map within the limit needs the
+smaller reaches and repeaters on the long legs, from the spares still free
+(173 of the 263 combinational spares that the router reaches, XOR2 aside).
+

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow top settings.tcl]
 source [file join [file dirname [info script]] .. flow top views.tcl]
-source [file join [file dirname [info script]] spare_map.tcl]
+source $::env(ECO_MAP)
 set_thread_count $thread_count
 
 # The start is a routed database with its clock tree

@@ -26,7 +26,7 @@ diff -ruN a/rtl/top/rte_mbist.sv b/rtl/top/rte_mbist.sv
      // ------------------------------------------------------------------------
 diff -ruN a/rtl/top/rte_reg_bus.sv b/rtl/top/rte_reg_bus.sv
 --- a/rtl/top/rte_reg_bus.sv	2026-12-21 04:41:36.856568616 +0000
-+++ b/rtl/top/rte_reg_bus.sv	2026-12-21 04:41:37.097787468 +0000
++++ b/rtl/top/rte_reg_bus.sv	2026-12-21 10:21:23.243020798 +0000
 @@ -43,6 +43,13 @@
      input  logic             mbist_pass,
      input  logic [9:0]       mbist_fail,
@@ -69,7 +69,7 @@ diff -ruN a/rtl/top/rte_reg_bus.sv b/rtl/top/rte_reg_bus.sv
  
      for (genvar i = 0; i < 16; i++) begin : g_revision
          rte_revision_bit #(
-@@ -127,6 +131,29 @@
+@@ -127,6 +131,38 @@
          );
      end
  
@@ -86,36 +86,55 @@ diff -ruN a/rtl/top/rte_reg_bus.sv b/rtl/top/rte_reg_bus.sv
 +    // ------------------------------------------------------------------------
 +
 +    // The capture uses the flops of the reserved word, so the bits that hold
-+    // no field keep their tie cells and read 0.
++    // no field keep their tie cells and read 0. VALID is bit 31; the others
++    // of CAPTURE_BITS are the fields.
 +    localparam logic [31:0] CAPTURE_BITS = 32'h8F71_00FF;
++    localparam logic [31:0] FIELD_BITS   = 32'h0F71_00FF;
 +
 +    logic [31:0] eco_spare_bit;
 +    logic [31:0] eco_spare_q;
++    logic [31:0] eco_spare_read;
++    logic        fail_low;
++    logic        none_01;
++    logic        none_45;
++    logic        none_67;
++    logic        first_hi;
++    logic        odd_lo;
 +    logic [3:0]  fail_index;
 +    logic        capture_valid;
-+    logic        capture_load;
++    logic        capture_take;
 +    logic [31:0] capture_word;
 +
      for (genvar i = 0; i < 32; i++) begin : g_eco_spare
          rte_revision_bit #(
              .VALUE (1'b0)
-@@ -135,13 +162,33 @@
+@@ -135,13 +171,43 @@
          );
      end
  
-+    // Lowest index of the flags that are set
-+    always_comb begin
-+        fail_index = '0;
-+        for (int i = 9; i >= 0; i--) begin
-+            if (mbist_fail[i]) begin
-+                fail_index = 4'(i);
-+            end
-+        end
-+    end
++    // Index of the lowest flag that is set, in the form of the spare cells
++    // that build it: each bit is right whenever a flag is set, and with no
++    // flag set the index reads 8, which is never taken, since a field is
++    // only read while VALID is 1.
++    assign fail_low  = |mbist_fail[3:0];
++    assign none_01   = !(mbist_fail[0] || mbist_fail[1]);
++    assign none_45   = !(mbist_fail[4] || mbist_fail[5]);
++    assign none_67   = !(mbist_fail[6] || mbist_fail[7]);
++    assign first_hi  = none_01 ? mbist_fail[2] : mbist_fail[0];
++    assign odd_lo    = !mbist_fail[4] && (!none_45 || (!mbist_fail[6] && !(none_67 && mbist_fail[8])));
++    assign fail_index[3] = !fail_low && none_45 && none_67;
++    assign fail_index[2] = !fail_low && !(none_45 && none_67);
++    assign fail_index[1] = none_01 && (fail_low || (none_45 && !none_67));
++    assign fail_index[0] = !first_hi && (fail_low || odd_lo);
 +
++    // VALID rises in the cycle after a flag is first seen armed, and falls in
++    // the cycle after the clear. Until it rises, the fields follow the
++    // controller and the flags every cycle, so that they hold the values of
++    // that cycle; from then on they hold. While VALID is 0 the fields read 0.
 +    assign capture_valid = eco_spare_q[31];
-+    assign capture_load  = mbist_armed && (mbist_fail != '0) && !capture_valid;
-+    assign capture_word  = {1'b1, 3'd0, fail_index, 1'b0, mbist_element, 3'd0, mbist_wen, 8'd0, mbist_addr};
++    assign capture_take  = mbist_armed && (mbist_fail != '0);
++    assign capture_word  = {1'b0, 3'd0, fail_index, 1'b0, mbist_element, 3'd0, mbist_wen, 8'd0, mbist_addr};
++    assign eco_spare_read = capture_valid ? eco_spare_q : (eco_spare_q & ~FIELD_BITS);
 +
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -127,15 +146,24 @@ diff -ruN a/rtl/top/rte_reg_bus.sv b/rtl/top/rte_reg_bus.sv
 +            for (int i = 0; i < 32; i++) begin
 +                if (!CAPTURE_BITS[i]) begin
 +                    eco_spare_q[i] <= eco_spare_bit[i];
-+                end else if (mbist_clear) begin
-+                    eco_spare_q[i] <= 1'b0;
-+                end else if (capture_load) begin
++                end else if (i == 31) begin
++                    eco_spare_q[i] <= !mbist_clear && (capture_valid || capture_take);
++                end else if (!capture_valid) begin
 +                    eco_spare_q[i] <= capture_word[i];
 +                end
 +            end
          end
      end
  
+@@ -175,7 +241,7 @@
+                 ADDR_KF_P_INIT:    top_read = kf_p_init;
+                 ADDR_MBIST_FAIL:   top_read = {22'd0, mbist_fail};
+                 ADDR_REVISION:     top_read = {16'd0, revision_q};
+-                ADDR_ECO_SPARE:    top_read = eco_spare_q;
++                ADDR_ECO_SPARE:    top_read = eco_spare_read;
+                 default:           top_read = '0;
+             endcase
+         end
 diff -ruN a/rtl/top/rte_top.sv b/rtl/top/rte_top.sv
 --- a/rtl/top/rte_top.sv	2026-12-21 04:41:36.856805547 +0000
 +++ b/rtl/top/rte_top.sv	2026-12-21 04:41:57.870320438 +0000

@@ -4,18 +4,8 @@
 
 # A session of its own from the connected DEF. Every net that the change does
 # not name becomes special, with its wires as special shapes, so that the
-# router neither moves nor reroutes it. A tapped net keeps its old wires as
-# special shapes of its own and, of its pins, only one that it already had
-# and the new ones, so that the router adds just the branch.
-source [file join [file dirname [info script]] .. flow top settings.tcl]
-set_thread_count $thread_count
-
-foreach lef $::env(ECO_LEFS) {
-    read_lef $lef
-}
-read_def $::env(ECO_DEF_IN)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+# router neither moves nor reroutes it.
+source [file join [file dirname [info script]] hold_wires.tcl]
 
 # Changed nets and the new pins of the tapped ones
 set kind [dict create]
@@ -31,65 +21,161 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Offset of each via's origin from the corner of its shapes
-set via_corner [dict create]
-foreach via [$tech getVias] {
-    set x 1e12
-    set y 1e12
-    foreach box [$via getBoxes] {
-        set x [expr {min($x, [$box xMin])}]
-        set y [expr {min($y, [$box yMin])}]
-    }
-    dict set via_corner [$via getName] [list $x $y]
-}
 
-# Moves a net's wires to special shapes of the same net, less those that
-# touch the box given, which are dropped in this session only
-proc hold_wires {net {clear {}}} {
-    global via_corner
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
+# The change routes below the held layers, TopMetal1 and up
+set eco_top_layer Metal5
+
+# Shapes of a net's wires, {layer_index kind x0 y0 x1 y1 bottom top}, and
+# those that reach its driver through metal of their own layer and below
+proc driver_shapes {net} {
+    set names {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        lappend names [$layer getName]
     }
-    set special [odb::dbSWire_create $net ROUTED]
+    set shapes {}
     set shape [odb::dbShape]
     set walk [odb::dbWireShapeItr]
-    $walk begin $wire
-    set count 0
+    $walk begin [$net getWire]
     while {[$walk next $shape]} {
-        if {[llength $clear] == 4} {
-            lassign $clear x0 y0 x1 y1
-            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-                continue
-            }
-        }
         if {[$shape isVia]} {
             set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                error "ECO: net [$net getName] has a via that is not the technology's"
-            }
-            lassign [dict get $via_corner [$via getName]] dx dy
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - $dx}] [expr {[$shape yMin] - $dy}] NONE
-        } elseif {[$shape getDX] % 2 == 1 && [$shape getDY] % 2 == 1} {
-            # A patch that is odd both ways has no centre line, which a special
-            # wire needs: it is held as an obstruction instead
-            odb::dbObstruction_create [ord::get_db_block] [$shape getTechLayer] \
-                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            set bottom [lsearch $names [[$via getBottomLayer] getName]]
+            set top [lsearch $names [[$via getTopLayer] getName]]
+            lappend shapes [list $top via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $bottom $top]
         } else {
-            odb::dbSBox_create $special [$shape getTechLayer] \
-                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set index [lsearch $names [[$shape getTechLayer] getName]]
+            lappend shapes [list $index wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $index $index]
         }
-        incr count
     }
-    odb::dbWire_destroy $wire
-    return $count
+    # The driver's pin, as a shape of the lowest layer
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            lappend shapes [list 0 pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0 [lsearch $names Metal1]]
+        }
+    }
+    set count [llength $shapes]
+    set reached [lrepeat $count 0]
+    # A shape reaches the driver at its own layer if metal of that layer and
+    # below joins it to the driver's pin: grow from the pin, through shapes
+    # no higher than the shape's own layer, for each layer in turn
+    for {set level 0} {$level < [llength $names]} {incr level} {
+        set inside {}
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $shapes $i 0] <= $level} {
+                lappend inside $i
+            }
+        }
+        set seen [dict create]
+        set queue {}
+        foreach i $inside {
+            if {[lindex $shapes $i 1] eq "pin"} {
+                dict set seen $i 1
+                lappend queue $i
+            }
+        }
+        while {[llength $queue]} {
+            set i [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            lassign [lindex $shapes $i] li ki ax0 ay0 ax1 ay1 ab at
+            foreach j $inside {
+                if {[dict exists $seen $j]} {
+                    continue
+                }
+                lassign [lindex $shapes $j] lj kj bx0 by0 bx1 by1 bb bt
+                if {$bx0 > $ax1 || $bx1 < $ax0 || $by0 > $ay1 || $by1 < $ay0} {
+                    continue
+                }
+                # Shapes that touch join if they share a layer
+                if {$bb <= $at && $ab <= $bt} {
+                    dict set seen $j 1
+                    lappend queue $j
+                }
+            }
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $shapes $i 0] == $level && [dict exists $seen $i]} {
+                lset reached $i 1
+            }
+        }
+    }
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend result [concat [lindex $shapes $i] [lindex $reached $i]]
+    }
+    return $result
+}
+
+# Place on a net's wires near a point, on a routing layer of the change:
+# {layer x0 y0 x1 y1} of a square of the wire's width on its centre line, at
+# least three widths from either end of the wire (one on the top layer,
+# whose wires are often short jogs between two tracks of the layer below),
+# so that the router mostly joins it by a via from another layer. A wire of the
+# top routing layer, or one that reaches the driver through its own layer
+# and below, is taken before any other: at every layer below the junction
+# the branch's gates then see only the branch's own metal, and at the
+# junction's layer and above the net reaches its driver, so the old gates'
+# antenna ratios stay as they were. A wire that does neither counts 500 um
+# more, and 100 um for each layer below the top one, since the branch would
+# give its gates old metal of that layer that need not reach the driver.
+proc tap_box {net x y} {
+    global min_routing_layer eco_top_layer
+    set names {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        lappend names [$layer getName]
+    }
+    set low [lsearch $names $min_routing_layer]
+    set high [lsearch $names $eco_top_layer]
+    set best {}
+    set best_distance 1e18
+    foreach item [driver_shapes $net] {
+        lassign $item index kind x0 y0 x1 y1 bottom top reaches
+        if {$kind ne "wire" || $index < $low || $index > $high || [[lindex [[ord::get_db_tech] getLayers] $index] getType] ne "ROUTING"} {
+            continue
+        }
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        set width [expr {min($dx, $dy)}]
+        set half [expr {$width / 2}]
+        set top [expr {$index == $high}]
+        if {max($dx, $dy) < ($top ? 2 : 8) * $width} {
+            continue
+        }
+        set margin [expr {($top ? 1 : 3) * $width}]
+        if {$dx >= $dy} {
+            set px [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
+            set py [expr {($y0 + $y1) / 2}]
+        } else {
+            set px [expr {($x0 + $x1) / 2}]
+            set py [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]
+        }
+        set below 0
+        foreach name [lrange $names [expr {$index + 1}] $high] {
+            if {[[[ord::get_db_tech] findLayer $name] getType] eq "ROUTING"} {
+                incr below
+            }
+        }
+        set safe [expr {$reaches || $below == 0}]
+        set distance [expr {abs($px - $x) + abs($py - $y) + ($safe ? 0 : 500000 + 100000 * $below)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list [lindex $names $index] [expr {$px - $half}] [expr {$py - $half}] \
+                          [expr {$px + $half}] [expr {$py + $half}]]
+        }
+    }
+    return $best
 }
 
 # The tapped nets get their branches first, with every other net held and
 # before any new wire is in the way of their pins; then the nets routed anew
-# follow, with the tapped nets held too.
+# follow, with the tapped nets held too. A tapped net is routed from its new
+# pins to a pin placed on its own wires where they pass nearest those pins:
+# its old wires are held as its special shapes, with a hole under that pin,
+# and its old pins leave it for this session, so that the router draws the
+# branch alone and the net keeps every old wire.
 set pass $::env(ECO_PASS)
 set held 0
+set taps 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial]} {
@@ -100,9 +186,39 @@ foreach net [$block getNets] {
         hold_wires $net
         $net setSpecial
         incr held
+    } elseif {$pass eq "tapped"} {
+        set new_iterms {}
+        set sx 0
+        set sy 0
+        foreach {inst_name pin_name} [dict get $new_pins $name] {
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            lappend new_iterms $iterm
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        set count [llength $new_iterms]
+        set hole [tap_box $net [expr {$sx / $count}] [expr {$sy / $count}]]
+        if {$hole eq ""} {
+            error "ECO: tapped net $name has no wire on the routing layers"
+        }
+        hold_wires $net $hole
+        foreach iterm [$net getITerms] {
+            if {[lsearch $new_iterms $iterm] < 0} {
+                $iterm disconnect
+            }
+        }
+        set bterm [odb::dbBTerm_create $net eco_tap_$taps]
+        $bterm setSigType SIGNAL
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        lassign $hole layer x0 y0 x1 y1
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus FIRM
+        incr taps
     }
 }
-puts "ECO routing, $pass nets: $held nets held as special wiring"
+puts "ECO routing, $pass nets: $held nets held as special wiring, $taps tapped from a pin on their wires"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set changed {}
@@ -111,7 +227,7 @@ dict for {name net_kind} $kind {
         lappend changed $name
     }
 }
-set_net_routing -layers Metal2-Metal5 $changed
+set_net_routing -layers $min_routing_layer-$eco_top_layer $changed
 global_route
 detailed_route \
     -output_drc $build_dir/reports/route_${pass}_drc.rpt \

@@ -3,13 +3,15 @@
 # ============================================================================
 """Writes the changed DEF: the connected design, with the wires that the
 changed nets got in their own routing session. A net routed anew takes
-them in place of none. A tapped net got its branch in the second session,
-with its old wires in place and every other net held, and takes its whole
-route from there; the wire check shows that its old wires are all in it."""
+them in place of none. A tapped net got only its branch in the first
+session, drawn to a pin on its own wires, and keeps its old wires with the
+branch added; the wire check shows that its old wires are all in it."""
 
 import argparse
 import re
 import sys
+
+from check_wires import covered, shapes
 
 
 def net_blocks(text):
@@ -28,6 +30,37 @@ def routing(statement):
     if not marker:
         return ""
     return tail.rstrip().rstrip(";").rstrip()
+
+
+def branch_only(old, new):
+    """The new statements less the wire that lies along old wires of the net,
+    where the branch leaves its pin along the old wire: a new segment is cut
+    back to the part that the old ones do not cover, or left out if they
+    cover all of it."""
+    old_wires, old_vias = shapes(old.split("NEW"))
+    kept = []
+    for statement in [part.strip() for part in re.split(r"\bNEW\b", new) if part.strip()]:
+        wires, vias = shapes([statement])
+        if len(wires) != 1 or vias or "RECT" in statement:
+            kept.append(statement)
+            continue
+        layer, axis, line, low, high = wires[0]
+        spans = sorted((a, b) for l, x, c, a, b in old_wires if (l, x, c) == (layer, axis, line))
+        parts = [(low, high)]
+        for a, b in spans:
+            parts = [piece for start, end in parts
+                     for piece in ((start, min(end, a)), (max(start, b), end)) if piece[1] > piece[0]]
+        if not parts:
+            continue
+        if parts == [(low, high)] or len(parts) > 1:
+            kept.append(statement)
+            continue
+        start, end = parts[0]
+        if axis == "x":
+            kept.append("%s ( %d %d ) ( %d * )" % (layer, start, line, end))
+        else:
+            kept.append("%s ( %d %d ) ( * %d )" % (layer, line, start, end))
+    return "\n      NEW ".join(kept)
 
 
 def main():
@@ -69,6 +102,8 @@ def main():
             sys.exit("FAIL: net %s to be routed anew still has wires" % name)
         if kind == "tapped" and not old:
             sys.exit("FAIL: tapped net %s has no wires to keep" % name)
+        if kind == "tapped":
+            new = old + "\n      NEW " + branch_only(old, new)
         head = statement.partition("+ ROUTED")[0].rstrip().rstrip(";").rstrip()
         joined = head + "\n      + ROUTED " + new + " ;"
         edits.append((start, end, joined))

@@ -112,7 +112,63 @@ E0     terms first, nearest     no map     no map      no map        none    non
 E1     annealed on length       -1.501     +0.101      99            184     36
 E2     E1 and buffers           -6.588     +0.101      93            225     not checked
 E3     annealed on delay, held  -5.513     +0.100      133           184     0
+E5     fields follow, VALID     -1.442     +0.096      not counted   177     0
+       gates the read
+E6     E5, branches to a pin    -0.950     +0.095      not counted   177     0
+       on the old wires
+E7     read of bits 24, 26, 27  +0.128     +0.100      124           195     0
+       gated on the flop side
+E8     E7 with seed 103, the    +0.143     +0.098      118           195     0
+       committed map
 =====  =======================  =========  ==========  ============  ======  ============
+
+4.1 The second form (trials E5 to E8)
+-------------------------------------
+
+The first form loads and clears 17 flops from one load signal, so every
+flag reaches every flop through a tree of ten levels. In the second form
+(design specification, section 12.1) the field flops follow the
+controller's address, element and operation and the flags' index every
+cycle while VALID is 0, and hold from the cycle after VALID rises; the read
+gates of the 16 field bits take VALID with the register's select, so that
+the fields read 0 while VALID is 0. The flags then reach VALID's input and
+the four index bits only, through at most six gates, and every other hold
+term has early inputs. The interface is unchanged: the patched bench passed
+16 of 16 on the new RTL without a change of its own.
+
+E5. The first map of the second form. Setup -1.442 ns at the slow corner:
+a NOR2 of the index drove 600 um of wire (3.1 ns).
+
+E6. E5's map with the tapped nets routed from their new pins to a pin
+placed on their own wires, with those wires held as the net's special
+shapes and a hole under the pin (design specification, section 12.3). The
+wire check then passed on every tapped net; setup -0.950 ns, and ten
+antenna violations where a branch joined its net on the top layer and its
+metal below stayed without the driver.
+
+E7. Three changes, each from a path of E6: the read gates of bits 24, 26
+and 27, whose select is formed 7.4 ns after the clock, take the field
+flop's output gated by VALID instead; VALID's AOI22 and OAI21 are held on
+set 9, beside its flop; and the hold terms take several forms (AOI22 and
+inverter, multiplexer, three NAND2 or three NOR2), so that they find cells
+near their taps. A branch joins a top-layer wire or one that reaches its
+driver through its own layer and below (section 12.3). Setup +0.128 ns, one
+antenna violation.
+
+E8. The committed map: seed 103, then a pass that shortens branches past
+300 um and one that moves the read gating's gates, and the read gating's
+NAND2 put beside the select's driver, where the annealing had left it on an
+OAI21 290 um away (-0.256 ns before that move). Setup +0.143 ns and TNS 0 at
+the slow corner, hold +0.321 ns (slow) and +0.098 ns (fast), 0 router
+markers, 0 antenna violations, every unchanged net's and every tapped net's
+old wires kept (wire check passed), 195 nets routed. Still open: 118 pins
+of 35 changed nets over the 0.6 ns transition limit at the slow corner,
+worst 2.61 ns on the data input of bit 7. The map's reaches came from
+0.2 fF/um of straight wire; the routed nets of E8 run 1.3 to 1.6 times
+their bounding box at about 0.3 fF/um, so each driver reaches about half of
+what the map allowed (an inverter of drive 2 about 420 um, a NAND2 of drive
+1 about 200 um). The VALID trees (up to eight loads over 1.4 mm of wire)
+and the long legs of the hold terms and the index make most of the list.
 
 5 Sign-off and own checks
 =========================

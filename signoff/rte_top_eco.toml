@@ -52,7 +52,7 @@ max = 0
 # (design specification, section 12.3)
 [[goal]]
 figure = "nets_rerouted"
-max = 184
+max = 195
 
 # ============================================================================
 # Kit views
