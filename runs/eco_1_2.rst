@@ -170,6 +170,16 @@ what the map allowed (an inverter of drive 2 about 420 um, a NAND2 of drive
 1 about 200 um). The VALID trees (up to eight loads over 1.4 mm of wire)
 and the long legs of the hold terms and the index make most of the list.
 
+A sign-off run of the slack, electrical, frozen, goals and antenna checks
+on E8 (at ad67be1, ``runs/excerpts/eco_signoff_e8_quick.txt``) passed slack
+(setup +0.192 ns, hold +0.118 ns; the check failed only on the pending row
+for slack, which this commit's successor removes), ``[frozen]`` (11 of 11)
+and antenna, and left the transition limit open on 123 pins at the slow
+corner (worst 2.688 ns), 52 at the typical and 7 at the fast one, with the
+fanout of ``u_mbist.state[2]`` at 9 against 8: the tap of the state for the
+arming added a ninth load. The goals check had no figures of the checks
+left out of that run. The whole sign-off was not run on E8.
+
 5 Sign-off and own checks
 =========================
 

@@ -60,10 +60,10 @@ E1      a3e7dc9  top        metal ECO  -1.501    -17.998   +0.101      n/a      
 E2      a3e7dc9  top        metal ECO  -6.588    n/a       +0.101      n/a       0      451,120      eco_1_2
 E3      a3e7dc9  top        metal ECO  -5.513    -80.131   +0.100      n/a       0      451,120      eco_1_2
 E4      57da318  top        signed     -5.600    -81.3     +0.117      n/a       0      451,120      eco_1_2
-E5      next     top        metal ECO  -1.442    -4.197    +0.096      n/a       0      451,120      eco_1_2
-E6      next     top        metal ECO  -0.950    -2.376    +0.095      n/a       0      451,120      eco_1_2
-E7      next     top        metal ECO  +0.128    0         +0.100      n/a       0      451,120      eco_1_2
-E8      next     top        metal ECO  +0.143    0         +0.098      n/a       0      451,120      eco_1_2
+E5      ad67be1  top        metal ECO  -1.442    -4.197    +0.096      n/a       0      451,120      eco_1_2
+E6      ad67be1  top        metal ECO  -0.950    -2.376    +0.095      n/a       0      451,120      eco_1_2
+E7      ad67be1  top        metal ECO  +0.128    0         +0.100      n/a       0      451,120      eco_1_2
+E8      ad67be1  top        metal ECO  +0.143    0         +0.098      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -143,7 +143,8 @@ of the change's configuration in the checkout of P14 and T25, advanced to
 57da318: SIGNOFF FAIL on slack, electrical and record, with every other
 check passed. E5 to E8 are trials of the second form of the change, in
 which the field flops follow the controller while VALID is 0 and VALID
-gates their read; their inputs were committed together in the commit that
-follows them (named "next" above). E8 is the committed map; it meets setup
-and hold but not the transition limit (118 pins).
+gates their read. E8's inputs are those of ad67be1; E5 to E7 ran on
+earlier states of the same scripts that were not committed, and their maps
+were not kept. E8 is the committed map; it meets setup and hold but not the
+transition limit (118 pins in the flow's timing, 123 in sign-off's).
 

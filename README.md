@@ -19,11 +19,14 @@ ties in blue (runs T23 and P12): `runs/top_spares.png` and
 
 Release 1.2, a metal-only change of the top on the release 1.1 database
 (MBIST first-fail capture in `ECO_SPARE`, `REVISION` 0x0102), is built end
-to end but not signed off. Its sign-off run E4 gave SIGNOFF FAIL at 57da318:
-the capture paths miss setup by 5.600 ns and 131 pins exceed the 0.6 ns
-transition limit, because the spare cells within reach of the `ECO_SPARE`
-flops are too few for the capture logic; every other check passed. It
-stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
+to end but not signed off. In its second form (trial E8 at ad67be1) the
+change meets setup and hold, in the flow's timing and in a sign-off run of
+the slack, electrical, frozen and antenna checks (+0.192 ns setup,
++0.118 ns hold), keeps every old wire of the nets it taps and passes the
+`[frozen]` and antenna checks, but 123 pins of its own nets exceed the
+0.6 ns transition limit and one net's fanout is 9 against 8, because the
+map allowed each spare driver about twice the wire that it can drive within
+the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
 is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
 checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
 release runs P13 and T24 of v1.1), and both again in runs P14 and T25 at
@@ -74,11 +77,11 @@ commit of its inputs. Own checks are the project's scripts run by
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
-| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, record; 29 checks passed | E4, 57da318 |
-| Release 1.2 capture, setup at slow | 0 ns | -5.600 ns on 17 capture endpoints; the rest of the top as in release 1.1 | E4, 57da318 |
-| Release 1.2 transitions | 0.6 ns | 131 pins over the limit at slow, worst 1.733 ns | E4, 57da318 |
-| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E4, 57da318 |
-| Release 1.2 nets routed | at most 184 (design specification, section 12.3) | 184: 143 anew, 41 tapped; every other net's wires kept, four tapped nets lost some of theirs | E4, 57da318 |
+| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, record; 29 checks passed (first form) | E4, 57da318 |
+| Release 1.2 setup and hold at slow, fast | 0 ns | +0.192 ns setup, +0.118 ns hold (sign-off slack passed); first form -5.600 ns | sign-off of slack, electrical, frozen, antenna on E8, ad67be1; E4, 57da318 |
+| Release 1.2 transitions and fanout | 0.6 ns, 8 | 123 pins over the limit at slow, worst 2.688 ns; `u_mbist.state[2]` fanout 9 | same run on E8, ad67be1 |
+| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | same run on E8, ad67be1 |
+| Release 1.2 nets routed | at most 195 (design specification, section 12.3) | 195: 153 anew, 42 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E8, ad67be1 |
 | Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks, 57da318 |
 | Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 on the RTL; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E4 and own checks, 57da318 |
 | CI from a clean clone | about 20 minutes | 1,148 s (19.1 minutes) with the changed top's groups; 457 s before them | CI, bfd4682; CI, da95dab |
@@ -94,18 +97,28 @@ routed top (design specification, section 12; record `runs/eco_1_2.rst`):
   SRAM kind (interface specification, section 5.1). `REVISION` reads
   0x0102. The RTL and bench change is `eco/release_1_2.patch`, applied by
   make to a copy of the sources (`make eco-synth`).
-- `make eco-final` maps the logic onto 84 spare cells of 16 sets
+- `make eco-final` maps the logic onto 90 spare cells of 15 sets
   (`eco/spare_map.tcl`, written by `eco/map_spares.py`), moves the
   connections on the locked database, and routes only the changed nets,
-  in sessions of their own with every other net held as special wiring.
+  in sessions of their own with every other net held as special wiring; a
+  tapped net gets only a branch, routed to a pin on its own wires.
+- In the second form the field flops follow the controller while VALID is
+  0 and VALID gates their read, so the flags reach only VALID and the four
+  index bits (design specification, section 12.1).
 - `signoff/rte_top_eco.toml` signs the change off with the top's locked
   limits, a `[frozen]` table on the release 1.1 DEF and goals of no cell
   added, removed, resized or moved. `make check-eco` runs the change's own
   checks (map, wires, spare list, masks), `make eco-handoff` and
   `make check-eco-handoff` the top's views from the changed database.
 
-In its sign-off run E4 at 57da318 (after P14 and T25, which passed, in
-the same clean checkout) every check passed but three: the `[frozen]`
+The second form's map (trial E8, ad67be1) meets setup and hold; a sign-off
+run of the slack, electrical, frozen and antenna checks on it gave setup
++0.192 ns and hold +0.118 ns, `[frozen]` 11 of 11 and no antenna
+violation, and left the transition limit open on 123 pins and one fanout of
+9 (`runs/excerpts/eco_signoff_e8_quick.txt`). The whole sign-off was not run
+on it. For the first form, in its sign-off run E4 at 57da318 (after P14 and
+T25, which passed, in the same clean checkout) every check passed but
+three: the `[frozen]`
 items, the goals (no cell added, removed, resized or moved, 184 nets
 rerouted against at most 184), `equiv`, `rtl`, DRC, LVS, IR drop, the
 patched bench (12 runs) on the RTL and in gatesim on both netlists,
@@ -204,12 +217,14 @@ in `tools/README.rst`.
 
 ## Open and known limits
 
-- Release 1.2 misses setup by 5.513 ns and the transition limit on 133
-  pins of its capture paths (trial E3). The five spare sets within 450 um
-  of the `ECO_SPARE` flops hold 55 cells against the about 63 that the
-  capture needs there, so its ten-level load path crosses 300 to 500 um of
-  wire from drive-1 cells at each level. Three maps were tried
-  (`runs/eco_1_2.rst`). In E3 four tapped nets also lost some old wires.
+- Release 1.2 misses the transition limit on 123 pins of its own nets
+  and a fanout of 8 on one tapped net (trial E8). The map allowed each
+  spare driver the wire it would drive within 0.55 ns on 0.2 fF/um of
+  straight wire; the routed nets run 1.3 to 1.6 times their bounding box at
+  about 0.3 fF/um, so the reaches are about half. A map within the limit
+  needs those reaches and repeaters from the 173 spares still free
+  (`runs/eco_1_2.rst`, section 4.1). Its first form (E0 to E4) missed
+  setup by 5.5 ns with a ten-level load tree.
 - Five mutants survive, each with its reason in `runs/channel_mutants.rst`
   and `runs/top_mutants.rst`; four more are proved equal to the design.
   Top mutant 5 is proved by an open model checker
