@@ -713,49 +713,77 @@ bits move from the register's select to three new select nets gated by V.
 12.2 Spare map
 --------------
 
-The map (``eco/spare_map.tcl``) is written by a script from the release 1.1
-spare list and routed DEF: each gate of the logic above takes a spare cell
-of a master that can serve it (a NAND or NOR with joined inputs as an
-inverter, an OAI21 with joined OR inputs as a NAND, an AOI22 with joined
-pairs as a NOR), and the assignment is improved by annealing against each
-net's length, the wire that its driver can take within 0.55 ns at the slow
-corner, a delay model of the spares' Liberty tables, the fanout limit, and
-the time by which the capture flops and the moved read gates need their
-inputs. A tapped signal joins, among the existing nets that carry it (the
-copies of a broadcast, a field flop's output and the read path's buffer of
-it), the one whose top-layer wires pass nearest; a branch longer than
-300 um costs ten times as much in a last, cold round, because its metal
-would break the antenna ratio of the spare input at its end. Spare cells
-with a pin that the router cannot reach once every other net is held are
-left out; a probe session (``eco/probe_spares.tcl``) finds them. VALID's
-AOI22 and OAI21 are held on set 9, 140 um from VALID's flop, since an AOI22
-reaches 220 um and only sets 9 and 22 lie that near. The hold terms take
-several forms (AOI22 and inverter, multiplexer on not V, three NAND2 or
-three NOR2), so that each finds a cell of its kind near the nets it taps.
-The table below compares the cells that the map uses with those of the sets
-within 450 um of the capture flops.
+The map (``eco/spare_map.tcl``) is written by a script
+(``eco/map_spares.py``) from the release 1.1 spare list, routed DEF and
+timing: each gate of the logic above takes a spare cell of a master that
+can serve it (a NAND or NOR with joined inputs as an inverter, an OAI21 with
+joined OR inputs as a NAND, an AOI22 with joined pairs as a NOR, an XOR2
+with one input left on its tie as a buffer). The assignment is improved by
+annealing and then greedy passes against a model of the slow corner
+(``eco/spare_timing.py``):
+
+- each cell's delay and output transition from its Liberty tables, at the
+  transition that reaches its input and the load that it drives;
+- each net's wire from the rectilinear spanning tree of its pins, 5% longer,
+  at 0.232 fF and 1.9 ohm per micron: 0.20 fF nominal, the 90th percentile
+  that sign-off's extraction gave the routed nets of trial E8, times 1.12 at
+  the slow corner and 3.5% for sign-off's extraction against the flow's;
+- at each load, the wire's delay and the transition that it adds (in
+  quadrature) from an Elmore estimate along the path from the driver;
+- each tapped net's driver, capacitance, loads, arrival and worst load
+  transition as release 1.1 times them at the slow corner on its extracted
+  wires (``eco/tap_loads.tcl``), with the branches added.
+
+On the 90 spare-driven nets of trial E8, the model's worst load transition
+came to between 0.81 and 1.97 times what the flow measured on the routed
+layout, 1.13 times in the middle. The cost counts every load transition over
+0.5 ns, the lateness of the capture flops' data inputs and of the moved read
+gates, fanout over 8 counted in pins (a joined input is two loads), branches
+of tapped nets past 300 um (their metal would break the antenna ratio of the
+spare input at their end), and then wire. A move takes a gate to another
+cell within a window that shrinks as the annealing cools, swaps two gates,
+takes a gate and the gates that feed it alone into one set, or gives a
+field bit's hold term another form and pair of VALID drivers. The forms are
+an AOI22 and an inverter; a multiplexer selected by V; three NAND2; three
+NOR2; and the multiplexer or the three NAND2 followed by a buffer. A tapped
+signal joins, among the existing nets that carry it (the copies of a
+broadcast, a field flop's output and the read path's buffer of it), the one
+that costs least. The signals that cross from the controller and from the
+northern flags are driven again on the way: the arming by five drivers,
+each element bit by four, the flags' terms by three. Spare cells with a pin
+that the router cannot reach once every other net is held are left out; a
+probe session (``eco/probe_spares.tcl``) finds them.
+
+The table below compares the cells that the map uses with those of the
+eight sets within 450 um of a capture flop (sets 3, 5, 9, 13, 20, 22, 26
+and 27); usable cells are those whose pins the router reaches with every
+other net held.
 
 ===============  ========  ===========  =========================
 Master           Map uses  Within       Usable in the sets within
                            450 um       450 um (8 sets)
 ===============  ========  ===========  =========================
-inv_2            26        12           16
-nand2_1          18        11           16
-nor2_1           16        10           15
-a22oi_1          10        5            7
-mux2_1           7         4            6
-o21ai_1          7         4            7
-buf_2            6         3            7
-**all**          **90**    **49**       **74**
+inv_2            24        12           16
+nor2_1           19        14           15
+nand2_1          18        13           16
+buf_2            14        7            7
+mux2_1           9         5            6
+a22oi_1          7         6            7
+o21ai_1          6         4            7
+xor2_1           3         2            7
+**all**          **100**   **63**       **81**
 ===============  ========  ===========  =========================
 
-The sets within 450 um of a capture flop are sets 3, 5, 9, 13, 20, 22, 26
-and 27; usable cells are those whose pins the router reaches with every
-other net held. Fifteen of the 28 sets serve the map. The map is written
-with the annealing's seed 103 (``eco/eco.mk``): seeds give maps of unequal
-quality, and the one chosen is the first whose layout met setup, hold, the
-router's checks and the antenna rules together (trial E8 of the change's run
-record).
+Eighteen of the 28 sets serve the map. Within 450 um of the capture flops
+the map uses every usable buffer and all but one AOI22, multiplexer and
+NOR2; what it cannot place there goes to sets 250 to 600 um away, where a
+cell of drive 1 that drives a net into the next set breaks the transition
+limit (section 12.4).
+
+The map is written with the annealing's seed and length of ``eco/eco.mk``,
+which make repeats exactly (``make check-eco-map``): seeds give maps of
+unequal quality, and the one chosen gave the fewest transitions over the
+limit among the maps laid out (the change's run record, section 4.2).
 
 12.3 The change
 ---------------
@@ -780,29 +808,36 @@ includes the top's locked limits and a ``[frozen]`` table whose start is the
 release 1.1 routed DEF, keeping ports, pins and their order, outline,
 placement, base layers and clock tree, and holding TopVia1, TopMetal1,
 TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
-moved at 0, and the rerouted nets at 195: 153 routed anew
-(the 90 output nets of the spares used, the 35 tie nets whose spare inputs
-moved, the 17 tie nets that the capture flops leave and the four of
-``REVISION`` bits 0 and 1, and seven nets that lose a pin: ``element[1]``,
-two select nets and one select copy of the moved read gates, and the read
-path's copies of bits 24, 26 and 27) and 42 tapped (35 tapped signals and
-seven field flop outputs).
+moved at 0, and the rerouted nets at 217: 176 routed anew (the 100 output
+nets of the spares used, the 48 tie nets whose spare inputs moved, the 20
+tie nets that the capture flops and ``REVISION`` bits 0 and 1 leave, and
+eight nets that lose a pin: ``element[1]``, the register's select net
+``net7669``, two select nets and one select copy of the moved read gates,
+and the read path's copies of bits 24, 26 and 27) and 41 tapped (the nets of
+the tapped signals and field flop outputs that the map joins).
 
 12.4 Status
 -----------
 
-The change is not signed off. Trial E8 (the committed map) meets setup
-(+0.143 ns at the slow corner in the flow's timing) and hold (+0.098 ns at
-the fast corner), with 0 router markers, 0 antenna violations, every tapped
-net's old wires kept and nothing on the held layers, but 118 pins of 35 of
-its changed nets exceed the 0.6 ns transition limit at the slow corner
-(worst 2.61 ns), because the map's reach per driver was taken from an
-estimate of 0.2 fF/um of straight wire, while the routed nets run 1.3 to
-1.6 times their bounding box at about 0.3 fF/um: an inverter or buffer of
-drive 2 reaches about 420 um within the limit and a NAND2 of drive 1 about
-200 um, half of what the map allowed. The nets that break the limit are the
-VALID trees (buffers with up to eight loads spread over 1.4 mm of wire) and
-the hold terms' and index's long legs. A map within the limit needs the
-smaller reaches and repeaters on the long legs, from the spares still free
-(173 of the 263 combinational spares that the router reaches, XOR2 aside).
+The change is not signed off. Trial E15 (the committed map, seed 204 of
+``eco/eco.mk``) meets setup (+0.531 ns at the slow corner in the flow's
+timing) and hold (+0.099 ns at the fast corner), with 0 router markers, 0
+antenna violations, every tapped net's old wires kept and nothing on the
+held layers, but 71 pins of 25 of the change's nets exceed the 0.6 ns
+transition limit in the flow's report (worst 1.39 ns, VALID's data input;
+run record of the change, section 4.2), against 118 pins of 35 nets for the
+map before it (E8). Three kinds of map missed
+the limit: the first form's (E1 to E3), the second form's on a reach table
+(E5 to E8), and maps annealed on the cells' own tables with the hold
+terms' forms and more drivers chosen by the annealing (E10 to E15). What
+limits them is the spares near the capture: release 1.1 spread its 28 sets
+about 250 to 300 um apart for a 272 um reach, eight sets (81 usable cells)
+lie within 450 um of the capture flops, and the map uses 63 of those; a
+cell of drive 1 drives about 100 to 150 um of wire within the limit at the
+slow corner, so every net that such a cell drives into the next set breaks
+it. The nets that break it are the hold terms' and the index's NAND2, NOR2
+and AOI22 legs between sets (17 nets), three VALID drivers, the long legs of
+two northern flag terms, two tapped field flop outputs and one tapped
+address copy. A change within the limit needs spares placed for it beside
+``ECO_SPARE`` (a base-layer change) or a capture logic of fewer cells.
 

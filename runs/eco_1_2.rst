@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. eco_1_2.rst : metal-only change of the top, trials E0 to E3, run E4
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E15 and their sign-off runs
 .. ===========================================================================
 
-==================================================================
-Release 1.2 metal-only change of the top (trials E0 to E3, run E4)
-==================================================================
+===========================================================
+Release 1.2 metal-only change of the top (trials E0 to E15)
+===========================================================
 
 1 What was built
 ================
@@ -120,7 +120,26 @@ E7     read of bits 24, 26, 27  +0.128     +0.100      124           195     0
        gated on the flop side
 E8     E7 with seed 103, the    +0.143     +0.098      118           195     0
        committed map
+E9     E8 and 18 buffers on     -4.712     +0.097      138           228     0
+       long nets, not kept
+E10    cells' tables, seed 32   +0.229     +0.099      77            213     0
+E11    forms chosen, seed 52    +0.527     +0.098      51            211     0
+E11    seed 58                  +0.529     +0.101      66            218     0
+E12    branch weight x3, 93     +0.530     +0.099      74            219     0
+E12    seed 95                  +0.521     +0.099      76            221     0
+E12    seed 96                  +0.533     +0.100      76            213     0
+E13    repeatable, seed 202     +0.531     +0.099      56            212     0
+E13    seed 212                 -0.147     +0.101      56            216     0
+E13    seed 205                 +0.523     +0.101      53            216     0
+E13    seed 203                 +0.528     +0.100      65            216     0
+E13    seed 210                 +0.528     +0.098      71            216     0
+E13    seed 209                 +0.215     +0.096      84            220     0
+E15    seed 204, the committed  +0.531     +0.099      71            217     0
+       map
 =====  =======================  =========  ==========  ============  ======  ============
+
+From E10 on, every map laid out but those of E12 seeds 95 and 96, E13 seed
+209 and E15 had one antenna violation (section 4.2).
 
 4.1 The second form (trials E5 to E8)
 -------------------------------------
@@ -163,22 +182,116 @@ the slow corner, hold +0.321 ns (slow) and +0.098 ns (fast), 0 router
 markers, 0 antenna violations, every unchanged net's and every tapped net's
 old wires kept (wire check passed), 195 nets routed. Still open: 118 pins
 of 35 changed nets over the 0.6 ns transition limit at the slow corner,
-worst 2.61 ns on the data input of bit 7. The map's reaches came from
-0.2 fF/um of straight wire; the routed nets of E8 run 1.3 to 1.6 times
-their bounding box at about 0.3 fF/um, so each driver reaches about half of
-what the map allowed (an inverter of drive 2 about 420 um, a NAND2 of drive
-1 about 200 um). The VALID trees (up to eight loads over 1.4 mm of wire)
-and the long legs of the hold terms and the index make most of the list.
+worst 2.61 ns on the data input of bit 7. The VALID trees (up to eight
+loads over 1.4 mm of wire) and the long legs of the hold terms and the
+index make most of the list. The diagnosis first written here (routed nets
+1.3 to 1.6 times their bounding box at about 0.3 fF/um) did not hold when
+E8 was rebuilt and measured net by net (section 4.2): a net of two pins
+runs 1.0 to 1.1 times its bounding box and a spread net up to 1.7 times,
+at 0.13 to 0.22 fF/um nominal. The map's reach table was near the truth for
+an inverter but twice too long for a NAND2, and the map's cost traded the
+reach against wire and lateness, so weak cells were left on nets of 300 to
+900 um.
 
 A sign-off run of the slack, electrical, frozen, goals and antenna checks
 on E8 (at ad67be1, ``runs/excerpts/eco_signoff_e8_quick.txt``) passed slack
 (setup +0.192 ns, hold +0.118 ns; the check failed only on the pending row
-for slack, which this commit's successor removes), ``[frozen]`` (11 of 11)
+for slack, which ad67be1 removes), ``[frozen]`` (11 of 11)
 and antenna, and left the transition limit open on 123 pins at the slow
 corner (worst 2.688 ns), 52 at the typical and 7 at the fast one, with the
 fanout of ``u_mbist.state[2]`` at 9 against 8: the tap of the state for the
 arming added a ninth load. The goals check had no figures of the checks
-left out of that run. The whole sign-off was not run on E8.
+left out of that run.
+
+E9. E8's map with a buffer put before the far loads of every net longer
+than half the reach the map allowed its driver, in two rounds (18 of the
+free buf_2 cells), without annealing again. The free buffers lie far from
+the nets that need them, so the paths grew: setup -4.712 ns, 138 pins over
+the transition limit. Not kept; a map within the limit has to place its
+repeaters while it anneals.
+
+4.2 A map on the cells' own tables (trials E10 to E16)
+------------------------------------------------------
+
+The map's model was rewritten from the measured nets of E8 (design
+specification, section 12.2): each cell's delay and transition from its
+Liberty tables at its input's transition, wires from the pins' spanning
+tree at 0.232 fF and 1.9 ohm per micron at the slow corner with an Elmore
+delay and transition at each load, and each tapped net's driver, load and
+arrival as release 1.1 times them on its extracted wires. On E8's 90
+spare-driven nets the model's worst load transition came to 0.81 to 1.97
+times the flow's measure, 1.13 in the middle. Under this model E8's map had
+52.7 ns of transition over the 0.5 ns aim in sum, on 72 nets. The cost now
+counts every load's transition over the aim, lateness, fanout in pins and
+branches past their reach at weights that make each a miss before wire
+counts, the long legs from the controller and the northern flags got more
+drivers (five, four and three), and the moves grew a window that shrinks as
+the annealing cools, moves of a gate with the gates that feed it alone,
+and a change of a hold term's form and VALID pair. The trials below were
+laid out in folders of their own from the rebuilt release 1.1 top of this
+run record's section 1; the figures are the flow's at the slow and fast
+corners, and "pins" counts the lines of its transition, capacitance and
+fanout report.
+
+E10. Cells' tables, more drivers, window and set moves, seed 32 of twelve
+at 1.2 million moves: model 26.4 ns over the aim; setup +0.229 ns, hold
++0.099 ns, 77 pins, one antenna violation (the branch of the field flop
+output of bit 27).
+
+E11. E10 with the hold terms' forms and VALID pairs chosen by the
+annealing, and a tapped signal's copy by the model's cost: seed 52 gave
+22.1 ns over the aim; setup +0.527 ns, hold +0.098 ns, 51 pins, one antenna
+violation on ``net1809`` (flag 8), whose branch to a multiplexer 420 um away
+was past its reach. Seed 58 gave 66 pins and the same violation.
+
+E12. A branch past its reach weighed three times as much: seeds 93, 95 and
+96 gave 74, 76 and 76 pins, setup +0.521 to +0.533 ns, hold +0.099 ns, and
+one antenna violation on seed 93 only. Held to 250 um at twenty times the
+weight, the annealing lost 15 to 20 ns of transition for the shorter
+branches and was stopped before layout.
+
+The maps of E10 to E12 were not repeatable from their seed: the model
+rounded its table lookups into a cache, whose entries then depended on the
+order in which Python walked a set of names. The lookups now read the
+tables at the rounded figures, and the same seed gives the same map under
+any hash seed (seed 201 written with hash seeds 0 and 1, equal byte for
+byte). E13 to E15 are from that code.
+
+E13. Twelve seeds at 1.2 million moves, 22.4 to 35.1 ns over the aim in the
+model. Laid out: seeds 202 and 212 gave 56 pins, 205 gave 53, 203 65, 210
+71, each with one antenna violation (the field flop output of bit 3, whose
+branch of 323 um reached an AOI22 input, or ``net1809`` again); seed 212
+also missed setup by 0.147 ns; seed 209 gave 84 pins and no antenna
+violation.
+
+E14. Each branch held to a reach from the gate area of the spare pins at
+its end (1,000 um per um2 of the LEF's ANTENNAGATEAREA, within 200 to
+300 um), with a last greedy pass at ten times the weight. Twelve seeds came
+to 36.6 to 52.0 ns over the aim, against 22.4 to 35.1 ns for E13, and still
+had 190 to 594 um of branch past the reach; not laid out, and the reach
+went back to 300 um.
+
+E15. The committed map: seed 204 of E13, the one laid out with the fewest
+pins over the limit and no antenna violation. 100 spare cells of 18 sets,
+setup +0.531 ns (TNS 0) at the slow corner, hold +0.321 ns (slow) and
++0.099 ns (fast), 0 router markers, 0 antenna violations, 176 nets routed
+anew and 41 tapped, the wire check passed (26,921 nets unchanged, every
+tapped net keeps its old wires, nothing on the held layers). Still open:
+71 pins of 25 nets over the 0.6 ns transition limit in the flow's report,
+worst 1.39 ns on VALID's data input (an AOI22 510 um from its flop, since
+the two AOI22 cells within reach of it serve hold terms). The nets over the
+limit are 17 legs of drive-1 cells between sets, three VALID drivers, the
+long legs of two northern flag terms (1.1 mm each), the field flop outputs
+of bits 24 and 26, and one address copy.
+
+Within 450 um of the capture flops the map uses 63 of the 81 usable cells,
+every usable buffer and all but one AOI22, multiplexer and NOR2 (design
+specification, section 12.2). The annealing's best maps came to 20 to
+26 ns over the aim from E11 on, whatever the seed or start, and the maps
+laid out with the fewest pins all had one branch past the antenna ratio.
+Three kinds of map have now missed the limit (E1 to E3, E5 to E8, E10 to
+E15); the limit stands open in ``signoff/pending`` with E15's figure.
+
 
 5 Sign-off and own checks
 =========================

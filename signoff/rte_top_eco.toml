@@ -47,12 +47,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the change routes: 143 anew (84 spare outputs, 37 spare tie
-# nets, 17 capture ties, 4 revision ties, one moved load) and 41 tapped
-# (design specification, section 12.3)
+# The nets that the change routes: 176 anew (100 spare outputs, 48 spare
+# tie nets, 20 tie nets of the capture flops and REVISION bits 0 and 1,
+# eight nets that lose a pin) and 41 tapped (design specification,
+# section 12.3)
 [[goal]]
 figure = "nets_rerouted"
-max = 195
+max = 217
 
 # ============================================================================
 # Kit views

@@ -19,14 +19,14 @@ ties in blue (runs T23 and P12): `runs/top_spares.png` and
 
 Release 1.2, a metal-only change of the top on the release 1.1 database
 (MBIST first-fail capture in `ECO_SPARE`, `REVISION` 0x0102), is built end
-to end but not signed off. In its second form (trial E8 at ad67be1) the
-change meets setup and hold, in the flow's timing and in a sign-off run of
-the slack, electrical, frozen and antenna checks (+0.192 ns setup,
-+0.118 ns hold), keeps every old wire of the nets it taps and passes the
-`[frozen]` and antenna checks, but 123 pins of its own nets exceed the
-0.6 ns transition limit and one net's fanout is 9 against 8, because the
-map allowed each spare driver about twice the wire that it can drive within
-the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
+to end but not signed off. Its committed map (trial E15, annealed on the
+cells' own Liberty tables) meets setup and hold in the flow's timing
+(+0.531 ns, +0.099 ns), keeps every old wire of the nets it taps and has no
+antenna or router violation, but 71 pins of 25 of its own nets exceed the
+0.6 ns transition limit in the flow's report (118 for the map before it,
+E8): the spare sets near `ECO_SPARE` are used up, and a cell of drive 1
+cannot drive a net into the next set within the limit. Three kinds of map
+have missed the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
 is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
 checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
 release runs P13 and T24 of v1.1), and both again in runs P14 and T25 at
@@ -78,10 +78,10 @@ commit of its inputs. Own checks are the project's scripts run by
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
 | Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, record; 29 checks passed (first form) | E4, 57da318 |
-| Release 1.2 setup and hold at slow, fast | 0 ns | +0.192 ns setup, +0.118 ns hold (sign-off slack passed); first form -5.600 ns | sign-off of slack, electrical, frozen, antenna on E8, ad67be1; E4, 57da318 |
-| Release 1.2 transitions and fanout | 0.6 ns, 8 | 123 pins over the limit at slow, worst 2.688 ns; `u_mbist.state[2]` fanout 9 | same run on E8, ad67be1 |
-| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | same run on E8, ad67be1 |
-| Release 1.2 nets routed | at most 195 (design specification, section 12.3) | 195: 153 anew, 42 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E8, ad67be1 |
+| Release 1.2 setup and hold at slow, fast | 0 ns | flow +0.531 ns setup, +0.099 ns hold on E15; sign-off +0.192 ns and +0.118 ns on E8 | E15 layout; sign-off of slack, electrical, frozen, antenna on E8, ad67be1 |
+| Release 1.2 transitions and fanout | 0.6 ns, 8 | flow: 71 pins of 25 nets over the limit, worst 1.39 ns, fanout met (E15); sign-off on E8: 123 pins at slow, fanout 9 | E15 layout; E8, ad67be1 |
+| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | sign-off on E8, ad67be1 |
+| Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 176 anew, 41 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E15, wire check |
 | Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks, 57da318 |
 | Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 on the RTL; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E4 and own checks, 57da318 |
 | CI from a clean clone | about 20 minutes | 1,148 s (19.1 minutes) with the changed top's groups; 457 s before them | CI, bfd4682; CI, da95dab |
@@ -97,8 +97,10 @@ routed top (design specification, section 12; record `runs/eco_1_2.rst`):
   SRAM kind (interface specification, section 5.1). `REVISION` reads
   0x0102. The RTL and bench change is `eco/release_1_2.patch`, applied by
   make to a copy of the sources (`make eco-synth`).
-- `make eco-final` maps the logic onto 90 spare cells of 15 sets
-  (`eco/spare_map.tcl`, written by `eco/map_spares.py`), moves the
+- `make eco-final` maps the logic onto 100 spare cells of 18 sets
+  (`eco/spare_map.tcl`, written by `eco/map_spares.py` on a model of the
+  slow corner from the cells' Liberty tables, `eco/spare_timing.py`, and
+  the tapped nets as release 1.1 times them, `eco/tap_loads.tcl`), moves the
   connections on the locked database, and routes only the changed nets,
   in sessions of their own with every other net held as special wiring; a
   tapped net gets only a branch, routed to a pin on its own wires.
@@ -217,14 +219,18 @@ in `tools/README.rst`.
 
 ## Open and known limits
 
-- Release 1.2 misses the transition limit on 123 pins of its own nets
-  and a fanout of 8 on one tapped net (trial E8). The map allowed each
-  spare driver the wire it would drive within 0.55 ns on 0.2 fF/um of
-  straight wire; the routed nets run 1.3 to 1.6 times their bounding box at
-  about 0.3 fF/um, so the reaches are about half. A map within the limit
-  needs those reaches and repeaters from the 173 spares still free
-  (`runs/eco_1_2.rst`, section 4.1). Its first form (E0 to E4) missed
-  setup by 5.5 ns with a ten-level load tree.
+- Release 1.2 misses the transition limit on 71 pins of 25 of its own nets
+  in the flow's report (trial E15). The eight spare sets within 450 um of
+  `ECO_SPARE` hold 81 usable cells, of which the map uses 63; the rest of
+  the logic lies in sets 250 to 600 um away, and a spare cell of drive 1
+  drives only about 100 to 150 um of wire within the limit at the slow
+  corner. Three kinds of map missed the limit (first form, E1 to E3;
+  second form on a reach table, E5 to E8; annealed on the cells' own
+  tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2). A change within the
+  limit needs spares placed for it beside `ECO_SPARE` (a base-layer change)
+  or a capture logic of fewer cells. The maps laid out with the fewest
+  pins over the limit had one branch past the antenna ratio; the committed
+  one has none.
 - Five mutants survive, each with its reason in `runs/channel_mutants.rst`
   and `runs/top_mutants.rst`; four more are proved equal to the design.
   Top mutant 5 is proved by an open model checker
