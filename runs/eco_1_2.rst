@@ -134,6 +134,9 @@ E13    seed 205                 +0.523     +0.101      53            216     0
 E13    seed 203                 +0.528     +0.100      65            216     0
 E13    seed 210                 +0.528     +0.098      71            216     0
 E13    seed 209                 +0.215     +0.096      84            220     0
+E13    seed 223                 +0.527     +0.100      60            218     0
+E13    seed 224                 +0.241     +0.099      67            212     0
+E13    seed 226                 +0.528     +0.099      69            211     0
 E15    seed 204, the committed  +0.531     +0.099      71            217     0
        map
 =====  =======================  =========  ==========  ============  ======  ============
@@ -262,7 +265,9 @@ model. Laid out: seeds 202 and 212 gave 56 pins, 205 gave 53, 203 65, 210
 71, each with one antenna violation (the field flop output of bit 3, whose
 branch of 323 um reached an AOI22 input, or ``net1809`` again); seed 212
 also missed setup by 0.147 ns; seed 209 gave 84 pins and no antenna
-violation.
+violation. Six more seeds (221 to 226) came to 24.3 to 30.2 ns; the three
+laid out (223, 224, 226) gave 60, 67 and 69 pins, each with one antenna
+violation on the field flop output of bit 3.
 
 E14. Each branch held to a reach from the gate area of the spare pins at
 its end (1,000 um per um2 of the LEF's ANTENNAGATEAREA, within 200 to

@@ -64,6 +64,9 @@ E5      ad67be1  top        metal ECO  -1.442    -4.197    +0.096      n/a      
 E6      ad67be1  top        metal ECO  -0.950    -2.376    +0.095      n/a       0      451,120      eco_1_2
 E7      ad67be1  top        metal ECO  +0.128    0         +0.100      n/a       0      451,120      eco_1_2
 E8      ad67be1  top        metal ECO  +0.143    0         +0.098      n/a       0      451,120      eco_1_2
+P15     3284571  channel    signed     +1.099    0         +0.085      n/a       0      332,774      eco_1_2
+T26     3284571  top        signed     +0.599    0         +0.119      n/a       0      451,120      eco_1_2
+E15     e98c946  top        metal ECO  +0.531    0         +0.099      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -148,3 +151,13 @@ earlier states of the same scripts that were not committed, and their maps
 were not kept. E8 is the committed map; it meets setup and hold but not the
 transition limit (118 pins in the flow's timing, 123 in sign-off's).
 
+P15 and T26 are whole runs of both release 1.1 levels on a machine that
+came back with an empty build folder, where both were rebuilt from the
+committed files of 3284571 (e98c946 changes none of their inputs): SIGNOFF
+PASS at both, 30 and 31 checks, with the record check passed (16 of 16
+figures at each level). The DEFs of the earlier runs were not on this
+machine, so they were not compared byte for byte. E10 to E15 are trials of
+the release 1.2 change with maps annealed on the cells' Liberty tables
+(record ``eco_1_2``, section 4.2), each laid out in a folder of its own
+from the rebuilt top; only E15, the committed map, is in the table, with
+the flow's figures.

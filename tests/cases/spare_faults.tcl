@@ -17,16 +17,22 @@ if {$level eq "top"} {
 read_def $::env(SPARE_DEF)
 set block [ord::get_db_block]
 
-# The first combinational spare of the first set takes each fault in turn
+# The first spare NAND2 whose input A is still on its tie takes each fault
+# in turn: in release 1.1 the first of the first set; on the changed top the
+# first that the change leaves unused, since a used spare's connected pins
+# are no longer the spare list's
 set victim NULL
 foreach inst [spare_instances $block] {
     if {[string match *nand2* [[$inst getMaster] getName]]} {
-        set victim $inst
-        break
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [string match *tie* [$net getName]]} {
+            set victim $inst
+            break
+        }
     }
 }
 if {$victim eq "NULL"} {
-    error "no spare NAND2 in $::env(SPARE_DEF)"
+    error "no spare NAND2 on its tie in $::env(SPARE_DEF)"
 }
 set name [$victim getName]
 set master [$victim getMaster]

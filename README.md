@@ -29,8 +29,10 @@ cannot drive a net into the next set within the limit. Three kinds of map
 have missed the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
 is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
 checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
-release runs P13 and T24 of v1.1), and both again in runs P14 and T25 at
-35ae0df, with DEFs equal to the recorded ones. Release 1.0 is the commit tagged v1.0 (0facf05) and stays
+release runs P13 and T24 of v1.1), again in runs P14 and T25 at 35ae0df,
+with DEFs equal to the recorded ones, and in runs P15 and T26 at 3284571
+on a machine that rebuilt both from committed files (record check passed,
+`runs/excerpts/channel_signoff_10.txt`, `top_signoff_10.txt`). Release 1.0 is the commit tagged v1.0 (0facf05) and stays
 buildable there.
 
 ## Targets and measured results
