@@ -782,8 +782,9 @@ limit (section 12.4).
 
 The map is written with the annealing's seed and length of ``eco/eco.mk``,
 which make repeats exactly (``make check-eco-map``): seeds give maps of
-unequal quality, and the one chosen gave the fewest transitions over the
-limit among the maps laid out (the change's run record, section 4.2).
+unequal quality, and the one chosen gave the fewest pins over the
+transition limit among the maps laid out without an antenna violation (the
+change's run record, section 4.2).
 
 12.3 The change
 ---------------
@@ -826,7 +827,9 @@ antenna violations, every tapped net's old wires kept and nothing on the
 held layers, but 71 pins of 25 of the change's nets exceed the 0.6 ns
 transition limit in the flow's report (worst 1.39 ns, VALID's data input;
 run record of the change, section 4.2), against 118 pins of 35 nets for the
-map before it (E8). Three kinds of map missed
+map before it (E8). Its sign-off (run E16) passed every check but that
+limit (72 pins at the slow corner, worst 1.431 ns, 16 at the typical one)
+and the record. Three kinds of map missed
 the limit: the first form's (E1 to E3), the second form's on a reach table
 (E5 to E8), and maps annealed on the cells' own tables with the hold
 terms' forms and more drivers chosen by the annealing (E10 to E15). What

@@ -301,6 +301,44 @@ E15); the limit stands open in ``signoff/pending`` with E15's figure.
 5 Sign-off and own checks
 =========================
 
+Run E16 is the whole sign-off of the change's configuration on trial E15
+(the committed map), on the inputs of e98c946 (9fdea4b changes none of
+them) on the rebuilt machine, after runs P15 and T26 of the release 1.1 levels there
+(``runs/excerpts/eco_signoff_2.txt``). The verdict was SIGNOFF OPEN, 30
+checks passed, open on the two rows of ``signoff/pending``: electrical, 72
+pins over the transition limit at the slow corner (worst 1.431 ns, the data
+input of ``ECO_SPARE`` bit 22) and 16 at the typical one, none at the fast
+one, with no fanout or capacitance miss; and record, since the change is
+not recorded while it fails. Everything else passed: slack (45 of 45; the
+top's worst setup +0.602 ns and hold +0.117 ns, both on release 1.1 paths),
+``[frozen]`` (11 of 11), the goals (0 cells added, removed, resized or
+moved, 217 nets rerouted against at most 217), ``equiv`` (6 of 6) and
+``rtl``, DRC, LVS, antennas, routing, the grid, power (125.7 mW) and IR
+drop (0.588% VDD, 0.546% VSS), the patched bench (16 of 16) and its
+gate-level runs on both netlists (24 of 24), coverage (98.9% of lines,
+97.7% of branches) and mutants (96.7% and 80%).
+
+The own checks of the changed top (``make signoff-scripts-eco`` on E15 at
+e98c946) passed after one fix (9fdea4b): the spare list's fault cases planted
+their faults on the first NAND2 of the first set, which the E15 map uses,
+so the re-tie fault went unseen; they now take the first NAND2 still on its
+tie, which is the same cell in release 1.1. Flat timing read +0.473 ns of
+setup and +0.291 ns of hold at the slow corner, +2.310 ns and +0.073 ns at
+the fast one; the clock figures 2.648 ns of insertion, 0.428 ns of skew and
+0.156 ns of spread; the scan shift 40 of 40 chains; the four-state reset
+passed; IR drop 1.141% of the top's 1.25% share at 1.25 times peak. The
+flat MBIST run of the routed netlists read ``ECO_SPARE`` 0x851000A7 for its
+planted cells and failed as it should on the release 1.1 netlist. The GDS
+comparison found changes on Via1 to Via4 and Metal2 to Metal5 only, and
+``make check-eco-map`` wrote the committed map again from seed 204, equal
+byte for byte. ``make eco-handoff check-eco-handoff`` passed on E15. The
+picture ``runs/top_eco.png`` is E15's.
+
+Not run on E15: ``--record`` and ``--release``, since the change is not
+signed off.
+
+The runs below are those of the first form.
+
 Run E4 is the whole sign-off of the change's configuration in a clean
 checkout of 57da318, after runs P14 and T25 of the release 1.1 levels in
 the same checkout (both SIGNOFF PASS, with their DEFs equal to the recorded

@@ -67,6 +67,7 @@ E8      ad67be1  top        metal ECO  +0.143    0         +0.098      n/a      
 P15     3284571  channel    signed     +1.099    0         +0.085      n/a       0      332,774      eco_1_2
 T26     3284571  top        signed     +0.599    0         +0.119      n/a       0      451,120      eco_1_2
 E15     e98c946  top        metal ECO  +0.531    0         +0.099      n/a       0      451,120      eco_1_2
+E16     e98c946  top        signed     +0.602    0         +0.117      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -160,4 +161,7 @@ machine, so they were not compared byte for byte. E10 to E15 are trials of
 the release 1.2 change with maps annealed on the cells' Liberty tables
 (record ``eco_1_2``, section 4.2), each laid out in a folder of its own
 from the rebuilt top; only E15, the committed map, is in the table, with
-the flow's figures.
+the flow's figures. E16 is the whole sign-off of the
+change's configuration on E15: SIGNOFF OPEN on the transition limit (72
+pins at the slow corner) and the record, with 30 checks passed; its setup
+and hold are the top's worst, on release 1.1 paths.

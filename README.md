@@ -22,9 +22,9 @@ Release 1.2, a metal-only change of the top on the release 1.1 database
 to end but not signed off. Its committed map (trial E15, annealed on the
 cells' own Liberty tables) meets setup and hold in the flow's timing
 (+0.531 ns, +0.099 ns), keeps every old wire of the nets it taps and has no
-antenna or router violation, but 71 pins of 25 of its own nets exceed the
-0.6 ns transition limit in the flow's report (118 for the map before it,
-E8): the spare sets near `ECO_SPARE` are used up, and a cell of drive 1
+antenna or router violation, and passes every sign-off check but the
+transition limit and the record (run E16): 72 pins of its own nets exceed
+0.6 ns at the slow corner (123 for the map before it, E8): the spare sets near `ECO_SPARE` are used up, and a cell of drive 1
 cannot drive a net into the next set within the limit. Three kinds of map
 have missed the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
 is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
@@ -79,13 +79,13 @@ commit of its inputs. Own checks are the project's scripts run by
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
-| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, record; 29 checks passed (first form) | E4, 57da318 |
-| Release 1.2 setup and hold at slow, fast | 0 ns | flow +0.531 ns setup, +0.099 ns hold on E15; sign-off +0.192 ns and +0.118 ns on E8 | E15 layout; sign-off of slack, electrical, frozen, antenna on E8, ad67be1 |
-| Release 1.2 transitions and fanout | 0.6 ns, 8 | flow: 71 pins of 25 nets over the limit, worst 1.39 ns, fanout met (E15); sign-off on E8: 123 pins at slow, fanout 9 | E15 layout; E8, ad67be1 |
-| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | sign-off on E8, ad67be1 |
-| Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 176 anew, 41 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E15, wire check |
-| Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks, 57da318 |
-| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 on the RTL; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E4 and own checks, 57da318 |
+| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: electrical, record; 30 checks passed | E16 on E15, e98c946 |
+| Release 1.2 setup and hold at slow, fast | 0 ns | sign-off slack 45 of 45 passed (top's worst +0.602 ns setup, +0.117 ns hold, on release 1.1 paths); flow on the change's paths +0.531 ns, +0.099 ns | E16 on E15, e98c946 |
+| Release 1.2 transitions and fanout | 0.6 ns, 8 | 72 pins over the limit at slow (worst 1.431 ns), 16 at typical, 0 at fast; fanout met (123 pins and a fanout of 9 for E8) | E16 on E15, e98c946 |
+| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E16 on E15, e98c946 |
+| Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 176 anew, 41 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E16 goals; wire check on E15, e98c946 |
+| Release 1.2 masks | none below Metal1, none of the held top metals | Metal2 to Metal5 and Via1 to Via4 | own checks on E15, e98c946 |
+| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 and gatesim 24 of 24; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E16 and own checks on E15, e98c946 |
 | CI from a clean clone | about 20 minutes | 1,148 s (19.1 minutes) with the changed top's groups; 457 s before them | CI, bfd4682; CI, da95dab |
 
 ## Release 1.2 (not signed off)
@@ -115,26 +115,23 @@ routed top (design specification, section 12; record `runs/eco_1_2.rst`):
   checks (map, wires, spare list, masks), `make eco-handoff` and
   `make check-eco-handoff` the top's views from the changed database.
 
-The second form's map (trial E8, ad67be1) meets setup and hold; a sign-off
-run of the slack, electrical, frozen and antenna checks on it gave setup
-+0.192 ns and hold +0.118 ns, `[frozen]` 11 of 11 and no antenna
-violation, and left the transition limit open on 123 pins and one fanout of
-9 (`runs/excerpts/eco_signoff_e8_quick.txt`). The whole sign-off was not run
-on it. For the first form, in its sign-off run E4 at 57da318 (after P14 and
-T25, which passed, in the same clean checkout) every check passed but
-three: the `[frozen]`
-items, the goals (no cell added, removed, resized or moved, 184 nets
-rerouted against at most 184), `equiv`, `rtl`, DRC, LVS, IR drop, the
-patched bench (12 runs) on the RTL and in gatesim on both netlists,
-coverage (98.9% and 97.7%) and mutants (96.7% and 80%). Setup at the slow
-corner (-5.600 ns on 17 endpoints) and the transition limit (131 pins)
-failed on the capture paths, and the record check, since the change is not
-recorded while it fails. The own checks found the same setup miss flat
-(-5.745 ns) and four tapped nets that lost some of their old wires; the
-rest passed, and the flat MBIST run read the captured fields of its planted
-cells. The masks that changed are Via1 to Via4 and Metal2 to Metal5, none
-below Metal1 and none of the held top metals. The changed top with its
-new wires (yellow) and the spares used (red): `runs/top_eco.png`.
+The committed map (trial E15) was signed off in run E16 on the rebuilt
+machine (`runs/excerpts/eco_signoff_2.txt`): SIGNOFF OPEN with 30 checks
+passed, among them slack (45 of 45), `[frozen]` (11 of 11), the goals (no
+cell added, removed, resized or moved; 217 nets rerouted against at most
+217), `equiv`, `rtl`, DRC, LVS, antennas, IR drop (0.588%), the patched
+bench and its gate-level runs, coverage (98.9% and 97.7%) and mutants
+(96.7% and 80%). Open: the transition limit (72 pins at the slow corner,
+worst 1.431 ns, 16 at the typical one) and the record, since the change is
+not recorded while it fails. The own checks passed on E15: flat timing
+(+0.473 ns setup and +0.291 ns hold slow, +0.073 ns hold fast), clock
+figures, scan shift (40 of 40), four-state reset, IR and current density,
+the spare list with its planted faults, the wire check, the map written
+again from its seed, and the flat MBIST run, which read the captured fields
+of its planted cells. The masks that changed are Via1 to Via4 and Metal2 to
+Metal5, none below Metal1 and none of the held top metals. The first form
+(run E4, 57da318) missed setup by 5.6 ns. The changed top with its new
+wires (yellow) and the spares used (red): `runs/top_eco.png`.
 
 ## Release 1.1
 
@@ -221,8 +218,8 @@ in `tools/README.rst`.
 
 ## Open and known limits
 
-- Release 1.2 misses the transition limit on 71 pins of 25 of its own nets
-  in the flow's report (trial E15). The eight spare sets within 450 um of
+- Release 1.2 misses the transition limit on 72 pins of its own nets at
+  the slow corner and 16 at the typical one (run E16 on trial E15). The eight spare sets within 450 um of
   `ECO_SPARE` hold 81 usable cells, of which the map uses 63; the rest of
   the logic lies in sets 250 to 600 um away, and a spare cell of drive 1
   drives only about 100 to 150 um of wire within the limit at the slow
