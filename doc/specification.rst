@@ -801,8 +801,10 @@ keeps all of its old wires; the branch joins a top-layer wire, or one that
 reaches the driver through its own layer and below, where one lies near,
 so that the antenna ratios of the old gates stay as they were and a new
 gate sees only its branch's metal below the junction. A net that lost a
-pin, such as a spare's tie net, is routed anew in a second session. No cell
-is added, removed, resized or moved, and no repair runs.
+pin, such as a spare's tie net, is routed anew in a second session. The
+finishing session mends an antenna violation by layer changes alone (metal
+bridges on the changed nets' wires). No cell is added, removed, resized or
+moved, and no timing or transition repair runs.
 
 The change's own sign-off configuration (``signoff/rte_top_eco.toml``)
 includes the top's locked limits and a ``[frozen]`` table whose start is the
@@ -842,5 +844,7 @@ it. The nets that break it are the hold terms' and the index's NAND2, NOR2
 and AOI22 legs between sets (17 nets), three VALID drivers, the long legs of
 two northern flag terms, two tapped field flop outputs and one tapped
 address copy. A change within the limit needs spares placed for it beside
-``ECO_SPARE`` (a base-layer change) or a capture logic of fewer cells.
+``ECO_SPARE`` (a base-layer change) or a capture logic of fewer cells. With
+antennas mended by bridges, the map of seed 205 laid out with 53 pins over
+the limit in the flow's report (trial E17); it was not signed off.
 

@@ -28,10 +28,17 @@ set block [ord::get_db_block]
 # Checks
 # ============================================================================
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# Antennas are mended by layer changes alone: metal bridges on the changed
+# nets' wires, no cell added (the wire check then shows that every tapped
+# net keeps its old wires)
+set jumpered [check_antennas]
+if {$jumpered > 0} {
+    repair_antennas -jumper_only
+}
 detailed_route -check_only -output_drc $report_dir/metal_eco_drc.rpt
 set markers [count_router_markers $report_dir/metal_eco_check.rpt]
 set antenna_nets [check_antennas -report_file $report_dir/metal_eco_antenna.rpt]
-puts "ECO checks: $markers router markers, $antenna_nets antenna nets"
+puts "ECO checks: $jumpered antenna nets mended by bridges, $markers router markers, $antenna_nets antenna nets"
 
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def

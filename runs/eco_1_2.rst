@@ -139,10 +139,14 @@ E13    seed 224                 +0.241     +0.099      67            212     0
 E13    seed 226                 +0.528     +0.099      69            211     0
 E15    seed 204, the committed  +0.531     +0.099      71            217     0
        map
+E17    seed 205 with bridges    +0.523     +0.101      53            216     0
+E17    seed 202 with bridges    +0.531     +0.099      56            212     0
+E17    seed 212 with bridges    -0.147     +0.101      56            216     0
 =====  =======================  =========  ==========  ============  ======  ============
 
-From E10 on, every map laid out but those of E12 seeds 95 and 96, E13 seed
-209 and E15 had one antenna violation (section 4.2).
+From E10 to E13, every map laid out but those of E12 seeds 95 and 96 and
+E13 seeds 204 (E15) and 209 had one antenna violation; E17 mends them by
+metal bridges (section 4.2).
 
 4.1 The second form (trials E5 to E8)
 -------------------------------------
@@ -288,6 +292,19 @@ the two AOI22 cells within reach of it serve hold terms). The nets over the
 limit are 17 legs of drive-1 cells between sets, three VALID drivers, the
 long legs of two northern flag terms (1.1 mm each), the field flop outputs
 of bits 24 and 26, and one address copy.
+
+E17. The finishing session of the change now mends antennas by layer
+changes alone (``repair_antennas -jumper_only`` in ``eco/finish_eco.tcl``:
+metal bridges on the changed nets' wires, no cell added), where it found a
+violation. On E15 it finds none, and E15's DEF came out equal byte for byte.
+Laid out again with it, the E13 maps of seeds 205, 202 and 212 each had
+their one antenna violation mended, with 0 router markers, 0 antenna
+violations and the wire check passed (every tapped net keeps its old
+wires, nothing on the held layers): seed 205 gave 53 pins, setup
++0.523 ns, hold +0.101 ns, 176 nets routed anew and 40 tapped; seed 202 56
+pins, +0.531 ns; seed 212 56 pins and -0.147 ns of setup. Seed 205 is the
+best map laid out so far; it was not signed off in this run record, and
+E15 stays the committed map.
 
 Within 450 um of the capture flops the map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design

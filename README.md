@@ -228,8 +228,10 @@ in `tools/README.rst`.
   tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2). A change within the
   limit needs spares placed for it beside `ECO_SPARE` (a base-layer change)
   or a capture logic of fewer cells. The maps laid out with the fewest
-  pins over the limit had one branch past the antenna ratio; the committed
-  one has none.
+  pins over the limit had one branch past the antenna ratio; the finishing
+  session now mends such a branch with metal bridges (trial E17), which took
+  the map of seed 205 to 53 pins in the flow's report. That map was not
+  signed off; E15 (71 in the flow, 72 at sign-off) stays committed.
 - Five mutants survive, each with its reason in `runs/channel_mutants.rst`
   and `runs/top_mutants.rst`; four more are proved equal to the design.
   Top mutant 5 is proved by an open model checker
