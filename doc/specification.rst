@@ -811,12 +811,12 @@ includes the top's locked limits and a ``[frozen]`` table whose start is the
 release 1.1 routed DEF, keeping ports, pins and their order, outline,
 placement, base layers and clock tree, and holding TopVia1, TopMetal1,
 TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
-moved at 0, and the rerouted nets at 217: 176 routed anew (the 100 output
+moved at 0, and the rerouted nets at 216: 176 routed anew (the 100 output
 nets of the spares used, the 48 tie nets whose spare inputs moved, the 20
 tie nets that the capture flops and ``REVISION`` bits 0 and 1 leave, and
 eight nets that lose a pin: ``element[1]``, the register's select net
 ``net7669``, two select nets and one select copy of the moved read gates,
-and the read path's copies of bits 24, 26 and 27) and 41 tapped (the nets of
+and the read path's copies of bits 24, 26 and 27) and 40 tapped (the nets of
 the tapped signals and field flop outputs that the map joins).
 
 12.4 Status

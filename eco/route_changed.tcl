@@ -25,6 +25,9 @@ close $file
 # The change routes below the held layers, TopMetal1 and up
 set eco_top_layer Metal5
 
+# Spacing rule of the nets routed anew, as create_ndr takes it; empty for none
+set eco_ndr_spacing [expr {[info exists ::env(ECO_NDR_SPACING)] ? $::env(ECO_NDR_SPACING) : {Metal3:Metal5 *2}}]
+
 # Shapes of a net's wires, {layer_index kind x0 y0 x1 y1 bottom top}, and
 # those that reach its driver through metal of their own layer and below
 proc driver_shapes {net} {
@@ -228,6 +231,19 @@ dict for {name net_kind} $kind {
     }
 }
 set_net_routing -layers $min_routing_layer-$eco_top_layer $changed
+# Nets routed anew keep twice the layer's spacing on Metal3 to Metal5, which
+# takes coupling capacitance off the long legs between spare sets (trial E18
+# in the run record of release 1.2: 45 pins over the transition limit in the
+# flow against 53 without, and 0 router markers). Metal2 keeps its own
+# spacing for the ways into the pins, and the tapped nets' branches none,
+# since their joins to the held wires read as overlaps with the rule. The
+# final DEF carries no rule: the spliced wires are of the layers' own width.
+if {$pass eq "rerouted" && $eco_ndr_spacing ne ""} {
+    create_ndr -name eco_spaced -spacing $eco_ndr_spacing
+    foreach name $changed {
+        assign_ndr -ndr eco_spaced -net $name
+    }
+}
 global_route
 detailed_route \
     -output_drc $build_dir/reports/route_${pass}_drc.rpt \
