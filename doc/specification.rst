@@ -763,28 +763,28 @@ other net held.
 Master           Map uses  Within       Usable in the sets within
                            450 um       450 um (8 sets)
 ===============  ========  ===========  =========================
-inv_2            24        12           16
-nor2_1           19        14           15
-nand2_1          18        13           16
+inv_2            27        12           16
+nand2_1          21        14           16
+nor2_1           17        12           15
 buf_2            14        7            7
-mux2_1           9         5            6
-a22oi_1          7         6            7
-o21ai_1          6         4            7
-xor2_1           3         2            7
-**all**          **100**   **63**       **81**
+mux2_1           9         6            6
+a22oi_1          6         5            7
+o21ai_1          4         4            7
+xor2_1           3         1            7
+**all**          **101**   **61**       **81**
 ===============  ========  ===========  =========================
 
-Eighteen of the 28 sets serve the map. Within 450 um of the capture flops
-the map uses every usable buffer and all but one AOI22, multiplexer and
-NOR2; what it cannot place there goes to sets 250 to 600 um away, where a
-cell of drive 1 that drives a net into the next set breaks the transition
-limit (section 12.4).
+Seventeen of the 28 sets serve the map. Within 450 um of the capture flops
+the map uses every usable buffer and multiplexer and all but two AOI22,
+NAND2 and NOR2 cells and four inverters of drive 2; what it cannot place
+there goes to sets 250 to 800 um away, where a cell of drive 1 that drives
+a net into the next set breaks the transition limit (section 12.4).
 
 The map is written with the annealing's seed and length of ``eco/eco.mk``,
 which make repeats exactly (``make check-eco-map``): seeds give maps of
-unequal quality, and the one chosen gave the fewest pins over the
-transition limit among the maps laid out without an antenna violation (the
-change's run record, section 4.2).
+unequal quality, and the one chosen (205) gave the fewest pins over the
+transition limit among the maps laid out (the change's run record,
+section 4.2). None meets it.
 
 12.3 The change
 ---------------
@@ -803,8 +803,11 @@ so that the antenna ratios of the old gates stay as they were and a new
 gate sees only its branch's metal below the junction. A net that lost a
 pin, such as a spare's tie net, is routed anew in a second session. The
 finishing session mends an antenna violation by layer changes alone (metal
-bridges on the changed nets' wires). No cell is added, removed, resized or
-moved, and no timing or transition repair runs.
+bridges on the changed nets' wires). The nets routed anew keep twice the
+layer's spacing on Metal3 to Metal5, which takes coupling capacitance off
+their legs between sets; their final wires are of the layers' own width.
+No cell is added, removed, resized or moved, and no timing or transition
+repair runs.
 
 The change's own sign-off configuration (``signoff/rte_top_eco.toml``)
 includes the top's locked limits and a ``[frozen]`` table whose start is the
@@ -822,29 +825,31 @@ the tapped signals and field flop outputs that the map joins).
 12.4 Status
 -----------
 
-The change is not signed off. Trial E15 (the committed map, seed 204 of
-``eco/eco.mk``) meets setup (+0.531 ns at the slow corner in the flow's
-timing) and hold (+0.099 ns at the fast corner), with 0 router markers, 0
-antenna violations, every tapped net's old wires kept and nothing on the
-held layers, but 71 pins of 25 of the change's nets exceed the 0.6 ns
-transition limit in the flow's report (worst 1.39 ns, VALID's data input;
-run record of the change, section 4.2), against 118 pins of 35 nets for the
-map before it (E8). Its sign-off (run E16) passed every check but that
-limit (72 pins at the slow corner, worst 1.431 ns, 16 at the typical one)
-and the record. Three kinds of map missed
-the limit: the first form's (E1 to E3), the second form's on a reach table
-(E5 to E8), and maps annealed on the cells' own tables with the hold
-terms' forms and more drivers chosen by the annealing (E10 to E15). What
-limits them is the spares near the capture: release 1.1 spread its 28 sets
-about 250 to 300 um apart for a 272 um reach, eight sets (81 usable cells)
-lie within 450 um of the capture flops, and the map uses 63 of those; a
-cell of drive 1 drives about 100 to 150 um of wire within the limit at the
-slow corner, so every net that such a cell drives into the next set breaks
-it. The nets that break it are the hold terms' and the index's NAND2, NOR2
-and AOI22 legs between sets (17 nets), three VALID drivers, the long legs of
-two northern flag terms, two tapped field flop outputs and one tapped
-address copy. A change within the limit needs spares placed for it beside
-``ECO_SPARE`` (a base-layer change) or a capture logic of fewer cells. With
-antennas mended by bridges, the map of seed 205 laid out with 53 pins over
-the limit in the flow's report (trial E17); it was not signed off.
+The change is not signed off. Trial E18 (the committed map, seed 205 of
+``eco/eco.mk``, with the nets routed anew at twice the spacing on Metal3 to
+Metal5) meets setup (+0.525 ns at the slow corner in the flow's timing)
+and hold (+0.101 ns at the fast corner), with 0 router markers, 0 antenna
+violations, every tapped net's old wires kept and nothing on the held
+layers, but 45 pins of 16 of the change's nets exceed the 0.6 ns
+transition limit in the flow's report (run record of the change,
+section 4.2). Its sign-off (run E19) passed every check but that limit (41
+pins at the slow corner, 10 at the typical one and 2 at the fast one; worst
+2.119 ns at the slow corner, the load of the index bit 3 term, a NOR2 on
+1,006 um of wire) and the record. The map before it (E15, run E16) had 72
+pins at the slow corner, worst 1.431 ns, and none at the fast one. Three
+kinds of map missed the limit: the first form's (E1 to E3), the second
+form's on a reach table (E5 to E8), and maps annealed on the cells' own
+tables with the hold terms' forms and more drivers chosen by the annealing
+(E10 to E15); routing at a wider spacing (E18) took off a further sixth.
+What limits them is the spares near the capture: release 1.1 spread its 28
+sets about 250 to 300 um apart for a 272 um reach, eight sets (81 usable
+cells) lie within 450 um of the capture flops, and the map uses 61 of
+those; a cell of drive 1 drives about 100 to 150 um of wire within the
+limit at the slow corner, so every net that such a cell drives into the
+next set breaks it. The nets that break it are the hold terms' and the
+index's NAND2, NOR2, AOI22 and multiplexer legs between sets, the flag
+terms' NOR2 legs, VALID's root buffer on about 1 mm, a tapped field flop
+output and the tapped copy of VALID. A change within the limit needs spares
+placed for it beside ``ECO_SPARE`` (a base-layer change) or a capture logic
+of fewer cells.
 

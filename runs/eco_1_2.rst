@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. eco_1_2.rst : metal-only change of the top, trials E0 to E15 and their sign-off runs
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E18 and their sign-off runs
 .. ===========================================================================
 
 ===========================================================
-Release 1.2 metal-only change of the top (trials E0 to E15)
+Release 1.2 metal-only change of the top (trials E0 to E18)
 ===========================================================
 
 1 What was built
@@ -142,6 +142,14 @@ E15    seed 204, the committed  +0.531     +0.099      71            217     0
 E17    seed 205 with bridges    +0.523     +0.101      53            216     0
 E17    seed 202 with bridges    +0.531     +0.099      56            212     0
 E17    seed 212 with bridges    -0.147     +0.101      56            216     0
+E18    seed 205, spacing x2 on  +0.525     +0.101      45            216     0
+       Metal3-5, committed
+E18    also on tapped branches  +0.525     +0.101      46 (38        216     0
+                                                       markers)
+E18    and Metal4-5 only        +0.518     +0.101      70 (39        216     0
+                                                       markers)
+E18    spacing x2 on Metal2-5   +0.521     +0.101      51            216     0
+E18    spacing x3 on Metal3-5   +0.523     +0.101      45            216     0
 =====  =======================  =========  ==========  ============  ======  ============
 
 From E10 to E13, every map laid out but those of E12 seeds 95 and 96 and
@@ -306,17 +314,94 @@ pins, +0.531 ns; seed 212 56 pins and -0.147 ns of setup. Seed 205 is the
 best map laid out so far; it was not signed off in this run record, and
 E15 stays the committed map.
 
-Within 450 um of the capture flops the map uses 63 of the 81 usable cells,
+E18. Every net over the limit on E17 is driven by a cell of drive 1 (or a
+buffer of drive 2 on about 1 mm), and the routes run 1.0 to 1.1 times their
+bounding boxes, so the one figure that routing can still move is the
+capacitance per micron: 0.172 fF/um at the slow corner on E17's changed
+nets, much of it coupling to the held wires beside them. The nets routed
+anew now get a rule of twice the layer's spacing on Metal3 to Metal5
+(``create_ndr``, in ``eco/route_changed.tcl``); Metal2 keeps its own for
+the ways into the pins. On the map of seed 205 their capacitance fell from
+5,581 fF to 5,179 fF (0.144 fF/um) while their wire grew from 32,450 um to
+35,946 um, and the pins over the limit from 53 to 45, with 0 router
+markers, 0 antenna violations and the wire check passed. The rule on the
+tapped branches too gave 46 pins and 38 router markers (overlaps where the
+branches join the held wires); the nets held to Metal4 and Metal5 gave 70
+pins and 39 markers; the rule on Metal2 as well 51 pins; three times the
+spacing 45 pins, as twice. The rule at twice the spacing on the nets routed
+anew is kept, and the map of seed 205 is now the committed one (the
+annealing unchanged; ``make eco-map`` wrote it again equal byte for byte to
+E17's). Its 45 pins are on 16 nets: the index bit 3 term (a NOR2 on
+1,006 um, 2.14 ns), VALID's data input (an AOI22 on 516 um, 1.19 ns),
+three flag terms (NOR2 cells on 330 to 540 um), seven hold-term legs of
+NAND2 and NOR2 cells, the output of field flop 24 and the read path's
+copy of VALID that feeds VALID's root buffer (0.81 to 0.96 ns), and the
+long legs of bit 20's multiplexer and of VALID's root buffer.
+
+Within 450 um of the capture flops the E15 map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design
 specification, section 12.2). The annealing's best maps came to 20 to
 26 ns over the aim from E11 on, whatever the seed or start, and the maps
 laid out with the fewest pins all had one branch past the antenna ratio.
 Three kinds of map have now missed the limit (E1 to E3, E5 to E8, E10 to
-E15); the limit stands open in ``signoff/pending`` with E15's figure.
+E15), and routing at a wider spacing (E18) took off 8 of the 53 pins of the
+best map; the limit stands open in ``signoff/pending`` with the figure of
+run E19 (section 5).
 
 
 5 Sign-off and own checks
 =========================
+
+Run E19 is the whole sign-off of the change's configuration on trial E18
+(the committed map of seed 205 with the nets routed anew at twice the
+spacing), on the inputs of 4640d21, after runs P15 and T26 of the release
+1.1 levels on the same machine (``runs/excerpts/eco_signoff_3.txt``). The
+verdict was SIGNOFF OPEN, 30 checks passed, open on the two rows of
+``signoff/pending``: electrical, 41 pins over the transition limit at the
+slow corner (72 for E16), 10 at the typical one (16) and 2 at the fast one
+(none for E16), all of one kind, with no fanout or capacitance miss; and
+record. The worst pin is the index bit 3 term's load, the data input A0 of
+``spare_set09_mux2_1_0`` (2.119 ns slow, 1.231 ns typical, 0.704 ns fast),
+at the end of 1,006 um of wire from the NOR2 ``spare_set21_nor2_1_1``,
+whose own output pin is the second (2.112 ns); E16's worst was 1.431 ns.
+The map thus trades fewer pins for a worse worst pin, and this one net is
+the only miss at the fast corner. Everything else passed: slack (45 of 45;
+the top's worst setup +0.592 ns and hold +0.117 ns, both on release 1.1
+paths), ``[frozen]`` (11 of 11), the goals (0 cells added, removed,
+resized or moved, 216 nets rerouted against at most 216), ``equiv`` (6 of
+6) and ``rtl``, DRC, LVS, antennas, routing, the grid, power (125.69 mW)
+and IR drop (0.588% VDD, 0.546% VSS), the patched bench (16 of 16) and its
+gate-level runs on both netlists (24 of 24), coverage (98.9% of lines,
+97.7% of branches) and mutants (96.7% of the 'all' draw, 29 of 30 caught;
+80% of the control draw, 16 of 20). The patched copy's survivors are
+mutant 13 of the 'all' draw (``work_x0`` never reset) and 96, 103, 104 and
+107 of the control draw, the same mutants and reasons as release 1.1's
+(*Top bench mutant check*, sections 3 and 4: 96, 103 and 107
+proved equal by ``make proof-mutants`` on the release 1.1 sources, whose
+files of those modules the patch leaves unchanged; 13 and 104 argued, not
+proved).
+
+The own checks of the changed top (``make signoff-scripts-eco`` on E18 at
+4640d21) all passed: flat timing +0.463 ns of setup and +0.291 ns of hold
+at the slow corner, +2.311 ns and +0.073 ns at the fast one; the clock
+figures 2.632 ns of insertion, 0.412 ns of skew and 0.140 ns of spread;
+the scan shift 40 of 40 chains; the four-state reset; IR drop 1.140% (VDD)
+and 1.062% (VSS) of the top's 1.25% share at 1.25 times peak, with current
+density passed on 11 layers; the spare list with the 101 spares used and
+its four planted faults; the wire check and its planted faults; the map
+written again from seed 205, equal byte for byte; the flat MBIST run, which
+read ``ECO_SPARE`` 0x851000A7 for its planted cells and failed as it should
+on the release 1.1 netlist. The GDS comparison
+(``runs/excerpts/eco_gds_layers.txt``) found changes on Metal1 (one
+polygon of 0.0025 um2 in the XOR), Via1 to Via4 and Metal2 to Metal5 only,
+none below Metal1 and none on the held layers. ``make eco-handoff
+check-eco-handoff`` passed on E18. The picture ``runs/top_eco.png`` is
+E18's.
+
+Not run on E18: ``--record`` and ``--release``, since the change is not
+signed off.
+
+The runs below are those of the maps before E18.
 
 Run E16 is the whole sign-off of the change's configuration on trial E15
 (the committed map), on the inputs of e98c946 (9fdea4b changes none of

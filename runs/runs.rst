@@ -68,6 +68,8 @@ P15     3284571  channel    signed     +1.099    0         +0.085      n/a      
 T26     3284571  top        signed     +0.599    0         +0.119      n/a       0      451,120      eco_1_2
 E15     e98c946  top        metal ECO  +0.531    0         +0.099      n/a       0      451,120      eco_1_2
 E16     e98c946  top        signed     +0.602    0         +0.117      n/a       0      451,120      eco_1_2
+E18     4640d21  top        metal ECO  +0.525    0         +0.101      n/a       0      451,120      eco_1_2
+E19     4640d21  top        signed     +0.592    0         +0.117      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -164,4 +166,9 @@ from the rebuilt top; only E15, the committed map, is in the table, with
 the flow's figures. E16 is the whole sign-off of the
 change's configuration on E15: SIGNOFF OPEN on the transition limit (72
 pins at the slow corner) and the record, with 30 checks passed; its setup
-and hold are the top's worst, on release 1.1 paths.
+and hold are the top's worst, on release 1.1 paths. E18 is the map of seed 205
+with the nets routed anew at twice the spacing on Metal3 to Metal5, the
+committed trial since 4640d21, with the flow's figures; E19 is its whole
+sign-off: SIGNOFF OPEN on the transition limit (41 pins at the slow corner,
+10 at the typical one and 2 at the fast one) and the record, with 30 checks
+passed.
