@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. eco_1_2.rst : metal-only change of the top, trials E0 to E18 and their sign-off runs
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E20 and their sign-off runs
 .. ===========================================================================
 
 ===========================================================
-Release 1.2 metal-only change of the top (trials E0 to E18)
+Release 1.2 metal-only change of the top (trials E0 to E20)
 ===========================================================
 
 1 What was built
@@ -150,6 +150,10 @@ E18    and Metal4-5 only        +0.518     +0.101      70 (39        216     0
                                                        markers)
 E18    spacing x2 on Metal2-5   +0.521     +0.101      51            216     0
 E18    spacing x3 on Metal3-5   +0.523     +0.101      45            216     0
+E20    pins counted, seed 205   +0.529     +0.101      76            215     0
+E20    pins counted, seed 202   +0.524     +0.098      72            217     0
+E20    excess squared, 205      +0.218     +0.101      90            219     0
+E20    excess squared, 202      +0.329     +0.101      67            215     0
 =====  =======================  =========  ==========  ============  ======  ============
 
 From E10 to E13, every map laid out but those of E12 seeds 95 and 96 and
@@ -337,6 +341,24 @@ three flag terms (NOR2 cells on 330 to 540 um), seven hold-term legs of
 NAND2 and NOR2 cells, the output of field flop 24 and the read path's
 copy of VALID that feeds VALID's root buffer (0.81 to 0.96 ns), and the
 long legs of bit 20's multiplexer and of VALID's root buffer.
+
+E20. E18 has fewer pins over the limit than E15 but a worse worst pin
+(2.14 ns in the flow against 1.39 ns), since the annealing's cost adds up
+each load's transition over the aim in proportion, so that one net far
+over it weighs as much as several just over it. Two other forms of that
+term were tried with the same annealing, seeds 205 and 202, all else as
+E18, in a scratch copy of the script: a fixed cost for each load over the
+aim on top of the excess (0.5 ns each), which sign-off's count of pins
+calls for; and the excess squared (twice the square in ns), which its
+worst pin calls for. Counting pins gave 49 and 45 nets over the aim in the
+model (56 for E18) but 76 and 72 pins over the limit in the flow, worst
+1.89 and 1.87 ns; the square gave 90 and 67 pins, worst 1.30 ns for both,
+and less setup (+0.218 and +0.329 ns). All four laid out with 0 router
+markers and 0 antenna violations, and passed the wire check. Neither form
+gives fewer pins than E18,
+and the model's error on a single net (0.81 to 1.97 times the measured
+transition) is larger than what these terms move. The committed cost is
+unchanged.
 
 Within 450 um of the capture flops the E15 map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design
