@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. eco_1_2.rst : metal-only change of the top, trials E0 to E20 and their sign-off runs
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E21 and their sign-off runs
 .. ===========================================================================
 
 ===========================================================
-Release 1.2 metal-only change of the top (trials E0 to E20)
+Release 1.2 metal-only change of the top (trials E0 to E21)
 ===========================================================
 
 1 What was built
@@ -154,6 +154,10 @@ E20    pins counted, seed 205   +0.529     +0.101      76            215     0
 E20    pins counted, seed 202   +0.524     +0.098      72            217     0
 E20    excess squared, 205      +0.218     +0.101      90            219     0
 E20    excess squared, 202      +0.329     +0.101      67            215     0
+E21    wire recalibrated, 205   -0.053     +0.101      74            216     0
+E21    seed 202                 -0.045     +0.101      60            219     0
+E21    seed 204                 -0.014     +0.101      68            215     0
+E21    seed 203                 +0.557     +0.095      56            215     0
 =====  =======================  =========  ==========  ============  ======  ============
 
 From E10 to E13, every map laid out but those of E12 seeds 95 and 96 and
@@ -359,6 +363,24 @@ gives fewer pins than E18,
 and the model's error on a single net (0.81 to 1.97 times the measured
 transition) is larger than what these terms move. The committed cost is
 unchanged.
+
+E21. On E18's routed layout the model overstates the transitions: the
+flow measured 0.47 to 1.14 times the model's worst load transition on the
+101 spare-driven nets, 0.74 in the middle and 0.70 on nets over 300 um,
+since the spacing rule took the nets' capacitance below the model's. No
+net that the model put under the aim came out over the limit; of the 39
+that it put over the aim, 14 came out over the limit. The model's wire was
+recalibrated on E18 (nets routed anew: 0.155 fF/um nominal, the 90th
+percentile of the changed nets over 100 um, and 1.10 times the spanning
+tree; tapped branches: 0.179 fF/um and 1.05, the same figures on E17) and
+four seeds annealed again, all else as E18. They laid out with 56 to 74
+pins over the limit (worst 1.24 to 2.58 ns), three of them with setup
+missed by up to 0.053 ns, all with 0 router markers and 0 antenna
+violations, and the wire check passed on all four. A model that
+is right on the middle lets the annealing put more drive-1 cells on long
+legs, and its error on single nets (about 0.5 to 1.1 times) then sends
+more of them over. The committed model keeps its former wire, which the
+aim of 0.5 ns turns into a margin of about a third on E18's long nets.
 
 Within 450 um of the capture flops the E15 map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design
