@@ -840,7 +840,9 @@ pins at the slow corner, worst 1.431 ns, and none at the fast one. Three
 kinds of map missed the limit: the first form's (E1 to E3), the second
 form's on a reach table (E5 to E8), and maps annealed on the cells' own
 tables with the hold terms' forms and more drivers chosen by the annealing
-(E10 to E15); routing at a wider spacing (E18) took off a further sixth.
+(E10 to E15); routing at a wider spacing (E18) took off a further sixth,
+and neither other forms of the annealing's transition cost (E20) nor a
+model recalibrated on the routed E18 (E21) gave fewer pins.
 What limits them is the spares near the capture: release 1.1 spread its 28
 sets about 250 to 300 um apart for a 272 um reach, eight sets (81 usable
 cells) lie within 450 um of the capture flops, and the map uses 61 of

@@ -234,7 +234,9 @@ in `tools/README.rst`.
   (first form, E1 to E3; second form on a reach table, E5 to E8; annealed
   on the cells' own tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2),
   and routing the nets at twice the spacing on Metal3 to Metal5 (E18) took
-  the best map from 53 to 45 pins in the flow's report. A change within
+  the best map from 53 to 45 pins in the flow's report; two other forms
+  of the map's transition cost (E20) and its wire recalibrated on E18
+  (E21) gave 56 to 90 pins. A change within
   the limit needs spares placed for it beside `ECO_SPARE` (a base-layer
   change) or a capture logic of fewer cells. E18 has fewer pins over the
   limit than E15 but a worse worst pin (2.119 ns against 1.431 ns) and two
