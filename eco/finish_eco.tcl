@@ -61,6 +61,27 @@ foreach corner $loaded_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/metal_eco_electrical.rpt
+
+# Worst transition of each changed net, which the map's routing trials read
+set listing [open $build_dir/changed_nets.txt]
+set slews [open $report_dir/metal_eco_net_slews.txt w]
+puts $slews [format "%-32s %6s %5s" net slew pins]
+while {[gets $listing line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    set net [get_nets [lindex $line 1]]
+    set pins [get_pins -of_objects $net]
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {actual_rise_transition_max actual_fall_transition_max} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    puts $slews [format "%-32s %6.3f %5d" [get_full_name $net] $worst [llength $pins]]
+}
+close $listing
+close $slews
 if {$markers > 0 || $antenna_nets > 0} {
     exit 1
 }
