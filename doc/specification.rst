@@ -784,7 +784,11 @@ The map is written with the annealing's seed and length of ``eco/eco.mk``,
 which make repeats exactly (``make check-eco-map``): seeds give maps of
 unequal quality, and the one chosen (205) gave the fewest pins over the
 transition limit among the maps laid out (the change's run record,
-section 4.2). None meets it.
+section 4.2). Five moves are then applied in order
+(``eco/map_refinements.txt``): each was laid out on the rebuilt top by
+``eco/refine_map.py`` and lowered the transition excess over the limit
+that the flow measured, which the model alone could not rank (trial E22).
+None of the maps meets the limit.
 
 12.3 The change
 ---------------
@@ -814,7 +818,7 @@ includes the top's locked limits and a ``[frozen]`` table whose start is the
 release 1.1 routed DEF, keeping ports, pins and their order, outline,
 placement, base layers and clock tree, and holding TopVia1, TopMetal1,
 TopVia2 and TopMetal2. Its goals hold cells added, removed, resized and
-moved at 0, and the rerouted nets at 216: 176 routed anew (the 100 output
+moved at 0, and the rerouted nets at 217: 177 routed anew (the 101 output
 nets of the spares used, the 48 tie nets whose spare inputs moved, the 20
 tie nets that the capture flops and ``REVISION`` bits 0 and 1 leave, and
 eight nets that lose a pin: ``element[1]``, the register's select net

@@ -47,13 +47,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the change routes: 176 anew (101 spare outputs, 47 spare
+# The nets that the change routes: 177 anew (101 spare outputs, 48 spare
 # tie nets, 20 tie nets of the capture flops and REVISION bits 0 and 1,
 # eight nets that lose a pin) and 40 tapped (design specification,
 # section 12.3)
 [[goal]]
 figure = "nets_rerouted"
-max = 216
+max = 217
 
 # ============================================================================
 # Kit views
