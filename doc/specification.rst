@@ -829,30 +829,34 @@ the tapped signals and field flop outputs that the map joins).
 12.4 Status
 -----------
 
-The change is not signed off. Trial E18 (the committed map, seed 205 of
-``eco/eco.mk``, with the nets routed anew at twice the spacing on Metal3 to
-Metal5) meets setup (+0.525 ns at the slow corner in the flow's timing)
-and hold (+0.101 ns at the fast corner), with 0 router markers, 0 antenna
-violations, every tapped net's old wires kept and nothing on the held
-layers, but 45 pins of 16 of the change's nets exceed the 0.6 ns
-transition limit in the flow's report (run record of the change,
-section 4.2). Its sign-off (run E19) passed every check but that limit (41
-pins at the slow corner, 10 at the typical one and 2 at the fast one; worst
-2.119 ns at the slow corner, the load of the index bit 3 term, a NOR2 on
-1,006 um of wire) and the record. The map before it (E15, run E16) had 72
-pins at the slow corner, worst 1.431 ns, and none at the fast one. Three
-kinds of map missed the limit: the first form's (E1 to E3), the second
-form's on a reach table (E5 to E8), and maps annealed on the cells' own
-tables with the hold terms' forms and more drivers chosen by the annealing
-(E10 to E15); routing at a wider spacing (E18) took off a further sixth,
-and neither other forms of the annealing's transition cost (E20) nor a
-model recalibrated on the routed E18 (E21) gave fewer pins.
+The change is not signed off. Trial E22 (the committed map: seed 205 of
+``eco/eco.mk`` with the five kept moves, the nets routed anew at twice the
+spacing on Metal3 to Metal5) meets setup (+0.526 ns at the slow corner in
+the flow's timing) and hold (+0.101 ns at the fast corner), with 0 router
+markers, 0 antenna violations, every tapped net's old wires kept and
+nothing on the held layers, but 45 pins of the change's nets exceed the
+0.6 ns transition limit in the flow's report (run record of the change,
+section 4.2). Its sign-off (run E23) passed every check but that limit (42
+pins at the slow corner, 10 at the typical one and none at the fast one;
+worst 1.262 ns at the slow corner, the load of the index bit 3 term, a
+NOR2 on 616 um of wire) and the record. The map before it (E18, run E19)
+had 41, 10 and 2 pins, worst 2.119 ns, and the one before that (E15, run
+E16) 72, 16 and none, worst 1.431 ns. Three kinds of map missed the limit:
+the first form's (E1 to E3), the second form's on a reach table (E5 to
+E8), and maps annealed on the cells' own tables with the hold terms' forms
+and more drivers chosen by the annealing (E10 to E15); routing at a wider
+spacing (E18) took off a further sixth, neither other forms of the
+annealing's transition cost (E20) nor a model recalibrated on the routed
+E18 (E21) gave fewer pins, and moves judged by layout (E22) lowered the
+worst pin and the excess but levelled off at the same count.
 What limits them is the spares near the capture: release 1.1 spread its 28
 sets about 250 to 300 um apart for a 272 um reach, eight sets (81 usable
 cells) lie within 450 um of the capture flops, and the map uses 61 of
-those; a cell of drive 1 drives about 100 to 150 um of wire within the
-limit at the slow corner, so every net that such a cell drives into the
-next set breaks it. The nets that break it are the hold terms' and the
+those. On E22's routed nets at the slow corner, a NOR2 or AOI22 of drive 1
+stays within the limit up to about 300 um of wire and a NAND2 up to about
+350 um, so such a cell's net into the next set, 250 to 300 um away and
+longer as routed, breaks the limit or comes within a few tens of
+picoseconds of it. The nets that break it are the hold terms' and the
 index's NAND2, NOR2, AOI22 and multiplexer legs between sets, the flag
 terms' NOR2 legs, VALID's root buffer on about 1 mm, a tapped field flop
 output and the tapped copy of VALID. A change within the limit needs spares

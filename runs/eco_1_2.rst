@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. eco_1_2.rst : metal-only change of the top, trials E0 to E21 and their sign-off runs
+.. eco_1_2.rst : metal-only change of the top, trials E0 to E22 and their sign-off runs
 .. ===========================================================================
 
 ===========================================================
-Release 1.2 metal-only change of the top (trials E0 to E21)
+Release 1.2 metal-only change of the top (trials E0 to E22)
 ===========================================================
 
 1 What was built
@@ -158,6 +158,10 @@ E21    wire recalibrated, 205   -0.053     +0.101      74            216     0
 E21    seed 202                 -0.045     +0.101      60            219     0
 E21    seed 204                 -0.014     +0.101      68            215     0
 E21    seed 203                 +0.557     +0.095      56            215     0
+E22    E18 and one move kept    +0.525     +0.101      38            216     0
+       by layout (bit 24 read)
+E22    E18 and five moves kept  +0.526     +0.101      45            217     0
+       by layout, committed
 =====  =======================  =========  ==========  ============  ======  ============
 
 From E10 to E13, every map laid out but those of E12 seeds 95 and 96 and
@@ -382,19 +386,98 @@ legs, and its error on single nets (about 0.5 to 1.1 times) then sends
 more of them over. The committed model keeps its former wire, which the
 aim of 0.5 ns turns into a margin of about a third on E18's long nets.
 
+E22. Since the model's error on single nets is larger than what its cost
+terms move, moves were judged by the router and the flow's timing instead
+(``eco/refine_map.py``, ``make eco-refine``). Each round takes the nets
+that the flow measured over the limit and tries, on their gates, every
+move to another cell within 900 um (the displaced gate to the nearest free
+cell if it cannot swap), every move of a gate with the gates that feed it
+alone into a set within 700 um, and every other hold term form of their
+bits. The model ranks them, scaled on each net whose pins stay put by the
+ratio of its measured worst transition to its modelled one (0.8 on the
+others), and the best five are laid out side by side on the rebuilt
+release 1.1 top, each in a folder of its own, in about a minute. The move with the lowest
+measured excess over the limit (plus one per pin over it) is kept if it
+beats the current map. Of 92 moves laid out in 21 rounds, 6 were kept
+(one of them later undone by its reverse), and 2 did not lay out when
+two make runs started in the same second, which the script now avoids.
+Counting pins first, the read gate of bit 24 moved to set 26 gave 38
+pins, worst 2.13 ns, and nothing improved on it; counting the excess
+first, four more moves took the worst pin from 2.13 to 1.29 ns and the
+excess from 12.75 to 10.98 ns, at 45 pins: the hold term of bit 27 onto
+set 20's multiplexer (the index bit 3 leg from 1,006 to 616 um), the
+NAND2 of any flag of channels 4 to 9 and the NOR2 of flags 8 and 9 onto
+set 5, and bit 1's multiplexer onto the first of VALID's drivers (``vs``
+in place of ``vn1``). The
+rounds then levelled off: a single move changes the routes of other nets
+enough that the flow's count moves by up to 25 pins either way, while the
+nets over the limit are still the NOR2 and NAND2 legs between sets. The
+five kept moves are committed (``eco/map_refinements.txt``) and applied by
+``eco/map_spares.py`` after its annealing, which writes the map of
+``make eco-map`` equal byte for byte to the one laid out in the trial; the
+rerouted nets are 217 (one more spare tie net, section 12.3 of the design
+specification).
+
 Within 450 um of the capture flops the E15 map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design
 specification, section 12.2). The annealing's best maps came to 20 to
 26 ns over the aim from E11 on, whatever the seed or start, and the maps
 laid out with the fewest pins all had one branch past the antenna ratio.
 Three kinds of map have now missed the limit (E1 to E3, E5 to E8, E10 to
-E15), and routing at a wider spacing (E18) took off 8 of the 53 pins of the
-best map; the limit stands open in ``signoff/pending`` with the figure of
-run E19 (section 5).
+E15), routing at a wider spacing (E18) took off 8 of the 53 pins of the
+best map, and moves judged by layout (E22) took its worst pin from 2.14 to
+1.29 ns but not its count below 45 in the flow. The limit stands open in
+``signoff/pending`` with the figure of run E23 (section 5).
 
 
 5 Sign-off and own checks
 =========================
+
+Run E23 is the whole sign-off of the change's configuration on trial E22
+(the map of seed 205 with the five kept moves), on the inputs of 292a8df,
+after runs P15 and T26 of the release 1.1 levels on the same machine
+(``runs/excerpts/eco_signoff_4.txt``). The finishing session's per-net
+transition list, added in 90dcd1c before it, was written after the run;
+with it the changed DEF, database, netlist and parasitics came out equal
+byte for byte and the GDS equal but for its dates. The verdict was SIGNOFF
+OPEN, 30 checks passed, open on the two rows of ``signoff/pending``:
+electrical, 42 pins over the transition limit at the slow corner (41 for
+E19), 10 at the typical one (10) and none at the fast one (2), with no
+fanout or capacitance miss; and record. The worst pin is still the index
+bit 3 term's load, now the data input A0 of ``spare_set20_mux2_1_0``
+(1.262 ns slow, 0.737 ns typical) at the end of 616 um of wire from the
+NOR2 ``spare_set21_nor2_1_1``; E19's was 2.119 ns. Everything else passed:
+slack (45 of 45; the top's worst setup +0.593 ns and hold +0.118 ns, both
+on release 1.1 paths), ``[frozen]`` (11 of 11), the goals (0 cells added,
+removed, resized or moved, 217 nets rerouted against at most 217),
+``equiv`` (6 of 6) and ``rtl``, DRC, LVS, antennas, routing, the grid,
+power (125.69 mW) and IR drop (0.588% VDD, 0.546% VSS), the patched bench
+(16 of 16) and its gate-level runs on both netlists (24 of 24), coverage
+(98.9% of lines, 97.7% of branches) and mutants (96.7% of the 'all' draw,
+29 of 30 caught; 80% of the control draw, 16 of 20), with the same
+survivors as E19.
+
+The own checks of the changed top (``make signoff-scripts-eco`` on E22, on
+the inputs of 292a8df) all passed: flat timing +0.464 ns of setup and +0.291 ns of hold
+at the slow corner, +2.311 ns and +0.073 ns at the fast one; the clock
+figures 2.633 ns of insertion, 0.413 ns of skew and 0.141 ns of spread;
+the scan shift 40 of 40 chains; the four-state reset; IR drop 1.140% (VDD)
+and 1.062% (VSS) of the top's 1.25% share at 1.25 times peak, with current
+density passed on 11 layers (worst 68% of half the limit); the spare list
+with the 101 spares used and its four planted faults; the wire check and
+its planted faults; the map written again from seed 205 and the kept
+moves, equal byte for byte; the flat MBIST run, which read ``ECO_SPARE``
+0x851000A7 for its planted cells and failed as it should on the release
+1.1 netlist. The GDS comparison (``runs/excerpts/eco_gds_layers.txt``)
+found changes on Metal1 (one polygon of 0.0025 um2), Via1 to Via4 and
+Metal2 to Metal5 only, none below Metal1 and none on the held layers.
+``make eco-handoff check-eco-handoff`` passed on E22. The picture
+``runs/top_eco.png`` is E22's.
+
+Not run on E22: ``--record`` and ``--release``, since the change is not
+signed off.
+
+The runs below are those of the maps before E22.
 
 Run E19 is the whole sign-off of the change's configuration on trial E18
 (the committed map of seed 205 with the nets routed anew at twice the
@@ -436,16 +519,10 @@ its four planted faults; the wire check and its planted faults; the map
 written again from seed 205, equal byte for byte; the flat MBIST run, which
 read ``ECO_SPARE`` 0x851000A7 for its planted cells and failed as it should
 on the release 1.1 netlist. The GDS comparison
-(``runs/excerpts/eco_gds_layers.txt``) found changes on Metal1 (one
+found changes on Metal1 (one
 polygon of 0.0025 um2 in the XOR), Via1 to Via4 and Metal2 to Metal5 only,
 none below Metal1 and none on the held layers. ``make eco-handoff
-check-eco-handoff`` passed on E18. The picture ``runs/top_eco.png`` is
-E18's.
-
-Not run on E18: ``--record`` and ``--release``, since the change is not
-signed off.
-
-The runs below are those of the maps before E18.
+check-eco-handoff`` passed on E18.
 
 Run E16 is the whole sign-off of the change's configuration on trial E15
 (the committed map), on the inputs of e98c946 (9fdea4b changes none of
@@ -538,3 +615,42 @@ used in red (E3).
 
 Not run: the release bars (``--release``), since the change is not signed
 off, and ``--record``, for the same reason.
+
+
+6 Before and after
+==================
+
+The table compares release 1.1 (T23 and the own checks at 8886291, T26 on
+this machine for the top's slack) with the changed top of trial E22 (run
+E23 and the own checks on its inputs, the flow's timing for the paths
+through the change's nets).
+
+=============================================  ======================  =====================================
+Figure                                         Release 1.1             Release 1.2 (E22)
+=============================================  ======================  =====================================
+``REVISION``                                   0x0101                  0x0102
+new paths' setup, slow (flow)                  none, inputs tied       +0.660 ns
+new paths' hold, fast (flow)                   none, inputs tied       +0.369 ns
+top setup, slow                                +0.599 ns               +0.593 ns
+top hold, fast                                 +0.119 ns               +0.118 ns
+flat setup, slow                               +0.470 ns               +0.464 ns
+flat hold, fast                                +0.073 ns               +0.073 ns
+flat insertion, late-derated                   2.628 ns                2.633 ns
+flat skew                                      0.408 ns                0.413 ns
+flat spread, nominal                           0.139 ns                0.141 ns
+pins over 0.6 ns, slow, typical, fast          0, 0, 0                 42, 10, 0
+top power, typical                             125.66 mW               125.69 mW
+sign-off drop, top                             0.587%                  0.588%
+own drop at 1.25 x, slow: top                  1.139%                  1.140%
+current density, worst share of half-limit     68%                     68%
+cells added, removed, resized, moved           -                       0, 0, 0, 0
+``[frozen]`` items                             -                       11 of 11
+nets rerouted                                  -                       217 (177 anew, 40 tapped)
+masks changed                                  -                       Metal1 (one polygon, 0.0025 um2),
+                                                                       Via1 to Via4, Metal2 to Metal5
+=============================================  ======================  =====================================
+
+The change leaves the release 1.1 paths, the clock tree and the supply
+within a few picoseconds and a few hundredths of a percent of their
+release 1.1 figures. The transition limit is the one figure that it
+misses.

@@ -70,6 +70,8 @@ E15     e98c946  top        metal ECO  +0.531    0         +0.099      n/a      
 E16     e98c946  top        signed     +0.602    0         +0.117      n/a       0      451,120      eco_1_2
 E18     4640d21  top        metal ECO  +0.525    0         +0.101      n/a       0      451,120      eco_1_2
 E19     4640d21  top        signed     +0.592    0         +0.117      n/a       0      451,120      eco_1_2
+E22     292a8df  top        metal ECO  +0.526    0         +0.101      n/a       0      451,120      eco_1_2
+E23     292a8df  top        signed     +0.593    0         +0.118      n/a       0      451,120      eco_1_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -168,7 +170,11 @@ change's configuration on E15: SIGNOFF OPEN on the transition limit (72
 pins at the slow corner) and the record, with 30 checks passed; its setup
 and hold are the top's worst, on release 1.1 paths. E18 is the map of seed 205
 with the nets routed anew at twice the spacing on Metal3 to Metal5, the
-committed trial since 4640d21, with the flow's figures; E19 is its whole
+committed trial from 4640d21, with the flow's figures; E19 is its whole
 sign-off: SIGNOFF OPEN on the transition limit (41 pins at the slow corner,
 10 at the typical one and 2 at the fast one) and the record, with 30 checks
-passed.
+passed. E22 is E18's map with five moves kept by routing trials, the
+committed trial since 292a8df, with the flow's figures; E23 is its whole
+sign-off: SIGNOFF OPEN on the transition limit (42 pins at the slow corner,
+10 at the typical one and none at the fast one, worst 1.262 ns) and the
+record, with 30 checks passed.

@@ -19,17 +19,18 @@ ties in blue (runs T23 and P12): `runs/top_spares.png` and
 
 Release 1.2, a metal-only change of the top on the release 1.1 database
 (MBIST first-fail capture in `ECO_SPARE`, `REVISION` 0x0102), is built end
-to end but not signed off. Its committed map (trial E18, annealed on the
-cells' own Liberty tables, its nets routed at twice the spacing on Metal3
-to Metal5) meets setup and hold in the flow's timing (+0.525 ns,
-+0.101 ns), keeps every old wire of the nets it taps and has no antenna or
-router violation, and passes every sign-off check but the transition
-limit and the record (run E19): 41 pins of its own nets exceed 0.6 ns at
-the slow corner, 10 at the typical one and 2 at the fast one (72, 16 and
-0 for the map before it, E15 in run E16): the spare sets near `ECO_SPARE`
-are used up, and a cell of drive 1 cannot drive a net into the next set
-within the limit. Three kinds of map and a wider routing space have missed
-the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
+to end but not signed off. Its committed map (trial E22, annealed on the
+cells' own Liberty tables with five moves kept by routing trials, its nets
+routed at twice the spacing on Metal3 to Metal5) meets setup and hold in
+the flow's timing (+0.526 ns, +0.101 ns), keeps every old wire of the nets
+it taps and has no antenna or router violation, and passes every sign-off
+check but the transition limit and the record (run E23): 42 pins of its
+own nets exceed 0.6 ns at the slow corner, 10 at the typical one and none
+at the fast one, worst 1.262 ns (41, 10 and 2, worst 2.119 ns, for the map
+before it, E18 in run E19): the spare sets near `ECO_SPARE` are used up,
+and a cell of drive 1 cannot drive a net into the next set within the
+limit. Three kinds of map, a wider routing space and moves judged by
+layout have missed the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
 is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
 checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
 release runs P13 and T24 of v1.1), again in runs P14 and T25 at 35ae0df,
@@ -82,13 +83,13 @@ commit of its inputs. Own checks are the project's scripts run by
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
-| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: electrical, record; 30 checks passed | E19 on E18, 4640d21 |
-| Release 1.2 setup and hold at slow, fast | 0 ns | sign-off slack 45 of 45 passed (top's worst +0.592 ns setup, +0.117 ns hold, on release 1.1 paths); flow on the change's paths +0.525 ns, +0.101 ns; flat +0.463 ns setup slow, +0.073 ns hold fast | E19 and own checks on E18, 4640d21 |
-| Release 1.2 transitions and fanout | 0.6 ns, 8 | 41 pins over the limit at slow (worst 2.119 ns), 10 at typical, 2 at fast; fanout met (E15 in run E16: 72, 16 and 0 pins, worst 1.431 ns) | E19 on E18, 4640d21 |
-| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E19 on E18, 4640d21 |
-| Release 1.2 nets routed | at most 216 (design specification, section 12.3) | 216: 176 anew, 40 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E19 goals; wire check on E18, 4640d21 |
-| Release 1.2 masks | none below Metal1, none of the held top metals | Metal1 (one polygon of 0.0025 um2), Metal2 to Metal5 and Via1 to Via4 | own checks on E18, 4640d21 |
-| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 and gatesim 24 of 24; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E19 and own checks on E18, 4640d21 |
+| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: electrical, record; 30 checks passed | E23 on E22, 292a8df |
+| Release 1.2 setup and hold at slow, fast | 0 ns | sign-off slack 45 of 45 passed (top's worst +0.593 ns setup, +0.118 ns hold, on release 1.1 paths); flow on the change's paths +0.660 ns, +0.369 ns; flat +0.464 ns setup slow, +0.073 ns hold fast | E23 and own checks on E22, 292a8df |
+| Release 1.2 transitions and fanout | 0.6 ns, 8 | 42 pins over the limit at slow (worst 1.262 ns), 10 at typical, none at fast; fanout met (E18 in run E19: 41, 10 and 2 pins, worst 2.119 ns) | E23 on E22, 292a8df |
+| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E23 on E22, 292a8df |
+| Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 177 anew, 40 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E23 goals; wire check on E22, 292a8df |
+| Release 1.2 masks | none below Metal1, none of the held top metals | Metal1 (one polygon of 0.0025 um2), Metal2 to Metal5 and Via1 to Via4 | own checks on E22, 292a8df |
+| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 and gatesim 24 of 24; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E23 and own checks on E22, 292a8df |
 | CI from a clean clone | about 20 minutes | 932 s (15.5 minutes) with the changed top's groups (1,148 s at bfd4682); 457 s before them | CI, 2abf04d; CI, da95dab |
 
 ## Release 1.2 (not signed off)
@@ -118,24 +119,27 @@ routed top (design specification, section 12; record `runs/eco_1_2.rst`):
   checks (map, wires, spare list, masks), `make eco-handoff` and
   `make check-eco-handoff` the top's views from the changed database.
 
-The committed map (trial E18: seed 205, the nets routed anew at twice the
-spacing on Metal3 to Metal5) was signed off in run E19
-(`runs/excerpts/eco_signoff_3.txt`): SIGNOFF OPEN with 30 checks passed,
-among them slack (45 of 45), `[frozen]` (11 of 11), the goals (no cell
-added, removed, resized or moved; 216 nets rerouted against at most 216),
-`equiv`, `rtl`, DRC, LVS, antennas, IR drop (0.588%), the patched bench and
-its gate-level runs, coverage (98.9% and 97.7%) and mutants (96.7% and
-80%). Open: the transition limit (41 pins at the slow corner, worst
-2.119 ns, 10 at the typical one, 2 at the fast one) and the record, since
-the change is not recorded while it fails. The map before it (E15, run
-E16) had 72, 16 and 0 pins, worst 1.431 ns. The own checks passed on E18:
-flat timing (+0.463 ns setup and +0.291 ns hold slow, +0.073 ns hold
-fast), clock figures, scan shift (40 of 40), four-state reset, IR and
-current density, the spare list with its planted faults, the wire check,
-the map written again from its seed, and the flat MBIST run, which read
-the captured fields of its planted cells. The masks that changed are
-Metal1 (one polygon of 0.0025 um2), Via1 to Via4 and Metal2 to Metal5,
-none below Metal1 and none of the held top metals. The first form
+The committed map (trial E22: seed 205 with five moves kept by routing
+trials, the nets routed anew at twice the spacing on Metal3 to Metal5) was
+signed off in run E23 (`runs/excerpts/eco_signoff_4.txt`): SIGNOFF OPEN
+with 30 checks passed, among them slack (45 of 45), `[frozen]` (11 of 11),
+the goals (no cell added, removed, resized or moved; 217 nets rerouted
+against at most 217), `equiv`, `rtl`, DRC, LVS, antennas, IR drop
+(0.588%), the patched bench and its gate-level runs, coverage (98.9% and
+97.7%) and mutants (96.7% and 80%). Open: the transition limit (42 pins at
+the slow corner, worst 1.262 ns, 10 at the typical one, none at the fast
+one) and the record, since the change is not recorded while it fails. The
+map before it (E18, run E19) had 41, 10 and 2 pins, worst 2.119 ns. The
+own checks passed on E22: flat timing (+0.464 ns setup and +0.291 ns hold
+slow, +0.073 ns hold fast), clock figures, scan shift (40 of 40),
+four-state reset, IR and current density, the spare list with its planted
+faults, the wire check, the map written again from its seed and kept
+moves, and the flat MBIST run, which read the captured fields of its
+planted cells. The masks that changed are Metal1 (one polygon of
+0.0025 um2), Via1 to Via4 and Metal2 to Metal5, none below Metal1 and none
+of the held top metals. A table of release 1.1 against 1.2 is in
+`runs/eco_1_2.rst`, section 6. `make eco-refine` runs the routing trials
+of map moves again on the committed map. The first form
 (run E4, 57da318) missed setup by 5.6 ns. The changed top with its new
 wires (yellow) and the spares used (red): `runs/top_eco.png`.
 
@@ -225,23 +229,23 @@ in `tools/README.rst`.
 
 ## Open and known limits
 
-- Release 1.2 misses the transition limit on 41 pins of its own nets at
-  the slow corner, 10 at the typical one and 2 at the fast one (run E19 on
-  trial E18; worst 2.119 ns, the load of a NOR2 on 1,006 um). The eight
-  spare sets within 450 um of `ECO_SPARE` hold 81 usable cells, of which
-  the map uses 61; the rest of the logic lies in sets 250 to 800 um away,
-  and a spare cell of drive 1 drives only about 100 to 150 um of wire
-  within the limit at the slow corner. Three kinds of map missed the limit
-  (first form, E1 to E3; second form on a reach table, E5 to E8; annealed
-  on the cells' own tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2),
-  and routing the nets at twice the spacing on Metal3 to Metal5 (E18) took
-  the best map from 53 to 45 pins in the flow's report; two other forms
-  of the map's transition cost (E20) and its wire recalibrated on E18
-  (E21) gave 56 to 90 pins. A change within
-  the limit needs spares placed for it beside `ECO_SPARE` (a base-layer
-  change) or a capture logic of fewer cells. E18 has fewer pins over the
-  limit than E15 but a worse worst pin (2.119 ns against 1.431 ns) and two
-  pins over it at the fast corner, where E15 had none.
+- Release 1.2 misses the transition limit on 42 pins of its own nets at
+  the slow corner and 10 at the typical one (run E23 on trial E22; worst
+  1.262 ns, the load of a NOR2 on 616 um). The eight spare sets within
+  450 um of `ECO_SPARE` hold 81 usable cells, of which the map uses 61;
+  the rest of the logic lies in sets 250 to 800 um away, and on the routed
+  nets a NOR2 of drive 1 stays within the limit at the slow corner up to
+  about 300 um of wire and a NAND2 up to about 350 um, so their legs into
+  the next set break it. Three kinds of map missed the limit (first form,
+  E1 to E3; second form on a reach table, E5 to E8; annealed on the cells'
+  own tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2), and routing
+  the nets at twice the spacing on Metal3 to Metal5 (E18) took the best
+  map from 53 to 45 pins in the flow's report; two other forms of the
+  map's transition cost (E20) and its wire recalibrated on E18 (E21) gave
+  56 to 90 pins, and moves judged by layout (E22, 92 laid out) took the
+  worst pin from 2.14 to 1.29 ns in the flow but levelled off at 45 pins.
+  A change within the limit needs spares placed for it beside `ECO_SPARE`
+  (a base-layer change) or a capture logic of fewer cells.
 - Five mutants survive, each with its reason in `runs/channel_mutants.rst`
   and `runs/top_mutants.rst`; four more are proved equal to the design.
   Top mutant 5 is proved by an open model checker
