@@ -90,7 +90,7 @@ commit of its inputs. Own checks are the project's scripts run by
 | Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 177 anew, 40 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E23 goals; wire check on E22, 292a8df |
 | Release 1.2 masks | none below Metal1, none of the held top metals | Metal1 (one polygon of 0.0025 um2), Metal2 to Metal5 and Via1 to Via4 | own checks on E22, 292a8df |
 | Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 and gatesim 24 of 24; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E23 and own checks on E22, 292a8df |
-| CI from a clean clone | about 20 minutes | 932 s (15.5 minutes) with the changed top's groups (1,148 s at bfd4682); 457 s before them | CI, 2abf04d; CI, da95dab |
+| CI from a clean clone | about 20 minutes | 1,044 s (17.4 minutes) with the changed top's groups (932 s at 2abf04d); 457 s before them | CI, 27f1c6b; CI, da95dab |
 
 ## Release 1.2 (not signed off)
 
@@ -198,8 +198,8 @@ floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
 workers), every step runs even after one fails, and the failed ones are
 listed at the end; the log is kept in `build/ci.log`. It passed from a
-clean clone of 2abf04d with an empty home folder in 932 s (1,148 s at
-bfd4682), most of it the mutants of the top and of the changed top side by
+clean clone of 27f1c6b with an empty home folder in 1,044 s (932 s at
+2abf04d), most of it the mutants of the top and of the changed top side by
 side; from a clean clone
 of v1.1 (da95dab), without the changed top's groups, it took 457 s.
 
