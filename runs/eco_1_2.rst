@@ -416,7 +416,10 @@ five kept moves are committed (``eco/map_refinements.txt``) and applied by
 ``eco/map_spares.py`` after its annealing, which writes the map of
 ``make eco-map`` equal byte for byte to the one laid out in the trial; the
 rerouted nets are 217 (one more spare tie net, section 12.3 of the design
-specification).
+specification). A further ``make eco-refine`` on the committed map
+(``eco/refine_map.py`` as committed) laid out 21 more moves in 6 rounds,
+until the model ranked no untried move on the nets over the limit; none
+beat the map (45 to 60 pins, worst 1.19 to 1.41 ns).
 
 Within 450 um of the capture flops the E15 map uses 63 of the 81 usable cells,
 every usable buffer and all but one AOI22, multiplexer and NOR2 (design
