@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=track_clean",
       "+test=track_noisy",
-      "+test=track_peak"
+      "+test=track_peak",
+      "+test=fast_restart"
     ]
   },
   "spec": "doc/specification.rst",

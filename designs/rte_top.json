@@ -83,7 +83,10 @@
       "+test=mbist",
       "+test=reset_smp",
       "+test=reset_reg",
-      "+test=workload_peak"
+      "+test=workload_peak",
+      "+test=run_restart",
+      "+test=reset_reg_race",
+      "+test=mbist_short_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,13 +99,13 @@ reason = "the request, busy and acknowledge levels of the register port's four-p
 scheme = "qualified"
 from   = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
 to     = ["u_reg_port.acc_we", "u_reg_port.acc_addr", "u_reg_port.acc_wdata"]
-reason = "the held command, sampled in clk_smp only on the rising synchronized request while the clk_reg side keeps it stable"
+reason = "the held command has no reset and loads only as the request rises, and clk_smp samples it only on the rising synchronized request, while the clk_reg side keeps it stable through a register reset too"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bus.acc_rdata"]
 to     = ["u_reg_port.reg_rdata"]
-reason = "the read data, held in clk_smp from the access until the request falls, and sampled in clk_reg only on the synchronized acknowledge"
+reason = "the read data has no reset and is held in clk_smp from the access until the request falls, through a sample reset too, and clk_reg samples it only on the synchronized acknowledge"
 
 # ============================================================================
 # Power

@@ -1384,6 +1384,51 @@ module rte_channel_tb;
     endtask
 
     // ========================================================================
+    // Test: stop and restart while a rate update is on its way
+    // ========================================================================
+
+    // The correlator stops, by a reset pulse of one to three cycles or by a
+    // disable, and runs again at once, within the 26 cycles in which a dump's
+    // rates would reach the retiming stage. Width 0 is the disable. STATUS
+    // shows a dump only after its early tap has closed, so the stop is timed
+    // from the dump before and swept from just before the next early tap
+    // closes to 15 cycles after. The dumps after each restart must be whole.
+    task automatic test_fast_restart();
+        logic [3:0] slot;
+        watchdog_cycles = 40000;
+
+        source_mode = SOURCE_CONST;
+        const_i     = 3;
+        const_q     = -2;
+        for (int width = 0; width <= 3; width++) begin
+            for (int delay = 52; delay <= 68; delay += 2) begin
+                set_coh(64);
+                set_ctrl(32'h1);
+                wait_dump(1'b0, slot);
+                wait_dump(1'b1, slot);
+                tick(delay);
+                if (width == 0) begin
+                    set_ctrl(32'h0);
+                    set_ctrl(32'h1);
+                end else begin
+                    rst_n = 1'b0;
+                    repeat (width) @(posedge clk);
+                    channel_enabled = 1'b0;
+                    ctrl_value      = '0;
+                    coh_len         = 1000;
+                    history_known   = 1'b0;
+                    window_known    = 1'b0;
+                    release_reset();
+                    set_coh(64);
+                    set_ctrl(32'h1);
+                end
+                check_full_dumps(1, 3, -2, 1,
+                                 $sformatf("dump after a stop of width %0d, %0d cycles after a dump", width, delay));
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Test: discriminators and loop filters, bit exact
     // ========================================================================
 
@@ -2450,7 +2495,7 @@ module rte_channel_tb;
         if (test_name != "regs" && test_name != "corr" && test_name != "restart"
             && test_name != "disc" && test_name != "coh64" && test_name != "meas"
             && test_name != "mbist" && test_name != "reset" && test_name != "track_clean"
-            && test_name != "track_noisy" && test_name != "track_peak") begin
+            && test_name != "track_noisy" && test_name != "track_peak" && test_name != "fast_restart") begin
             fail({"unknown test ", test_name});
             finish_run();
         end
@@ -2476,6 +2521,14 @@ module rte_channel_tb;
         wait (started);
         if (test_name == "restart") begin
             test_restart();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "fast_restart") begin
+            test_fast_restart();
             end_test();
         end
     end

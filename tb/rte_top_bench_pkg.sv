@@ -76,6 +76,7 @@ package rte_top_bench_pkg;
         rte_pairing  model;
         result_rec_t expected [4][$];
         result_rec_t received [4][$];
+        result_rec_t last_received [4];
         int          drops_inferred;
         bit          drops_allowed;
         int          results_checked;
@@ -143,6 +144,7 @@ package rte_top_bench_pkg;
                 error($sformatf("result record badly formed: %h %h %h %h",
                                 beats[0], beats[1], beats[2], beats[3]));
             result = unpack_result(beats);
+            last_received[result.link] = result;
             received[result.link].push_back(result);
             match_link(int'(result.link));
         endfunction
@@ -247,6 +249,7 @@ package rte_top_bench_pkg;
 
         remote_item_t remote_queue [$];
         logic [63:0]  remote_deferred [$];
+        bit           remote_held;
         bit           remote_gaps;
         longint       remote_last_cycle;
         bit           mbist_window;
@@ -279,6 +282,7 @@ package rte_top_bench_pkg;
             mbist_window         = 1'b0;
             mbist_transfer_cycle = 0;
             mbist_ready_cycle    = 0;
+            remote_held          = 1'b0;
             remote_gaps          = 1'b0;
             remote_last_cycle    = 0;
             ready_mode           = READY_ALWAYS;
@@ -478,6 +482,18 @@ package rte_top_bench_pkg;
             end
         endtask
 
+        // Three paired epochs on every link from a fresh run
+        task track_three_epochs(input string where);
+            exact_channels(256);
+            start_run(1024, 4'hF);
+            for (int e = 1; e <= 3; e++) begin
+                next_epoch();
+                pair_epoch(e, 4'hF);
+            end
+            wait_remote_idle();
+            settle_results(where);
+        endtask
+
         // ========================================================================
         // Resets
         // ========================================================================
@@ -528,11 +544,21 @@ package rte_top_bench_pkg;
             reg_write(TOP_CTRL, {24'd0, link_en, 4'd0});
             period = epoch_period;
             reg_write(TOP_CTRL, {24'd0, link_en, 4'd1});
-            run_req_cycle = req_cycle;
-            run_ack_cycle = ack_cycle;
+            run_started(req_cycle, ack_cycle);
+        endtask
+
+        // Run rising, written between request_cycle and ack_cycle, starts the
+        // epochs again and clears every tag valid bit
+        task run_started(input longint request_cycle, input longint acknowledge_cycle);
+            run_req_cycle = request_cycle;
+            run_ack_cycle = acknowledge_cycle;
             epoch_now     = 0;
             for (int k = 0; k < 4; k++)
                 meas_epoch[k] = -1;
+            foreach (model.local_valid[slot]) begin
+                model.local_valid[slot]  = 1'b0;
+                model.remote_valid[slot] = 1'b0;
+            end
         endtask
 
         function longint strobe_earliest(input int n);
@@ -546,8 +572,6 @@ package rte_top_bench_pkg;
         // Act on the next epoch once its local records are in
         task next_epoch();
             int          n;
-            logic [31:0] lo;
-            logic [31:0] hi;
             logic [63:0] word;
             n = epoch_now + 1;
             if (vif.cycle > strobe_earliest(n + 1) - 500)
@@ -558,22 +582,29 @@ package rte_top_bench_pkg;
             for (int k = 0; k < 4; k++) begin
                 if (!ch_on[k] || ch_on_cycle[k] > strobe_earliest(n) - 8)
                     continue;
-                ch_read(k, CH_MEAS_LO, lo);
-                ch_read(k, CH_MEAS_HI, hi);
-                word = {hi, lo};
-                if (word[63:62] != 2'd0 || word[61:52] != 10'(n))
-                    fail($sformatf("channel %0d MEAS is link %0d epoch %0d, expected link 0 epoch %0d",
-                                   k, word[63:62], word[61:52], n & 1023));
-                if (ch_exact[k] && meas_epoch[k] > 0
-                    && strobe_earliest(meas_epoch[k]) > ch_on_cycle[k] + 2 * longint'(ch_coh[k]) + 100)
-                    check_increment(k, meas_last[k], word, n - meas_epoch[k]);
-                meas_last[k]     = word;
-                meas_epoch[k]    = n;
-                local_word[k][n] = {2'(k), word[61:0]};
+                read_meas(k, n, word);
                 sb.local_record(k, word);
             end
             if (vif.cycle > strobe_earliest(n + 1) - 16)
                 fail($sformatf("bench fell behind in epoch %0d", n));
+        endtask
+
+        // Channel k's record of epoch n, read back from MEAS
+        task read_meas(input int k, input int n, output logic [63:0] word);
+            logic [31:0] lo;
+            logic [31:0] hi;
+            ch_read(k, CH_MEAS_LO, lo);
+            ch_read(k, CH_MEAS_HI, hi);
+            word = {hi, lo};
+            if (word[63:62] != 2'd0 || word[61:52] != 10'(n))
+                fail($sformatf("channel %0d MEAS is link %0d epoch %0d, expected link 0 epoch %0d",
+                               k, word[63:62], word[61:52], n & 1023));
+            if (ch_exact[k] && meas_epoch[k] > 0
+                && strobe_earliest(meas_epoch[k]) > ch_on_cycle[k] + 2 * longint'(ch_coh[k]) + 100)
+                check_increment(k, meas_last[k], word, n - meas_epoch[k]);
+            meas_last[k]     = word;
+            meas_epoch[k]    = n;
+            local_word[k][n] = {2'(k), word[61:0]};
         endtask
 
         // Open loops with rates whose low bits are 0 advance exactly
@@ -2096,14 +2127,7 @@ package rte_top_bench_pkg;
             ch_expect(0, CH_MEAS_LO, 32'd0, "channel MEAS_LO after rst_smp_n");
             ch_expect(1, CH_DUMP_COUNT, 32'd0, "channel DUMP_COUNT after rst_smp_n");
             reg_expect(TOP_CTRL, 32'd0, "CTRL after rst_smp_n");
-            exact_channels(256);
-            start_run(1024, 4'hF);
-            for (int e = 1; e <= 3; e++) begin
-                next_epoch();
-                pair_epoch(e, 4'hF);
-            end
-            wait_remote_idle();
-            settle_results("after rst_smp_n");
+            track_three_epochs("after rst_smp_n");
             if (cut_record && records_cut != cut_before + 1)
                 fail($sformatf("%0d records cut by the reset, expected one", records_cut - cut_before));
         endtask
@@ -2217,6 +2241,261 @@ package rte_top_bench_pkg;
             settle_results("rst_reg_n");
         endtask
 
+        // ========================================================================
+        // Test: records of two runs of the time base
+        // ========================================================================
+        task test_run_restart();
+            logic [63:0] words [4];
+            logic [39:0] remote_phase;
+            logic [39:0] phase_sum;
+            logic [39:0] phase_diff;
+            longint      records_before;
+            longint      restart_req;
+            longint      restart_ack;
+            result_rec_t result;
+
+            watchdog_cycles = 200000;
+            read_taps();
+
+            // Channel 0 alone, with no remote record: six local records stored
+            ch_write(0, CH_CHIP_INIT, 32'h0011_1111);
+            ch_write(0, CH_CTRL, 32'd1);
+            reg_write(TOP_EPOCH_PERIOD, 32'd1024);
+            period = 1024;
+            reg_write(TOP_CTRL, 32'h0000_0011);
+            run_started(req_cycle, ack_cycle);
+            for (int e = 1; e <= 6; e++)
+                next_epoch();
+            if (code_phase(local_word[0][3]) != 40'h11_1111_0000)
+                fail($sformatf("code phase of epoch 3 is 0x%010h, expected CHIP_INIT 0x111111", code_phase(local_word[0][3])));
+
+            // Run stopped, a new CHIP_INIT, run started again
+            reg_write(TOP_CTRL, 32'h0000_0010);
+            ch_write(0, CH_CTRL, 32'd0);
+            ch_write(0, CH_CHIP_INIT, 32'h0022_2222);
+            ch_write(0, CH_CTRL, 32'd1);
+            reg_write(TOP_CTRL, 32'h0000_0011);
+            run_started(req_cycle, ack_cycle);
+
+            // A remote record of epoch 3 after the new run's first strobe finds no partner
+            next_epoch();
+            records_before = sb.records_received;
+            remote_phase   = 40'h01_2345_6789;
+            send_remote(2'd0, 3, remote_phase);
+            wait_remote_idle();
+            wait_cycles(400);
+            if (sb.records_received != records_before)
+                fail("remote record of the new run paired with a local record of the previous run");
+            reg_expect(TOP_PAIR_COUNT, model.pair_count, "PAIR_COUNT after a remote record with no partner in its run");
+            reg_expect(TOP_REMOTE_TAG + 16'({2'd0, 5'd3, 1'b0}), model.tag_word(1'b1, {2'd0, 5'd3, 1'b0}),
+                       "REMOTE_TAG word 0 of the stored remote record");
+            reg_expect(TOP_REMOTE_TAG + 16'({2'd0, 5'd3, 1'b1}), model.tag_word(1'b1, {2'd0, 5'd3, 1'b1}),
+                       "REMOTE_TAG word 1 of the stored remote record");
+
+            // The new run's own record of epoch 3 pairs with it
+            next_epoch();
+            next_epoch();
+            if (code_phase(local_word[0][3]) != 40'h22_2222_0000)
+                fail($sformatf("code phase of epoch 3 is 0x%010h, expected CHIP_INIT 0x222222", code_phase(local_word[0][3])));
+            settle_results("remote record of a new run");
+            result     = sb.last_received[0];
+            phase_sum  = 40'h22_2222_0000 + remote_phase;
+            phase_diff = 40'h22_2222_0000 - remote_phase;
+            if (sb.records_received != records_before + 1 || result.epoch != 10'd3
+                || result.s != {1'b0, phase_sum} || result.d != {phase_diff[39], phase_diff})
+                fail($sformatf("%0d results, the last of epoch %0d with S %h D %h, expected one of epoch 3 with S %h D %h",
+                               sb.records_received - records_before, result.epoch, result.s, result.d,
+                               {1'b0, phase_sum}, {phase_diff[39], phase_diff}));
+
+            // A remote record stored while run is low belongs to the stopped run.
+            // Epochs are longer from here, so that the checks of an epoch
+            // end before the next strobe.
+            exact_channels(256);
+            start_run(4096, 4'hF);
+            for (int e = 1; e <= 3; e++) begin
+                next_epoch();
+                pair_epoch(e, 4'hF);
+            end
+            wait_remote_idle();
+            reg_write(TOP_CTRL, 32'h0000_00F0);
+            send_remote(2'd1, 6, 40'h00_0606_0606);
+            wait_remote_idle();
+            reg_expect(TOP_REMOTE_TAG + 16'({2'd1, 5'd6, 1'b1}), model.tag_word(1'b1, {2'd1, 5'd6, 1'b1}),
+                       "REMOTE_TAG of a record stored while run is low");
+            reg_write(TOP_CTRL, 32'h0000_00F1);
+            run_started(req_cycle, ack_cycle);
+            for (int e = 1; e <= 6; e++) begin
+                next_epoch();
+                pair_epoch(e, (e == 6) ? 4'b1101 : 4'hF);
+            end
+            wait_remote_idle();
+            wait_cycles(600);
+            reg_expect(TOP_PAIR_COUNT, model.pair_count, "PAIR_COUNT after the new run's record of a stored epoch");
+            reg_expect(TOP_LOCAL_TAG + 16'({2'd1, 5'd6, 1'b1}), model.tag_word(1'b0, {2'd1, 5'd6, 1'b1}),
+                       "LOCAL_TAG of the new run's record of a stored epoch");
+            pair_epoch(6, 4'b0010);
+            wait_remote_idle();
+            settle_results("remote record stored while run was low");
+
+            // Records in flight at a restart. Links 0 and 1 pair at the last
+            // strobe and hold the Kalman filter for about 260 cycles, so the
+            // records of links 2 and 3 still wait in their holders, and a
+            // remote record waits in the receiver, when run falls and rises.
+            if (vif.cycle > strobe_earliest(7) - 200)
+                fail("bench fell behind epoch 7");
+            for (int k = 0; k < 3; k++)
+                send_remote(2'(k), 7, predicted_phase(k, 7) - 40'(500 * (k + 1)));
+            wait_remote_idle();
+            wait_until(strobe_latest(7));
+            remote_held = 1'b1;
+            send_remote(2'd3, 7, 40'h00_3377_3377);
+            reg_write(TOP_CTRL, 32'h0000_00F0);
+            reg_write(TOP_CTRL, 32'h0000_00F1);
+            restart_req = req_cycle;
+            restart_ack = ack_cycle;
+            if (remote_deferred.size() != 1)
+                fail("remote record not in the receiver before run rose");
+            model.epoch_strobe(10'd7);
+            epoch_now = 7;
+            for (int k = 0; k < 4; k++)
+                read_meas(k, 7, words[k]);
+            sb.local_record(0, words[0]);
+            sb.local_record(1, words[1]);
+            model.drop_count = model.drop_count + 32'd2;
+            run_started(restart_req, restart_ack);
+            remote_held = 1'b0;
+            while (remote_deferred.size() > 0)
+                sb.remote_record(remote_deferred.pop_front());
+
+            // Remote records of epoch 7 in the new run are stored, not paired
+            send_remote(2'd2, 7, 40'h00_2277_2277);
+            wait_remote_idle();
+            wait_cycles(400);
+            reg_expect(TOP_DROP_COUNT, model.drop_count, "DROP_COUNT after a restart with records waiting");
+            reg_expect(TOP_PAIR_COUNT, model.pair_count, "PAIR_COUNT after a restart with records waiting");
+            for (int k = 2; k < 4; k++)
+                reg_expect(TOP_REMOTE_TAG + 16'({2'(k), 5'd7, 1'b0}), model.tag_word(1'b1, {2'(k), 5'd7, 1'b0}),
+                           $sformatf("REMOTE_TAG of link %0d epoch 7 in the new run", k));
+
+            // The new run's records of epoch 7 pair with them
+            for (int e = 1; e <= 7; e++) begin
+                next_epoch();
+                pair_epoch(e, (e == 7) ? 4'b0011 : 4'hF);
+            end
+            wait_remote_idle();
+            settle_results("records in flight at a restart");
+            if (sb.last_received[3].epoch != 10'd7 || sb.last_received[2].epoch != 10'd7)
+                fail("no result of links 2 and 3 for epoch 7 of the new run");
+        endtask
+
+        // ========================================================================
+        // Test: a reset of one domain while the other samples the crossing
+        // ========================================================================
+        // The reset is timed from the clocks: the request rises on the first
+        // clk_reg edge after it is raised, the sample side sees it two clk_smp
+        // edges later and takes it on the third. A top register read is done
+        // two clk_smp edges after that, and the clk_reg side takes its data on
+        // the third clk_reg edge after the acknowledge rises.
+        task test_reset_reg_race();
+            logic [31:0] rdata;
+            logic [31:0] data;
+            logic [31:0] written;
+            logic [15:0] address;
+            logic [31:0] wdata;
+
+            watchdog_cycles = 200000;
+            read_taps();
+
+            // rst_reg_n in the clk_smp cycle before the sample side takes a write
+            for (int step = 0; step < 8; step++) begin
+                bit to_status;
+                to_status = (step % 2) == 0;
+                address   = to_status ? ch_address(step % 4, CH_STATUS) : TOP_KF_Q1;
+                wdata     = to_status ? 32'hC3A5_0001 + 32'(step << 8) : 32'h0000_0200 + step;
+                reg_write(TOP_KF_Q1, 32'h0000_0100 + step);
+                repeat (4) @(negedge vif.clk_reg);
+                vif.reg_req   = 1'b1;
+                vif.reg_we    = 1'b1;
+                vif.reg_addr  = address;
+                vif.reg_wdata = wdata;
+                @(posedge vif.clk_reg);
+                repeat (2) @(posedge vif.clk_smp);
+                @(negedge vif.clk_smp);
+                vif.rst_reg_n = 1'b0;
+                vif.reg_req   = 1'b0;
+                repeat (2) @(negedge vif.clk_reg);
+                vif.rst_reg_n = 1'b1;
+
+                // Served as raised or not at all
+                reg_read(TOP_KF_Q1, data);
+                if (data != 32'h0000_0100 + step && !(!to_status && data == wdata))
+                    fail($sformatf("step %0d: KF_Q1 0x%08h after a write of 0x%04h cut by rst_reg_n", step, data, address));
+                model.write_register(TOP_KF_Q1, data);
+                reg_expect(TOP_CTRL, 32'd0, $sformatf("step %0d: CTRL after a write cut by rst_reg_n", step));
+                reg_expect(TOP_STATUS, 32'd0, $sformatf("step %0d: STATUS after a write cut by rst_reg_n", step));
+                ch_expect(step % 4, CH_STATUS, 32'd0, $sformatf("step %0d: STATUS after a write cut by rst_reg_n", step));
+            end
+
+            // rst_smp_n just before the clk_reg edge that takes the read data
+            for (int step = 0; step < 4; step++) begin
+                written = 32'h1234_5678 + 32'h1111_0000 * step;
+                reg_write(TOP_KF_Q0, written);
+                repeat (4) @(negedge vif.clk_reg);
+                fork
+                    reg_access(1'b0, TOP_KF_Q0, 32'd0, rdata);
+                    begin
+                        wait (vif.reg_req);
+                        @(posedge vif.clk_reg);
+                        repeat (5) @(posedge vif.clk_smp);
+                        repeat (2) @(posedge vif.clk_reg);
+                        @(negedge vif.clk_reg);
+                        smp_reset_begin();
+                        wait_cycles(40);
+                        smp_reset_end();
+                    end
+                join
+                if (rdata != written && rdata != 32'd16)
+                    fail($sformatf("step %0d: read across rst_smp_n returned 0x%08h, written 0x%08h", step, rdata, written));
+                reg_expect(TOP_KF_Q0, 32'd16, $sformatf("step %0d: KF_Q0 after rst_smp_n", step));
+            end
+
+            // Traffic after both kinds of race
+            track_three_epochs("after the reset races");
+        endtask
+
+        // ========================================================================
+        // Test: rst_smp_n pulses of 1 to 3 cycles during MBIST
+        // ========================================================================
+        task test_mbist_short_reset();
+            longint      busy_until;
+            logic [31:0] data;
+
+            watchdog_cycles = 200000;
+            read_taps();
+            for (int width = 1; width <= 3; width++) begin
+                reg_write(TOP_MBIST_CTRL, 32'd1);
+                model.mbist_start();
+                reg_expect(TOP_STATUS, 32'd2, "STATUS before the reset pulse");
+                wait_cycles(300 * width);
+                smp_reset_begin();
+                wait_cycles(width - 1);
+                smp_reset_end();
+                wait_cycles(40);
+
+                reg_expect(TOP_STATUS, 32'd0, $sformatf("STATUS after a %0d-cycle reset in MBIST", width));
+                reg_expect(TOP_MBIST_FAIL, 32'd0, $sformatf("MBIST_FAIL after a %0d-cycle reset in MBIST", width));
+                for (int k = 0; k < 4; k++) begin
+                    ch_read(k, CH_STATUS, data);
+                    if (data[1])
+                        fail($sformatf("channel %0d mbist_active after a %0d-cycle reset in MBIST", k, width));
+                end
+
+                // A whole run passes after it
+                mbist_run(busy_until, 1'b0);
+                reg_write(TOP_STATUS, 32'hC);
+            end
+        endtask
+
         task run(input string test_name);
             watchdog_cycles = 100000;
             initial_reset();
@@ -2230,6 +2509,9 @@ package rte_top_bench_pkg;
                 "mbist":     test_mbist();
                 "reset_smp": test_reset_smp();
                 "reset_reg": test_reset_reg();
+                "run_restart": test_run_restart();
+                "reset_reg_race": test_reset_reg_race();
+                "mbist_short_reset": test_mbist_short_reset();
                 default:     fail({"unknown test ", test_name});
             endcase
         endtask

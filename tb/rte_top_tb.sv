@@ -187,8 +187,10 @@ module rte_top_tb;
                     bench.mbist_transfer_cycle = bus.cycle;
                 remote_taken            <= 1'b1;
                 bench.remote_last_cycle  = bus.cycle;
-                // The model learns of the MBIST exit only after the status poll
-                if (bench.model.mbist_busy)
+                // The model learns of the MBIST exit only after the status poll,
+                // and of a run start only after the test has read the records
+                // that met it
+                if (bench.model.mbist_busy || bench.remote_held)
                     bench.remote_deferred.push_back(bus.rmt_data);
                 else
                     bench.sb.remote_record(bus.rmt_data);
@@ -370,3 +372,4 @@ module rte_top_tb;
     end
 
 endmodule
+

@@ -390,14 +390,21 @@ module rte_channel #(
         .rates_applied    (rates_applied)
     );
 
-    // The late tap closes 0 to 2 cycles after the early tap and the new code
-    // rate loads into the retiming stage 24 cycles after that, so both rates
-    // reach the NCOs 24 to 26 cycles after the early tap closes, inside the
-    // 40-cycle bound. The delay is nested to keep each $past to 10 cycles. A
-    // stop of the correlator or a reset abandons the dump and disables the
-    // check.
+    // The assertion checks only that the code rate's retiming register loads
+    // 24 to 26 cycles after the early tap closes, inside the 40-cycle bound,
+    // and neither the carrier rate nor the NCOs' own registers. It is armed
+    // only when the correlator ran in every cycle it looks back on, so that a
+    // stop, a reset or a restart within the window abandons the check. The
+    // delays are nested to keep each $past to 10 cycles.
     assert property (@(posedge clk) disable iff (!running)
-        $past($past($past(early_capture, 10), 10), 6) |-> (rates_applied || $past(rates_applied, 1) || $past(rates_applied, 2)));
+        ($past(running, 1) && $past(running, 2) && $past(running, 3) && $past(running, 4) && $past(running, 5) &&
+         $past(running, 6) && $past(running, 7) && $past(running, 8) && $past(running, 9) && $past(running, 10) &&
+         $past($past(running, 1) && $past(running, 2) && $past(running, 3) && $past(running, 4) && $past(running, 5) &&
+              $past(running, 6) && $past(running, 7) && $past(running, 8) && $past(running, 9) && $past(running, 10), 10) &&
+         $past($past($past(running, 1) && $past(running, 2) && $past(running, 3) && $past(running, 4) && $past(running, 5) &&
+                    $past(running, 6), 10), 10) &&
+         $past($past($past(early_capture, 10), 10), 6)) |->
+            (rates_applied || $past(rates_applied, 1) || $past(rates_applied, 2)));
 
     // ------------------------------------------------------------------------
     // Measurement and MBIST

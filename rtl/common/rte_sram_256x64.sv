@@ -41,9 +41,13 @@ module rte_sram_256x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
-    // Both ports idle around every BIST_EN change, as the macro's datasheet requires
+    // Both ports idle around every BIST_EN change, as the macro's datasheet
+    // requires. The check is armed only when the cycle it looks back on
+    // lies after the release of the reset, so that a change made by the reset
+    // itself is not taken for a switch.
     property bist_switch_idle;
-        @(posedge clk) disable iff (!rst_n) (bist_en != $past(bist_en)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men));
+        @(posedge clk) disable iff (!rst_n)
+            ($past(rst_n) && (bist_en != $past(bist_en))) |-> (!men && !bist_men && !$past(men) && !$past(bist_men));
     endproperty
     assert property (bist_switch_idle);
 

@@ -9,6 +9,9 @@ module rte_diff (
     input  logic [3:0]       link_en,
     input  logic             mbist_active,
 
+    // Start of a run of the time base
+    input  logic             run_start,
+
     // Local and remote holders
     input  logic [3:0]       local_valid,
     input  logic [3:0][63:0] local_data,
@@ -95,10 +98,12 @@ module rte_diff (
         end
     end
 
+    // Nothing is taken in the cycle in which a run starts, since the local
+    // holders drop what they hold then
     always_comb begin
         local_take  = '0;
         remote_take = 1'b0;
-        if (state == ST_IDLE) begin
+        if ((state == ST_IDLE) && !run_start) begin
             if (any_local) begin
                 local_take[local_pick] = 1'b1;
             end else if (remote_valid && !mbist_active) begin
@@ -173,80 +178,90 @@ module rte_diff (
             set_valid   <= 1'b0;
             clear_valid <= 1'b0;
 
-            unique case (state)
-                ST_IDLE: begin
-                    if (any_local) begin
-                        record        <= local_data[local_pick];
-                        record_remote <= 1'b0;
-                        state         <= ST_CHECK;
-                    end else if (remote_valid && !mbist_active) begin
-                        record        <= remote_data;
-                        record_remote <= 1'b1;
-                        state         <= ST_CHECK;
+            // At the start of a run the record in hand, unless it is already
+            // paired, belongs to the previous run: it is dropped and counted,
+            // and a store in progress leaves its slot invalid.
+            if (run_start && (state != ST_IDLE) && (state != ST_PAIR) && (state != ST_HAND)) begin
+                drop  <= 1'b1;
+                state <= ST_IDLE;
+            end else begin
+                unique case (state)
+                    ST_IDLE: begin
+                        if (run_start) begin
+                            // Nothing is taken in this cycle
+                        end else if (any_local) begin
+                            record        <= local_data[local_pick];
+                            record_remote <= 1'b0;
+                            state         <= ST_CHECK;
+                        end else if (remote_valid && !mbist_active) begin
+                            record        <= remote_data;
+                            record_remote <= 1'b1;
+                            state         <= ST_CHECK;
+                        end
                     end
-                end
 
-                ST_CHECK: begin
-                    if (!link_en[record_link] || mbist_active) begin
-                        drop  <= 1'b1;
-                        state <= ST_IDLE;
-                    end else if (other_valid) begin
-                        state <= ST_READ_HI;
-                    end else begin
-                        state <= ST_STORE_LO;
+                    ST_CHECK: begin
+                        if (!link_en[record_link] || mbist_active) begin
+                            drop  <= 1'b1;
+                            state <= ST_IDLE;
+                        end else if (other_valid) begin
+                            state <= ST_READ_HI;
+                        end else begin
+                            state <= ST_STORE_LO;
+                        end
                     end
-                end
 
-                ST_READ_HI: state <= ST_READ_LO;
+                    ST_READ_HI: state <= ST_READ_LO;
 
-                ST_READ_LO: state <= ST_TAKE_HI;
+                    ST_READ_LO: state <= ST_TAKE_HI;
 
-                ST_TAKE_HI: begin
-                    stored_hi <= other_rdata[29:0];
-                    state     <= ST_MATCH;
-                end
-
-                ST_MATCH: begin
-                    stored_lo <= other_rdata[31:12];
-                    if (mbist_active) begin
-                        drop  <= 1'b1;
-                        state <= ST_IDLE;
-                    end else if (epoch_match) begin
-                        state <= ST_PAIR;
-                    end else begin
-                        state <= ST_STORE_LO;
+                    ST_TAKE_HI: begin
+                        stored_hi <= other_rdata[29:0];
+                        state     <= ST_MATCH;
                     end
-                end
 
-                ST_PAIR: begin
-                    pair         <= 1'b1;
-                    clear_valid  <= 1'b1;
-                    clear_remote <= !record_remote;
-                    clear_slot   <= record_slot;
-                    pair_valid   <= 1'b1;
-                    pair_link    <= record_link;
-                    pair_epoch   <= record_epoch;
-                    pair_sum     <= {1'b0, phase_sum};
-                    pair_diff    <= {phase_diff[39], phase_diff};
-                    state        <= ST_HAND;
-                end
+                    ST_MATCH: begin
+                        stored_lo <= other_rdata[31:12];
+                        if (mbist_active) begin
+                            drop  <= 1'b1;
+                            state <= ST_IDLE;
+                        end else if (epoch_match) begin
+                            state <= ST_PAIR;
+                        end else begin
+                            state <= ST_STORE_LO;
+                        end
+                    end
 
-                ST_STORE_LO: state <= ST_STORE_HI;
+                    ST_PAIR: begin
+                        pair         <= 1'b1;
+                        clear_valid  <= 1'b1;
+                        clear_remote <= !record_remote;
+                        clear_slot   <= record_slot;
+                        pair_valid   <= 1'b1;
+                        pair_link    <= record_link;
+                        pair_epoch   <= record_epoch;
+                        pair_sum     <= {1'b0, phase_sum};
+                        pair_diff    <= {phase_diff[39], phase_diff};
+                        state        <= ST_HAND;
+                    end
 
-                ST_STORE_HI: begin
-                    set_valid  <= 1'b1;
-                    set_remote <= record_remote;
-                    set_slot   <= record_slot;
-                    state      <= ST_IDLE;
-                end
+                    ST_STORE_LO: state <= ST_STORE_HI;
 
-                ST_HAND: begin
-                    if (pair_ready) begin
-                        pair_valid <= 1'b0;
+                    ST_STORE_HI: begin
+                        set_valid  <= 1'b1;
+                        set_remote <= record_remote;
+                        set_slot   <= record_slot;
                         state      <= ST_IDLE;
                     end
-                end
-            endcase
+
+                    ST_HAND: begin
+                        if (pair_ready) begin
+                            pair_valid <= 1'b0;
+                            state      <= ST_IDLE;
+                        end
+                    end
+                endcase
+            end
         end
     end
 

@@ -32,6 +32,7 @@ module rte_epoch_tags (
     input  logic [6:0]   clear_slot,
     input  logic         epoch_strobe,
     input  logic [9:0]   epoch_number,
+    input  logic         run_start,
     output logic [127:0] local_slot_valid,
     output logic [127:0] remote_slot_valid,
 
@@ -168,7 +169,9 @@ module rte_epoch_tags (
         if (!rst_n) begin
             local_slot_valid  <= '0;
             remote_slot_valid <= '0;
-        end else if (mbist_clear) begin
+        end else if (mbist_clear || run_start) begin
+            // MBIST exit and the start of a run of the time base clear every
+            // slot of both kinds, and win over a store in the same cycle
             local_slot_valid  <= '0;
             remote_slot_valid <= '0;
         end else begin
@@ -205,15 +208,20 @@ module rte_epoch_tags (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Each check is armed only when the cycles it looks back on lie after
+    // the release of the reset, so that a change made by the reset itself
+    // is not taken for a switch.
     property local_bist_switch_quiet;
         @(posedge clk) disable iff (!rst_n)
-            (bist_en != $past(bist_en)) |-> (!local_men && !bist_men && !$past(local_men) && !$past(bist_men));
+            ($past(rst_n) && (bist_en != $past(bist_en))) |->
+                (!local_men && !bist_men && !$past(local_men) && !$past(bist_men));
     endproperty
     assert property (local_bist_switch_quiet);
 
     property remote_bist_switch_quiet;
         @(posedge clk) disable iff (!rst_n)
-            (bist_en != $past(bist_en)) |-> (!remote_men && !bist_men && !$past(remote_men) && !$past(bist_men));
+            ($past(rst_n) && (bist_en != $past(bist_en))) |->
+                (!remote_men && !bist_men && !$past(remote_men) && !$past(bist_men));
     endproperty
     assert property (remote_bist_switch_quiet);
 

@@ -268,22 +268,27 @@ module rte_mbist (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Each check is armed only when every cycle it looks back on lies
+    // after the release of the reset: a reset in mid-run clears BIST_EN and
+    // the active flag together, and that change is not a switch.
     property switch_without_access;
         @(posedge clk) disable iff (!rst_n)
-            (mb_bist_en != $past(mb_bist_en)) |-> (!mb_men && !$past(mb_men));
+            ($past(rst_n) && (mb_bist_en != $past(mb_bist_en))) |-> (!mb_men && !$past(mb_men));
     endproperty
     assert property (switch_without_access);
 
     property active_before_switch;
         @(posedge clk) disable iff (!rst_n)
-            (mb_bist_en != $past(mb_bist_en)) |->
+            ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) &&
+             (mb_bist_en != $past(mb_bist_en))) |->
                 (mb_active && $past(mb_active) && $past(mb_active, 2) && $past(mb_active, 3) && $past(mb_active, 4));
     endproperty
     assert property (active_before_switch);
 
     property active_after_switch;
         @(posedge clk) disable iff (!rst_n)
-            ($past(mb_bist_en, 4) != $past(mb_bist_en, 5)) |->
+            ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) &&
+             ($past(mb_bist_en, 4) != $past(mb_bist_en, 5))) |->
                 (mb_active && $past(mb_active) && $past(mb_active, 2) && $past(mb_active, 3));
     endproperty
     assert property (active_after_switch);

@@ -6,6 +6,10 @@ module rte_meas_collect (
     input  logic             clk,
     input  logic             rst_n,
 
+    // Start of a run of the time base: the records of the previous run that
+    // still wait are dropped
+    input  logic             run_start,
+
     // Channel records
     input  logic [3:0]       ms_valid,
     input  logic [3:0][63:0] ms_data,
@@ -15,7 +19,7 @@ module rte_meas_collect (
     output logic [3:0][63:0] local_data,
     input  logic [3:0]       local_take,
 
-    // Record arriving at a full holder
+    // Record arriving at a full holder, or dropped at the start of a run
     output logic [3:0]       overflow
 );
 
@@ -27,7 +31,10 @@ module rte_meas_collect (
         end else begin
             for (int link = 0; link < 4; link++) begin
                 overflow[link] <= 1'b0;
-                if (ms_valid[link]) begin
+                if (run_start) begin
+                    overflow[link]    <= local_valid[link] || ms_valid[link];
+                    local_valid[link] <= 1'b0;
+                end else if (ms_valid[link]) begin
                     if (local_valid[link] && !local_take[link]) begin
                         overflow[link] <= 1'b1;
                     end else begin

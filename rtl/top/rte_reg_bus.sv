@@ -210,7 +210,6 @@ module rte_reg_bus (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_done         <= 1'b0;
-            acc_rdata        <= '0;
             ctrl_run         <= 1'b0;
             link_en          <= '0;
             epoch_period     <= 24'd4096;
@@ -250,8 +249,7 @@ module rte_reg_bus (
             if (acc_start) begin
                 if (is_channel) begin
                     if (is_history && mbist_busy) begin
-                        acc_rdata <= '0;
-                        acc_done  <= 1'b1;
+                        acc_done <= 1'b1;
                     end else begin
                         channel_wait           <= 1'b1;
                         channel_sel            <= channel_index;
@@ -265,8 +263,7 @@ module rte_reg_bus (
                     tag_rd_remote <= acc_addr[8];
                     tag_rd_addr   <= acc_addr[7:0];
                 end else if (acc_we) begin
-                    acc_rdata <= '0;
-                    acc_done  <= 1'b1;
+                    acc_done <= 1'b1;
                     case (acc_addr)
                         ADDR_CTRL: begin
                             ctrl_run <= acc_wdata[0];
@@ -304,8 +301,7 @@ module rte_reg_bus (
                         default: ;
                     endcase
                 end else begin
-                    acc_rdata <= top_read;
-                    acc_done  <= 1'b1;
+                    acc_done <= 1'b1;
                     if (acc_addr == ADDR_TIME_LO) begin
                         time_hi_latched <= local_time[63:32];
                     end
@@ -314,15 +310,41 @@ module rte_reg_bus (
 
             if (tag_rd_req && tag_rd_done) begin
                 tag_rd_req <= 1'b0;
-                acc_rdata  <= tag_rd_data;
                 acc_done   <= 1'b1;
             end
 
             if (channel_wait && rb_ack_q[channel_sel]) begin
                 channel_wait <= 1'b0;
-                acc_rdata    <= rb_we ? '0 : rb_rdata_q[channel_sel];
                 acc_done     <= 1'b1;
             end
+        end
+    end
+
+    // The read data has no reset: the register side samples it on the
+    // acknowledge, and a sample reset must not change it while that may
+    // happen. It is loaded in the cycle in which an access completes, with 0
+    // for a write.
+    always_ff @(posedge clk) begin
+        if (acc_start) begin
+            if (is_channel) begin
+                if (is_history && mbist_busy) begin
+                    acc_rdata <= '0;
+                end
+            end else if (is_tag && !acc_we && !mbist_busy) begin
+                // Loaded when the tag read completes
+            end else if (acc_we) begin
+                acc_rdata <= '0;
+            end else begin
+                acc_rdata <= top_read;
+            end
+        end
+
+        if (tag_rd_req && tag_rd_done) begin
+            acc_rdata <= tag_rd_data;
+        end
+
+        if (channel_wait && rb_ack_q[channel_sel]) begin
+            acc_rdata <= rb_we ? '0 : rb_rdata_q[channel_sel];
         end
     end
 

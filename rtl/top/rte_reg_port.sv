@@ -55,26 +55,24 @@ module rte_reg_port (
 
     // Read data is taken on the first edge that sees the acknowledge and kept
     // only if the acknowledge is still seen two edges later, which proves it
-    // was high when the data was taken. A sample reset in between clears the
-    // data and the acknowledge together, and the request then waits for the
+    // was high when the data was taken. A sample reset clears the acknowledge
+    // but not the read data, so data taken on an acknowledge is the data that
+    // was read; after a sample reset in between the request waits for the
     // sample side to serve it again.
     logic [1:0] confirm;
+    logic       raise;
+
+    assign raise = !req_level && !reg_ack && reg_req && !busy_seen && !ack_seen;
 
     always_ff @(posedge clk_reg or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
-            req_level  <= 1'b0;
-            confirm    <= '0;
-            reg_ack    <= 1'b0;
-            hold_we    <= 1'b0;
-            hold_addr  <= '0;
-            hold_wdata <= '0;
-            reg_rdata  <= '0;
+            req_level <= 1'b0;
+            confirm   <= '0;
+            reg_ack   <= 1'b0;
+            reg_rdata <= '0;
         end else if (!req_level && !reg_ack) begin
-            if (reg_req && !busy_seen && !ack_seen) begin
-                req_level  <= 1'b1;
-                hold_we    <= reg_we;
-                hold_addr  <= reg_addr;
-                hold_wdata <= reg_wdata;
+            if (raise) begin
+                req_level <= 1'b1;
             end
         end else if (req_level) begin
             if (!ack_seen) begin
@@ -91,6 +89,19 @@ module rte_reg_port (
             end
         end else if (!reg_req) begin
             reg_ack <= 1'b0;
+        end
+    end
+
+    // The held command has no reset: it is loaded only as the request rises
+    // and read by the sample side only on that rise, so a register reset in
+    // flight leaves the command that the sample side may be taking intact.
+    // After the reset the busy copy holds the next load back until the sample
+    // side has been seen idle.
+    always_ff @(posedge clk_reg) begin
+        if (raise) begin
+            hold_we    <= reg_we;
+            hold_addr  <= reg_addr;
+            hold_wdata <= reg_wdata;
         end
     end
 
@@ -141,5 +152,26 @@ module rte_reg_port (
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Each domain samples the other's data only after it has been stable for
+    // a whole cycle of the sampling clock, a reset of the holding domain
+    // included.
+    property command_stable_at_take;
+        @(posedge clk_smp) disable iff (!rst_smp_n)
+            ($past(rst_smp_n) && !smp_busy && req_seen && !req_prev) |->
+                $stable({hold_we, hold_addr, hold_wdata});
+    endproperty
+    assert property (command_stable_at_take);
+
+    property read_data_stable_at_take;
+        @(posedge clk_reg) disable iff (!rst_reg_n)
+            ($past(rst_reg_n) && req_level && ack_seen && (confirm == 2'd0)) |->
+                $stable(acc_rdata);
+    endproperty
+    assert property (read_data_stable_at_take);
 
 endmodule

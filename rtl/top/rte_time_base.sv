@@ -8,6 +8,7 @@ module rte_time_base (
     input  logic        run,
     input  logic [23:0] epoch_period,
     output logic [63:0] local_time,
+    output logic        run_start,
     output logic        epoch_strobe,
     output logic [9:0]  epoch_number,
     output logic        bcast_strobe,
@@ -16,6 +17,10 @@ module rte_time_base (
 
     logic        run_prev;
     logic [23:0] epoch_count;
+
+    // The cycle in which run rises: the time base starts again, and the top
+    // discards every record of the previous run.
+    assign run_start = run && !run_prev;
 
     // Counter and strobe
     always_ff @(posedge clk or negedge rst_n) begin
@@ -29,7 +34,7 @@ module rte_time_base (
             run_prev     <= run;
             epoch_strobe <= 1'b0;
 
-            if (run && !run_prev) begin
+            if (run_start) begin
                 local_time   <= '0;
                 epoch_count  <= 24'd1;
                 epoch_number <= '0;

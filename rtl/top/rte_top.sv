@@ -185,12 +185,14 @@ module rte_top (
 
     logic       ep_strobe;
     logic [9:0] ep_number;
+    logic       run_start;
 
     rte_time_base u_time_base (
         .clk          (clk_smp),
         .rst_n        (smp_rst_n),
         .run          (ctrl_run),
         .epoch_period (epoch_period),
+        .run_start    (run_start),
         .local_time   (local_time),
         .epoch_strobe (epoch_strobe),
         .epoch_number (epoch_number),
@@ -263,6 +265,7 @@ module rte_top (
     rte_meas_collect u_meas_collect (
         .clk         (clk_smp),
         .rst_n       (smp_rst_n),
+        .run_start   (run_start),
         .ms_valid    (ms_valid),
         .ms_data     (ms_data),
         .local_valid (local_valid),
@@ -326,6 +329,7 @@ module rte_top (
         .clear_slot        (clear_slot),
         .epoch_strobe      (epoch_strobe),
         .epoch_number      (epoch_number),
+        .run_start         (run_start),
         .local_slot_valid  (local_slot_valid),
         .remote_slot_valid (remote_slot_valid),
         .mbist_active      (mb_active),
@@ -351,6 +355,7 @@ module rte_top (
         .rst_n             (smp_rst_n),
         .link_en           (link_en),
         .mbist_active      (mb_active),
+        .run_start         (run_start),
         .local_valid       (local_valid),
         .local_data        (local_data),
         .local_take        (local_take),
@@ -591,10 +596,21 @@ module rte_top (
     endproperty
     assert property (epoch_alignment);
 
+    // Armed only when the cycle it looks back on lies after the release of
+    // the reset
     property epoch_no_stray_strobe;
         @(posedge clk_smp) disable iff (!smp_rst_n)
-            ep_strobe |-> $past(epoch_strobe);
+            ($past(smp_rst_n) && ep_strobe) |-> $past(epoch_strobe);
     endproperty
     assert property (epoch_no_stray_strobe);
+
+    // A channel's record follows its strobe by three cycles, and run cannot
+    // fall and rise again within that time, so no record arrives as a run
+    // starts and the holders drop only what waits.
+    property no_record_at_run_start;
+        @(posedge clk_smp) disable iff (!smp_rst_n)
+            run_start |-> (ms_valid == '0);
+    endproperty
+    assert property (no_record_at_run_start);
 
 endmodule

@@ -74,6 +74,7 @@ module rte_tag_read_harness (
     input  logic             clear_remote,
     input  logic [6:0]       clear_slot,
     input  logic             epoch_strobe,
+    input  logic             run_start,
     output logic [127:0]     local_slot_valid,
     output logic [127:0]     remote_slot_valid
 );
@@ -223,6 +224,7 @@ module rte_tag_read_harness (
         .clear_slot        (clear_slot),
         .epoch_strobe      (epoch_strobe),
         .epoch_number      (epoch_number),
+        .run_start         (run_start),
         .local_slot_valid  (local_slot_valid),
         .remote_slot_valid (remote_slot_valid),
         .mbist_active      (mb_active),
