@@ -99,8 +99,6 @@ include checks/antenna.mk
 include checks/gds_layers.mk
 include flow/handoff.mk
 include checks/handoff.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # ============================================================================
 # Synthesis
@@ -201,7 +199,7 @@ CHANNEL_FINAL  ?=
 TOP_FINAL      ?=
 
 .PHONY: signoff signoff-channel signoff-top signoff-scripts
-signoff: signoff-channel signoff-top signoff-eco signoff-scripts
+signoff: signoff-channel signoff-top signoff-scripts
 
 # The project's own checks of what the sign-off command does not measure
 signoff-scripts: check-own check-scan-channel check-scan-top \
@@ -211,7 +209,7 @@ signoff-scripts: check-own check-scan-channel check-scan-top \
                  check-antenna-channel check-antenna-top check-antenna-fail-case \
                  check-spares-channel check-spares-top check-spares-fail-cases \
                  check-spares-floorplan-fail-cases proof-mutant-tag-read-invariant \
-                 check-tag-read-invariant-fail-cases signoff-scripts-eco
+                 check-tag-read-invariant-fail-cases
 signoff-channel: $(CHANNEL_NETLIST) $(CHANNEL_PLACED_DEF) $(CHANNEL_FINAL)
 	$(SIGNOFF) run signoff/rte_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
@@ -221,14 +219,14 @@ signoff-top: signoff-channel $(TOP_NETLIST) $(TOP_FINAL)
 # Continuous integration
 # ============================================================================
 # The steps run side by side in a second make, longest first: the mutants of
-# the top, of the changed top and of the partition, the other sign-off
-# groups, then synthesis, placement and the early runs. Three jobs at a time
+# the top and of the partition, the other sign-off groups, then synthesis,
+# placement and the early runs. Three jobs at a time
 # hold at most 15 workers and threads, nine of them the top's mutants. Every
 # step runs even after one fails, and the failed ones are listed at the end.
 CI_JOBS        := 3
 CI_LOG         := $(BUILD)/ci.log
-CI_STEPS       := signoff-mutants-top signoff-mutants-eco signoff-mutants-channel \
-                  signoff-checks-top signoff-checks-eco signoff-checks-channel \
+CI_STEPS       := signoff-mutants-top signoff-mutants-channel \
+                  signoff-checks-top signoff-checks-channel \
                   check-designs \
                   synth-channel equiv-channel synth-top equiv-top \
                   channel-spares equiv-place check-floorplan-channel \
