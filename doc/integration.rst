@@ -22,7 +22,12 @@ budgets in the design specification, section 6.
 Every figure below names the make target that produced it. Unless the text
 says otherwise, a figure was measured on the final layouts of release 1.1,
 those of run P12 for the partition and run T23 for the top, built from
-commit 8886291. A quantity that was not measured is stated as such.
+commit 8886291. A quantity that was not measured is stated as such. The
+top has since been laid out again with three design mends (register-port
+data without reset, tag valid bits cleared at a run start, assertions
+armed after a reset), at the same outline, pins and floorplan and with
+the same partition. The figures below were not measured again on that
+layout unless the text says so.
 
 2 Ports and budgets
 ===================
@@ -507,17 +512,24 @@ that range. A fix would change the partition and waits for a later release.
 in release 1.1 (interface specification, register table). Software should
 read ``REVISION`` to tell releases apart.
 
-Release 1.2 is a metal-only change of the top that gives ``ECO_SPARE`` the
-MBIST first-fail capture and reads 0x0102 in ``REVISION`` (interface
-specification, section 5.1). It uses 84 of the top's 308 combinational
-spares and none of the spare flops or the spare gate, and it changes only
-the masks of Metal2 to Metal5 and Via1 to Via4. The partition and its views
-are those of release 1.1. The top's views of release 1.2 are written from
-the changed database into their own folder (``make eco-handoff``), and
-passed the same hand-off checks as release 1.1's. Release 1.2 is not signed
-off: its capture paths miss setup at 133 MHz (section 9), so a capture
-read after a run at speed may be wrong. The rest of the top is timed as in
-release 1.1.
+Release 1.2 is a metal-only change of the top on the release 1.1 database
+that gives ``ECO_SPARE`` the MBIST first-fail capture and reads 0x0102 in
+``REVISION`` (interface specification, section 5.1). It uses 101 of the
+top's 308 combinational spares, in 17 of its 28 sets (design
+specification, section 12.2), and none of the spare flops or the spare
+gate. It changes the masks of Metal2 to Metal5 and Via1 to Via4, and one
+polygon of Metal1. The partition and its views are those of release 1.1.
+The top's views of release 1.2 are written from the changed database into
+their own folder (``make eco-handoff``), and passed the same hand-off
+checks as release 1.1's.
+
+Release 1.2 is not signed off, and its scripts run on the release 1.1
+database at commit 7bd0619. Its sign-off run E23 met setup and hold, but
+left 42 pins of the change's nets over the 0.6 ns transition limit at the
+slow corner and 10 at the typical one (none at the fast one), the worst at
+1.262 ns. Release 1.2 is therefore not released. The block as built now
+has a new top layout with design mends (section 1), which the release 1.2
+scripts do not apply to, so neither ``make signoff`` nor CI runs them.
 
 9 Known limits
 ==============
@@ -549,10 +561,8 @@ other means.
   antenna diodes.
 - The abstracts block every layer from Metal1 to TopMetal2 over the whole
   outline, so no chip route may cross the block.
-- In release 1.2 the paths into the first-fail capture miss setup by up
-  to 5.5 ns at the slow corner, and 133 pins on them exceed the 0.6 ns
-  transition limit (run record of the release 1.2 change, trial E3). They
-  lie inside the top, so its timing models do not show them.
+- Release 1.2 is not signed off (section 8). Its pins over the transition
+  limit lie inside the top, so its timing models do not show them.
 - The GDS holds no metal fill and no seal ring. Its pin shapes are on
   datatype 2 with their labels on datatype 25.
 - The SDC's port budgets count from a named register inside the block. A

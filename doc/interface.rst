@@ -69,8 +69,9 @@ Each link presents one complex sample every cycle, with no valid or stall.
 ``rmt_*`` and ``res_*`` follow the usual valid and ready rule. A beat is
 transferred in a cycle in which valid and ready are both high. Once valid is
 high, the sender holds the beat and valid until it is transferred. The block
-holds ``rmt_ready`` and ``res_valid`` low while ``rst_smp_n`` is low, and for
-at least the first cycle after the sample domain leaves reset.
+holds ``rmt_ready`` and ``res_valid`` low while ``rst_smp_n`` is low. They rise
+at the earliest on the third ``clk_smp`` rising edge after ``rst_smp_n``
+rises.
 
 2.3 Register port
 -----------------
@@ -183,9 +184,11 @@ in link order. When an epoch strobe and a store meet on one slot in the same
 cycle, the clearing wins. Disabling a link keeps its valid bits, which then
 age out.
 
-The arbiter waits while the Kalman filter is busy with the previous pair,
-about 130 cycles a pair, so ``rmt_ready`` can stay low for up to about 520
-cycles after an epoch at which all four links pair.
+A pair formed while the Kalman filter is busy with the previous pair, about
+130 cycles a pair, waits in the arbiter, which takes no other record until
+the filter accepts it. The remote receiver holds one more record, so
+``rmt_ready`` can stay low for up to about 520 cycles after an epoch at
+which all four links pair.
 
 3.5 MBIST against functional access
 -----------------------------------
@@ -195,8 +198,10 @@ MBIST is exclusive. While ``STATUS.mbist_busy`` is high:
 - the correlators of every channel are stopped, and no dump or history write
   takes place;
 - ``rmt_ready`` is low;
-- local records, and a remote record accepted before the start and not yet
-  taken, are dropped and counted in ``DROP_COUNT``, and no pair is formed;
+- local records are dropped and counted in ``DROP_COUNT``, and no pair is
+  formed;
+- a remote record accepted before the start and not yet taken waits in the
+  remote receiver and is taken after the exit;
 - a register read of a history or tag window returns 0 at once, and a write
   to it is ignored;
 - the result sender goes on sending what its FIFO holds.
@@ -223,7 +228,8 @@ receiver that sees a beat with bit 63 set discards any unfinished record.
 
 The remote receiver holds one record. ``rmt_ready`` is high when that holder
 is empty, MBIST is idle and the sample domain is out of reset. A record is
-taken by the arbiter within 16 cycles when the arbiter is otherwise idle.
+taken by the arbiter within 16 cycles when the arbiter is otherwise idle,
+and waits while the arbiter holds a pair for the Kalman filter.
 
 4 Records
 =========
@@ -280,6 +286,8 @@ Beat  Bits        Field
 
 Top registers are listed below. Reset values apply on ``rst_smp_n``. A read
 of an address that is not listed returns 0, and a write to it is ignored.
+Unused bits of the top registers read 0, as do the write-only KF_RESET and
+MBIST_CTRL.
 
 =============  ==============  =====  ===========  ==================================================
 Address        Name            Acc    Reset        Description
@@ -295,10 +303,10 @@ Address        Name            Acc    Reset        Description
 0x0007         RES_DROP        R/W    0            result records dropped; any write clears it
 0x0008         DROP_COUNT      R/W    0            measurement records dropped; any write clears it
 0x0009         PAIR_COUNT      R/W    0            pairs formed; any write clears it
-0x0010         KF_Q0           RW     16           process noise of x0
-0x0011         KF_Q1           RW     1            process noise of x1
-0x0012         KF_R            RW     256          measurement noise, at least 1
-0x0013         KF_P_INIT       RW     0x00100000   initial P00 and P11
+0x0010         KF_Q0           RW     16           process noise of x0, signed
+0x0011         KF_Q1           RW     1            process noise of x1, signed
+0x0012         KF_R            RW     256          measurement noise, signed, at least 1
+0x0013         KF_P_INIT       RW     0x00100000   initial P00 and P11, signed
 0x0014         KF_RESET        W      0            [3:0] reset the Kalman state of each link
 0x0018+2l      KF_X0_l         R      0            x0 of link l
 0x0019+2l      KF_X1_l         R      0            x1 of link l
@@ -312,17 +320,27 @@ Address        Name            Acc    Reset        Description
 =============  ==============  =====  ===========  ==================================================
 
 A write of EPOCH_PERIOD[23:0] below 1024, or of KF_R as 0, is refused: the
-register keeps its value and ``STATUS.refused`` is set. Writing 1 to
-``STATUS.refused``, ``mbist_done`` or ``mbist_pass`` clears it, and a new
-MBIST start clears the last two. The counters wrap at 2^32, and a clearing
+register keeps its value and ``STATUS.refused`` is set. KF_R must be at
+least 1, although only 0 is refused. Writing 1 to ``STATUS.refused``,
+``mbist_done`` or ``mbist_pass`` clears it, and a new MBIST start clears the
+last two. The counters wrap at 2^32, and a clearing
 write wins over a count in the same cycle. A KF_RESET write takes effect
 after an update in progress has been written back.
 
-``CTRL.run`` rising clears the local time, the epoch counter and the epoch
-number. While ``run`` is high, the local time counts every cycle and an
+``CTRL.run`` rising clears the local time, the epoch counter, the epoch
+number and every valid bit of both tag memories, so no record of an earlier
+run is paired with one of the new run. A local record of the earlier run
+that still waits in its holder, and the record that the arbiter holds
+unless it is already paired, are dropped and counted in ``DROP_COUNT``. A
+remote record that waits in the remote receiver is taken after the rise as
+a record of the new run. While ``run`` is high, the local time counts every cycle and an
 epoch strobe occurs every EPOCH_PERIOD cycles. The first strobe comes
 EPOCH_PERIOD cycles after the cycle in which ``run`` is written to 1, plus
-one, and carries epoch number 1.
+one, and carries epoch number 1. While ``run`` is low, the local time, the
+epoch counter and the epoch number hold. An EPOCH_PERIOD write while the
+time base runs applies to the epoch in progress, whose strobe comes when
+its count reaches the new period, or in the next cycle if the count has
+already passed it.
 
 MBIST_FAIL bit 2k+m is history SRAM m of channel k, bit 8 the local tag SRAM
 and bit 9 the remote tag SRAM. A start while MBIST is busy is ignored.
@@ -438,10 +456,11 @@ or 2, or with p - s below 0 or p + s above TAPS - 1.
 
 In a HISTORY read, half 0 returns I (word bits 63:32) and half 1 returns Q
 (word bits 31:0); section 3.3 gives the rule. A read of a tap at or above
-TAPS returns 0 and leaves the latch alone. ``STATUS.history valid`` is set
-once a dump has been written since enable or MBIST exit, and the newest
-slot field gives the slot of the latest dump. Both are cleared at enable
-and at MBIST exit.
+TAPS returns 0 and leaves the latch alone. ``STATUS.history valid`` and the
+newest slot field change when the last tap of a dump is written, which sets
+history valid and gives newest slot that dump's slot. A dump cut short by a
+disable or by MBIST changes neither. Both are cleared at enable and at
+MBIST exit.
 
 A COH_LEN write while the channel runs takes effect at the next period, and
 an EPL write during a dump from the next dump. DUMP_COUNT counts every close
@@ -493,10 +512,13 @@ Port              Dir   Width  Description
 ================  ====  =====  ===============================================
 
 The top issues at most one ``rb_req`` at a time and waits for ``rb_ack``.
-The channel answers every request with exactly one ``rb_ack``, within 40
-cycles. A channel in reset answers no request, and the top's bus waits for
-it. ``ms_valid`` pulses once for each epoch strobe while the channel is
-enabled, at most 8 cycles after ``ep_strobe`` reaches the partition pin.
+``rb_we``, ``rb_addr`` and ``rb_wdata`` are read only in the cycle of
+``rb_req``. The channel answers every request with exactly one ``rb_ack``,
+within 40 cycles. A HISTORY read while ``mb_active`` is high returns 0 at
+once, without an SRAM read. A channel in reset answers no request, and the
+top's bus waits for it. ``ms_valid`` pulses once for each epoch strobe while
+the channel is enabled, at most 8 cycles after ``ep_strobe`` reaches the
+partition pin.
 
 The top holds ``mb_active`` high for at least 4 cycles before and after
 every change of ``mb_bist_en``, and holds ``mb_men`` low in the cycle before

@@ -110,7 +110,7 @@ The generator is a Gold code made of two 10-bit registers g1 and g2 (bit 0 is
 stage 1). The chip value is c = g1[9] xor g2[9], and the replica is +1 for
 c = 0 and -1 for c = 1. To move to the next chip:
 
-- if the chip position ``pos`` equals CODE_LEN - 1, then pos = 0,
+- if the chip position ``pos`` reaches or passes CODE_LEN - 1, then pos = 0,
   g1 = 0x3FF and g2 = CODE_G2_INIT;
 - else pos = pos + 1, g1 = {g1[8:0], g1[2] xor g1[9]} and
   g2 = {g2[8:0], g2[1] xor g2[2] xor g2[5] xor g2[7] xor g2[8] xor g2[9]}.
@@ -119,9 +119,14 @@ With CODE_LEN = 1023 and g2 started at 0x3FF this is the 1023-chip Gold
 code.
 
 When ``CTRL.enable`` rises, ``phc``, ``phk`` and ``pos`` are cleared, g1 is
-set to 0x3FF, g2 to CODE_G2_INIT and ``chips`` to CHIP_INIT. An enable
-written in cycle W clears the NCOs at the end of W, and the correlator
-starts in cycle W + 2.
+set to 0x3FF, g2 to CODE_G2_INIT and ``chips`` to CHIP_INIT. A register
+write takes effect in cycle W, the cycle in which ``rb_req`` is in the
+partition's input register. An enable written in cycle W clears the NCOs
+at the end of W, and the correlator starts in cycle W + 2. After the
+discarded first period (section 4.3), tap 0's periods cover the samples
+held in the input register in cycles W + m x COH_LEN to
+W + (m + 1) x COH_LEN - 1, for m = 1, 2 and so on, while COH_LEN is
+unchanged.
 
 The sample held in the input register in cycle t is rotated with the
 carrier phase of cycle t, and tap k multiplies it by the chip of the
@@ -146,15 +151,22 @@ uses the same slot, and the slot advances by one (modulo 16) for every
 dump. No capture bank is needed.
 
 When the correlator starts, after enable or after MBIST, every accumulator
-is cleared and the first dump of every tap is discarded: it is neither
-written to the history nor used by the loops. Every dump that is used covers
-exactly COH_LEN samples.
+is cleared and the first dump of every tap is discarded. It is neither
+written to the history nor used by the loops, and does not advance the
+slot, so the first dump written after enable or MBIST exit goes to slot 0.
+Every dump that is used covers exactly COH_LEN samples.
 
 A dump's early, prompt and late values are those of taps p - s, p and
 p + s (register EPL). With an odd TAPS the last pair writes only SRAM 0.
 The accumulators hold 24 bits and are sign-extended to 32 at the history,
 which gives the same values, because a period of at most 65,535 samples of
 magnitude at most 112 stays within 24 bits.
+
+A disable written in cycle W stops the NCOs after cycle W and the
+correlator one cycle later, after W + 1 (SAMPLE_COUNT counts W + 1). Of a
+dump in progress, the taps that close up to W + 1 are written and a tap-0
+close in W + 1 is counted in DUMP_COUNT. Later taps are not written, and
+the cut dump changes neither STATUS field.
 
 4.4 Discriminators
 ------------------
@@ -222,10 +234,12 @@ where carr_rate is signed, CODE_AID unsigned and >>> an arithmetic shift.
 With it open the last term is 0. The formula is evaluated with the
 carr_rate of the same update. DISC and the code rate are updated on every
 dump that the loops use, whether the loops are open or closed. After enable
-the code rate keeps its value (0 after reset) until the first dump used, so
-a write of CODE_RATE_NOM or CODE_AID takes effect at the next update. A
-write of CARR_RATE reaches the carrier NCO two cycles later and wins over a
-loop update in the same cycle.
+the code rate keeps its value (0 after reset) until the first dump used. A
+write of GAINS, the loop bits of CTRL, CODE_AID or CODE_RATE_NOM within 40
+cycles after the first of the early, prompt and late taps closes is used by
+that dump's update or by the next one, each register with its old or its
+new value. A write of CARR_RATE reaches the carrier NCO two cycles later
+and wins over a loop update in the same cycle.
 
 **Latency.** The new rates reach both NCOs at most 40 cycles after the cycle
 in which the first of the early, prompt and late taps closes. The planned
@@ -242,18 +256,21 @@ Cycle     Step
 26        retiming stage to the NCOs at the west end
 ========  =========================================================
 
-The rates apply 24 to 26 cycles after the early tap closes, which leaves
-14 cycles of margin. An assertion in the RTL checks this on every dump that
-the loops use.
+Counted as for a CARR_RATE write, the carrier rate reaches its NCO 16 to 17
+cycles and the code rate 26 to 27 cycles after the early tap closes (15 and
+25 cycles after the late tap) for every EPL setting, which leaves 13 cycles
+within the 40-cycle bound. An assertion in the RTL checks, on every dump
+that the loops use, only that the code rate's retiming register loads 24 to
+26 cycles after the early tap closes.
 
 4.6 Measurement
 ---------------
 
-At the epoch strobe, as it arrives at the partition's input register, the
-channel latches ``chips``, ``phk[31:16]`` and ``phc[31:20]`` into a
-measurement record with the strobe's epoch number. It sends the record on
-``ms_*`` and keeps it for MEAS_LO and MEAS_HI. A disabled channel sends no
-record.
+At the epoch strobe the channel latches ``chips``, ``phk[31:16]`` and
+``phc[31:20]`` of the cycle in which the strobe is in the partition's input
+register into a measurement record with the strobe's epoch number. It
+sends the record on ``ms_*`` and keeps it for MEAS_LO and MEAS_HI. A
+disabled channel sends no record.
 
 4.7 MBIST interface
 -------------------
@@ -274,8 +291,11 @@ registers and raises a request level to the sample domain. The sample side
 serves the access on a rising synchronized request, only out of reset, and
 raises a busy level from that cycle until it has dropped its acknowledge.
 Both levels cross through two-stage synchronizers, and the held data is
-sampled only while the request is stable. The rules at each reset are given
-in the interface specification, section 3.2.
+sampled only while the request is stable. The held command and the read
+data that the ``clk_reg`` side samples have no reset, so a reset of the
+domain that holds them cannot change them while the other domain samples
+them. The rules at each reset are given in the interface specification,
+section 3.2.
 
 5.2 Register bus and channels
 -----------------------------
@@ -298,6 +318,13 @@ the epoch e, over pipelines of equal depth. The bound is e + 3.
 The top collects each channel's record, fills in its link number, and passes
 it to the arbiter beside the remote receiver. The arbiter takes one record at
 a time and pairs it by the rule of the interface specification, section 3.4.
+In the cycle in which ``CTRL.run`` rises, the valid bits of both tag
+memories are cleared, the local holders drop what they hold, the arbiter
+drops a record it holds unless it is already paired, and it takes no record
+(interface specification, section 5). No channel record can arrive in that
+cycle, because a record follows its strobe by three cycles and ``run``
+cannot fall and rise again within that time. An assertion in the RTL
+checks it.
 
 For a pair with local code phase L and remote code phase R:
 
@@ -407,9 +434,9 @@ partition pins straight from the die's west edge, where the top's budget of
 The only crossings between ``clk_smp`` and ``clk_reg`` are the register
 port's request, busy and acknowledge levels and the data held with them.
 Each level passes a two-stage synchronizer. The held data changes only while
-the level that qualifies it is stable, and the path is bounded to one
-``clk_smp`` period without clock latency so that the held data always
-arrives before the synchronized level.
+the level that qualifies it is stable, and no reset clears it. The path is
+bounded to one ``clk_smp`` period without clock latency so that the held
+data always arrives before the synchronized level.
 
 6.4 Transitions
 ---------------
@@ -829,37 +856,18 @@ the tapped signals and field flop outputs that the map joins).
 12.4 Status
 -----------
 
-The change is not signed off. Trial E22 (the committed map: seed 205 of
-``eco/eco.mk`` with the five kept moves, the nets routed anew at twice the
-spacing on Metal3 to Metal5) meets setup (+0.526 ns at the slow corner in
-the flow's timing) and hold (+0.101 ns at the fast corner), with 0 router
-markers, 0 antenna violations, every tapped net's old wires kept and
-nothing on the held layers, but 45 pins of the change's nets exceed the
-0.6 ns transition limit in the flow's report (run record of the change,
-section 4.2). Its sign-off (run E23) passed every check but that limit (42
-pins at the slow corner, 10 at the typical one and none at the fast one;
-worst 1.262 ns at the slow corner, the load of the index bit 3 term, a
-NOR2 on 616 um of wire) and the record. The map before it (E18, run E19)
-had 41, 10 and 2 pins, worst 2.119 ns, and the one before that (E15, run
-E16) 72, 16 and none, worst 1.431 ns. Three kinds of map missed the limit:
-the first form's (E1 to E3), the second form's on a reach table (E5 to
-E8), and maps annealed on the cells' own tables with the hold terms' forms
-and more drivers chosen by the annealing (E10 to E15); routing at a wider
-spacing (E18) took off a further sixth, neither other forms of the
-annealing's transition cost (E20) nor a model recalibrated on the routed
-E18 (E21) gave fewer pins, and moves judged by layout (E22) lowered the
-worst pin and the excess but levelled off at the same count.
-What limits them is the spares near the capture: release 1.1 spread its 28
-sets about 250 to 300 um apart for a 272 um reach, eight sets (81 usable
-cells) lie within 450 um of the capture flops, and the map uses 61 of
-those. On E22's routed nets at the slow corner, a NOR2 or AOI22 of drive 1
-stays within the limit up to about 300 um of wire and a NAND2 up to about
-350 um, so such a cell's net into the next set, 250 to 300 um away and
-longer as routed, breaks the limit or comes within a few tens of
-picoseconds of it. The nets that break it are the hold terms' and the
-index's NAND2, NOR2, AOI22 and multiplexer legs between sets, the flag
-terms' NOR2 legs, VALID's root buffer on about 1 mm, a tapped field flop
-output and the tapped copy of VALID. A change within the limit needs spares
-placed for it beside ``ECO_SPARE`` (a base-layer change) or a capture logic
-of fewer cells.
-
+The status of release 1.2 is given in the integration notes, section 8.
+The pins of the change that exceed the transition limit are on the hold
+terms' and the index's NAND2, NOR2, AOI22 and multiplexer legs between
+sets, the flag terms' NOR2 legs, VALID's root buffer on about 1 mm, a
+tapped field flop output and the tapped copy of VALID. The worst is the
+load of the index bit 3 term, a NOR2 on 616 um of wire. They are set by the
+spares near the capture. Release 1.1 spread its 28 sets about 250 to 300 um
+apart for a 272 um reach, eight sets (81 usable cells) lie within 450 um of
+the capture flops, and the map uses 61 of those. On the committed map's
+routed nets at the slow corner, a NOR2 or AOI22 of drive 1 stays within the
+limit up to about 300 um of wire and a NAND2 up to about 350 um, so such a
+cell's net into the next set, 250 to 300 um away and longer as routed,
+breaks the limit or comes within a few tens of picoseconds of it. A change
+within the limit needs spares placed for it beside ``ECO_SPARE`` (a
+base-layer change) or a capture logic of fewer cells.
