@@ -72,6 +72,9 @@ E18     4640d21  top        metal ECO  +0.525    0         +0.101      n/a      
 E19     4640d21  top        signed     +0.592    0         +0.117      n/a       0      451,120      eco_1_2
 E22     292a8df  top        metal ECO  +0.526    0         +0.101      n/a       0      451,120      eco_1_2
 E23     292a8df  top        signed     +0.593    0         +0.118      n/a       0      451,120      eco_1_2
+T27     c6826a5  top        routed     +0.777    0         +0.099      15        0      n/a          design_mends
+P16     c6826a5  channel    signed     +1.099    0         +0.085      n/a       0      332,774      design_mends
+T28     c6826a5  top        signed     +0.934    0         +0.116      n/a       0      451,978      design_mends
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -178,3 +181,9 @@ committed trial since 292a8df, with the flow's figures; E23 is its whole
 sign-off: SIGNOFF OPEN on the transition limit (42 pins at the slow corner,
 10 at the typical one and none at the fast one, worst 1.262 ns) and the
 record, with 30 checks passed.
+
+T27 is the top laid out again from the RTL with the three design mends
+(record ``design_mends``), with the flow's own figures; its overflow is
+that of the global route. P16 and T28 are the whole runs of both levels
+with ``--record`` on it: SIGNOFF PASS at both, 29 and 30 checks. P16's
+figures equal P12's, since the partition's layout did not change.

@@ -273,3 +273,16 @@ the record checkout), and 5 is new. The equivalence checker gave no answer on
 mutant 5, and an open model checker then proved it equal to the design in
 the harness of section 3.1, from a reset of the sample domain.
 
+7 Design mends
+==============
+
+The design mends of run T28 (record ``design_mends``) changed the draw
+again. The bench caught 28 of the 30 mutants of the 'all' draw (93.3%,
+bar 85%) and 16 of the 20 control mutants (80%, bar 70%). The survivors are
+the ones of section 6 under new numbers: 3 (``march_last`` constant) and
+13 (``work_x0`` never reset) of the 'all' draw, and 97 (``steps_left``
+never reset, was 96), 105 (aiding ``step[2]`` inverted, was 103), 106 (bit
+46 of the local time, was 104) and 109 (``aid_done`` never reset, was 107)
+of the control draw. Mutant 5, the tag-read guard, was not drawn.
+``make proof-mutants`` passed on the mended RTL: the three proofs of
+section 3 (97, 105 and 109 here) gave EQUIVALENT again.

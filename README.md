@@ -9,35 +9,38 @@ range and clock offset, runs a two-state Kalman filter of offset and drift
 for each link, and holds the time base, the epoch tag SRAMs, MBIST for all
 ten SRAMs and the register port.
 
-![Top level after routing, clock wiring shown (run T23)](runs/top_routed.png)
+![Top level after routing, clock wiring shown (run T27)](runs/top_routed.png)
 
 The spare cells of both levels after routing, in red, with the revision-bit
-ties in blue (runs T23 and P12): `runs/top_spares.png` and
+ties in blue (runs T27 and P12): `runs/top_spares.png` and
 `runs/channel_spares.png`.
 
 ## Status
 
-Release 1.2, a metal-only change of the top on the release 1.1 database
-(MBIST first-fail capture in `ECO_SPARE`, `REVISION` 0x0102), is built end
-to end but not signed off. Its committed map (trial E22, annealed on the
-cells' own Liberty tables with five moves kept by routing trials, its nets
-routed at twice the spacing on Metal3 to Metal5) meets setup and hold in
-the flow's timing (+0.526 ns, +0.101 ns), keeps every old wire of the nets
-it taps and has no antenna or router violation, and passes every sign-off
-check but the transition limit and the record (run E23): 42 pins of its
-own nets exceed 0.6 ns at the slow corner, 10 at the typical one and none
-at the fast one, worst 1.262 ns (41, 10 and 2, worst 2.119 ns, for the map
-before it, E18 in run E19): the spare sets near `ECO_SPARE` are used up,
-and a cell of drive 1 cannot drive a net into the next set within the
-limit. Three kinds of map, a wider routing space and moves judged by
-layout have missed the limit. It stands open in `signoff/pending` (section Release 1.2 below). Release 1.1
-is the commit tagged v1.1 (da95dab) and stays signed off: from a clean
-checkout both levels gave SIGNOFF PASS (record runs P12 and T23 at 8886291,
-release runs P13 and T24 of v1.1), again in runs P14 and T25 at 35ae0df,
-with DEFs equal to the recorded ones, and in runs P15 and T26 at 3284571
-on a machine that rebuilt both from committed files (record check passed,
-`runs/excerpts/channel_signoff_10.txt`, `top_signoff_10.txt`). Release 1.0 is the commit tagged v1.0 (0facf05) and stays
-buildable there.
+The block as built is release 1.1's design with three mends of the RTL:
+a rising `CTRL.run` clears the tag valid bits and drops the previous run's
+waiting records, so that no two runs' records pair; the register port's
+held command and read data have no reset, so that a reset of one clock
+domain cannot change an access that the other domain is taking; and the
+RTL's look-back assertions are armed only after a reset's release
+(interface specification, section 5; design specification, sections 5.1
+and 5.4; record `runs/design_mends.rst`). The top was laid out again from
+the mended RTL at the same outline, pins and floorplan (run T27), and the
+partition's layout is release 1.1's. From the committed files the
+partition gave SIGNOFF PASS with its figures equal to the recorded ones
+(P16) and the top TOPVERDICT (T28, with `--record`), and every own check
+and hand-off check passed. The mended block has no release tag, and
+`REVISION` still reads 0x0101.
+
+Release 1.2, the metal-only change of the release 1.1 top (MBIST first-fail
+capture in `ECO_SPARE`, `REVISION` 0x0102), is not signed off: its run E23
+left 42 pins of its nets over the 0.6 ns transition limit at the slow
+corner (integration notes, section 8). It does not apply to the new top
+layout, so `make signoff` and CI no longer run it. Its scripts stay in
+`eco/` and run at commit 7bd0619, where its figures and its section below
+were measured. Release 1.1 is the commit tagged v1.1 (da95dab) and stays
+buildable and signed off there (record runs P12 and T23, release runs P13
+and T24). Release 1.0 is the commit tagged v1.0 (0facf05).
 
 ## Targets and measured results
 
@@ -48,51 +51,48 @@ commit of its inputs. Own checks are the project's scripts run by
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Channel size at the chosen TAPS | about 16,000 cells | 16,058 cells at TAPS = 21 (16,912 with buffers and ties) | first synthesis, abf9ab3; P12, 8886291 |
-| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,586 cells (19,645 with buffers and ties) | first synthesis, 53eadb6; T23, 8886291 |
+| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,485 cells (19,636 with buffers and ties; sign-off counts 19,630) | first synthesis, 53eadb6; T28, c6826a5 |
 | Partition outline, 2:1 at 52% | 51.5 to 52.5% | 1,421.28 x 710.64 um, 52.23% routed with its spares | P12, 8886291 |
 | Partition routed with spares | at most 52.4% | 52.23% | P12, 8886291 |
 | Partition die area | at most 1,016,000 um2 | 1,010,018 um2 | P12, 8886291 |
-| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T23, 8886291 |
-| Channels between partitions | 25 um | 20.16 um | own checks, 8886291 |
+| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T28, c6826a5 |
+| Channels between partitions | 25 um | 20.16 um | own checks, c6826a5 |
 | Partition spares | about 2,000 um2 | 176 cells, 1,852.5 um2, reach 320.7 um | own checks, 8886291 |
-| Top spares | about 2% of cells | 406 cells (2.1% of the 19,529 synthesized, 1.65% of the 24,635 placed), 4,174.9 um2, reach 272.3 um | own checks, 8886291 |
-| `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T23 bench and gatesim; flat MBIST bench, 8886291 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks; 30 checks again | P12, 8886291; P13, da95dab; P14, 35ae0df |
-| Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P12, 8886291 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release run 31 checks; 31 checks again | T23, 8886291; T24, da95dab; T25, 35ae0df |
-| Top setup and hold | 0 ns | +0.599 ns slow, +0.119 ns fast | T23, 8886291 |
-| Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner | T23, 8886291 |
-| Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P12, 8886291 |
-| Block power, peak workload | larger of two | 125.7 mW tracking (MBIST 115.7 mW) typical, 102.0 mW slow | own checks, 8886291 |
-| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.103% | P12, 8886291 |
-| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.587% | T23, 8886291 |
-| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.196% (VDD, tracking) | own checks, 8886291 |
-| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.139% (VDD, tracking) | own checks, 8886291 |
-| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.335% VDD, 1.252% VSS | own checks, 8886291 |
-| Supply current density at 1.25 x peak | 50% of LEF limit | 68% of that half-limit at worst (top Metal1 rail bound), 10% on vias | own checks, 8886291 |
-| Flat timing, func | 0 ns | +0.470 ns setup slow at 1.12 x capacitance, +0.073 ns hold fast at 0.88 x | own checks, 8886291 |
-| Clock insertion, flat, late-derated | 5.1 ns | 2.628 ns (1.12 x) | own checks, 8886291 |
-| Clock skew, flat | 0.6 ns | 0.408 ns (1.12 x) | own checks, 8886291 |
-| Clock spread, flat, nominal | 0.2 ns | 0.139 ns (1.12 x) | own checks, 8886291 |
-| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, 8886291 |
-| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, 8886291 |
-| Strict antenna deck on both GDS files | no marker | none | own checks, 8886291 |
-| Dump to NCO rates | 40 cycles | 24 to 26 cycles (RTL assertion) | channel bench, c872c81 |
+| Top spares | about 2% of cells | 406 cells, 4,174.9 um2, reach 272.3 um | own checks, c6826a5 (406 cells were 2.1% of the 19,529 synthesized at 8886291) |
+| `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T28 bench and gatesim; flat MBIST bench, c6826a5 |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures equal to P12's | P16, c6826a5; P12, 8886291 |
+| Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P16, c6826a5 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` | T28, c6826a5 |
+| Top setup and hold | 0 ns | +0.934 ns slow, +0.116 ns fast | T28, c6826a5 |
+| Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner, worst 0.540 ns | T28, c6826a5 |
+| Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P16, c6826a5 |
+| Block power, peak workload | larger of two | 125.3 mW tracking (MBIST 115.4 mW) typical, 101.6 mW slow | own checks, c6826a5 |
+| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.103% | P16, c6826a5 |
+| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.568% | T28, c6826a5 |
+| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.196% (VDD, tracking) | own checks, c6826a5 |
+| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.103% (VDD, tracking) | own checks, c6826a5 |
+| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.299% VDD, 1.269% VSS | own checks, c6826a5 |
+| Supply current density at 1.25 x peak | 50% of LEF limit | 73% of that half-limit at worst (top Metal1 rail bound), 9% on vias | own checks, c6826a5 |
+| Flat timing, func | 0 ns | +0.823 ns setup slow at 1.12 x capacitance, +0.073 ns hold fast at 0.88 x | own checks, c6826a5 |
+| Clock insertion, flat, late-derated | 5.1 ns | 2.623 ns (1.12 x) | own checks, c6826a5 |
+| Clock skew, flat | 0.6 ns | 0.445 ns (1.12 x) | own checks, c6826a5 |
+| Clock spread, flat, nominal | 0.2 ns | 0.183 ns (1.12 x) | own checks, c6826a5 |
+| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, c6826a5 |
+| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, c6826a5 |
+| Strict antenna deck on both GDS files | no marker | none | own checks, c6826a5 |
+| Dump to NCO rates | 40 cycles | carrier rate 16 to 17 cycles and code rate 26 to 27 cycles after the early tap closes, 13 cycles within the bound (design specification, section 4.5); the RTL assertion checks only that the code rate's retiming register loads 24 to 26 cycles after the early tap closes | RTL simulation; channel bench, c6826a5 |
 | Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench, d3100f3 |
-| Samples per cycle, slowest channel | 1.0 | 1.0 | T23, 8886291 |
-| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.6% and 97.3% | P12, T23, 8886291 |
-| Mutants caught | 85%, control 70% | channel 93% and 100%; top 90% and 80% | P12, T23, 8886291 |
-| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, 8886291 |
-| Release 1.2 sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: electrical, record; 30 checks passed | E23 on E22, 292a8df |
-| Release 1.2 setup and hold at slow, fast | 0 ns | sign-off slack 45 of 45 passed (top's worst +0.593 ns setup, +0.118 ns hold, on release 1.1 paths); flow on the change's paths +0.660 ns, +0.369 ns; flat +0.464 ns setup slow, +0.073 ns hold fast | E23 and own checks on E22, 292a8df |
-| Release 1.2 transitions and fanout | 0.6 ns, 8 | 42 pins over the limit at slow (worst 1.262 ns), 10 at typical, none at fast; fanout met (E18 in run E19: 41, 10 and 2 pins, worst 2.119 ns) | E23 on E22, 292a8df |
-| Release 1.2 cells added, removed, resized, moved | 0 | 0, 0, 0, 0; `[frozen]` 11 of 11 items | E23 on E22, 292a8df |
-| Release 1.2 nets routed | at most 217 (design specification, section 12.3) | 217: 177 anew, 40 tapped; every other net's wires kept, every tapped net keeps all of its old wires | E23 goals; wire check on E22, 292a8df |
-| Release 1.2 masks | none below Metal1, none of the held top metals | Metal1 (one polygon of 0.0025 um2), Metal2 to Metal5 and Via1 to Via4 | own checks on E22, 292a8df |
-| Release 1.2 function | `REVISION` 0x0102 and the capture fields | patched bench 16 of 16 and gatesim 24 of 24; `equiv` proved; flat MBIST on the routed netlists reads 0x851000A7 for its planted faults | E23 and own checks on E22, 292a8df |
+| Samples per cycle, slowest channel | 1.0 | 1.0 | T28, c6826a5 |
+| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.4% and 97.2% | P16, T28, c6826a5 |
+| Mutants caught | 85%, control 70% | channel 93% and 100%; top 93.3% and 80% | P16, T28, c6826a5 |
+| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, c6826a5 |
+| Release 1.2 sign-off (metal-only change of the release 1.1 top, scripts at 7bd0619) | SIGNOFF PASS | SIGNOFF OPEN: 42 pins over the 0.6 ns transition limit at slow (worst 1.262 ns), 10 at typical, and the record; 30 checks passed | E23 on E22, 292a8df |
 | CI from a clean clone | about 20 minutes | 1,044 s (17.4 minutes) with the changed top's groups (932 s at 2abf04d); 457 s before them | CI, 27f1c6b; CI, da95dab |
 
-## Release 1.2 (not signed off)
+## Release 1.2 (not signed off, not in the build)
+
+This section describes commit 7bd0619, where the release 1.2 scripts run
+on the release 1.1 database; `make signoff` and CI no longer run them.
 
 Release 1.2 changes the top by connections alone on the rebuilt release 1.1
 routed top (design specification, section 12; record `runs/eco_1_2.rst`):
@@ -103,7 +103,7 @@ routed top (design specification, section 12; record `runs/eco_1_2.rst`):
   SRAM kind (interface specification, section 5.1). `REVISION` reads
   0x0102. The RTL and bench change is `eco/release_1_2.patch`, applied by
   make to a copy of the sources (`make eco-synth`).
-- `make eco-final` maps the logic onto 100 spare cells of 18 sets
+- `make eco-final` maps the logic onto 101 spare cells of 17 sets
   (`eco/spare_map.tcl`, written by `eco/map_spares.py` on a model of the
   slow corner from the cells' Liberty tables, `eco/spare_timing.py`, and
   the tapped nets as release 1.1 times them, `eco/tap_loads.tcl`), moves the
@@ -191,8 +191,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels and on the patched copy of the release 1.2 change,
-synthesis and equivalence of both levels, the
+checks at both levels, synthesis and equivalence of both levels, the
 partition through placement and its spares with its equivalence proof and
 floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
@@ -204,19 +203,18 @@ side; from a clean clone
 of v1.1 (da95dab), without the changed top's groups, it took 457 s.
 
 `make -k signoff` rebuilds every level to GDS, with the spare stage after
-placement and the ECO stage after routing, applies the release 1.2 change
-to the rebuilt top (`eco/`), runs the whole sign-off of the partition, the
-top and the changed top, and runs the project's own checks (`checks/`,
-`tests/`, the spare checks of `flow/spares.mk`, and `eco/checks.mk` on the
-changed top).
+placement and the repair stage after routing, runs the whole sign-off of
+the partition and the top, and runs the project's own checks (`checks/`,
+`tests/` and the spare checks of `flow/spares.mk`). The release 1.2 scripts
+in `eco/` run at 7bd0619 only.
 `make spare-pictures` draws both routed levels with their spares marked. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs
 the release bars against them. `make handoff` builds the views for chip
 integration (GDS, LEF, Liberty by mode and corner, netlists, SPEF by
 corner and stand-alone SDC by mode), and `make check-handoff-layout
 check-handoff-views check-handoff-arcs` checks them, as the integration
-notes describe; `make eco-handoff check-eco-handoff` does the same for
-the changed top. `make proof-mutants` and
+notes describe (28 checks passed on the views of T27 and P12).
+`make proof-mutants` and
 `make proof-mutant-tag-read-invariant` prove the mutants that no test can
 catch equal to the design, the second with the open model checker SymbiYosys.
 Build results go to `build/`.
@@ -230,27 +228,25 @@ in `tools/README.rst`.
 ## Open and known limits
 
 - Release 1.2 misses the transition limit on 42 pins of its own nets at
-  the slow corner and 10 at the typical one (run E23 on trial E22; worst
-  1.262 ns, the load of a NOR2 on 616 um). The eight spare sets within
-  450 um of `ECO_SPARE` hold 81 usable cells, of which the map uses 61;
-  the rest of the logic lies in sets 250 to 800 um away, and on the routed
-  nets a NOR2 of drive 1 stays within the limit at the slow corner up to
-  about 300 um of wire and a NAND2 up to about 350 um, so their legs into
-  the next set break it. Three kinds of map missed the limit (first form,
-  E1 to E3; second form on a reach table, E5 to E8; annealed on the cells'
-  own tables, E10 to E15; `runs/eco_1_2.rst`, section 4.2), and routing
-  the nets at twice the spacing on Metal3 to Metal5 (E18) took the best
-  map from 53 to 45 pins in the flow's report; two other forms of the
-  map's transition cost (E20) and its wire recalibrated on E18 (E21) gave
-  56 to 90 pins, and moves judged by layout (E22, 92 laid out) took the
-  worst pin from 2.14 to 1.29 ns in the flow but levelled off at 45 pins.
-  A change within the limit needs spares placed for it beside `ECO_SPARE`
-  (a base-layer change) or a capture logic of fewer cells.
-- Five mutants survive, each with its reason in `runs/channel_mutants.rst`
-  and `runs/top_mutants.rst`; four more are proved equal to the design.
-  Top mutant 5 is proved by an open model checker
-  (`make proof-mutant-tag-read-invariant`), on a harness whose SRAM data
-  is free, after the equivalence checker gave no answer.
+  the slow corner and 10 at the typical one (run E23 on trial E22, worst
+  1.262 ns). The spare sets near `ECO_SPARE` are used up and a drive-1
+  cell cannot drive a net into the next set within the limit; a change
+  within it needs spares placed beside `ECO_SPARE` or a capture logic of
+  fewer cells (`runs/eco_1_2.rst`, section 4.2). It stands in
+  `signoff/pending` and runs at 7bd0619 only.
+- The mended block has no release number of its own: `REVISION` reads
+  0x0101, as in release 1.1, and no tag was made. The integration notes'
+  measured figures are release 1.1's, except where they say otherwise.
+- The run-start rule's drop of a record that the arbiter holds but has not
+  paired is reached by no test, since its window is a few cycles wide.
+  The holders' drop and the valid-bit clear are tested (`run_restart`).
+- At the top six mutants of run T28's draw survive, the survivors of
+  release 1.1 under new numbers: three are proved equal to the design
+  (`make proof-mutants`) and three stay with their reasons
+  (`runs/top_mutants.rst`, sections 4 and 7). The partition's two are in
+  `runs/channel_mutants.rst`. Top mutant 5 of release 1.1 was not drawn
+  this time; its proof by an open model checker
+  (`make proof-mutant-tag-read-invariant`) still passes.
 - The top is 53% over the 12,000 cells first planned, because of the
   Kalman filter (about 6,400 cells); the specification now plans 18,300.
 - The top's column is close to its old width because the routing passages
@@ -262,12 +258,9 @@ in `tools/README.rst`.
 - The hand-off timing models cannot express the reset ports' bounds, which
   ignore clock latency, and are optimistic there (integration notes,
   section 9).
-- The top's worst setup paths are still the register-bus reads into
-  `acc_rdata`. The address flops sit in the register port in the south
-  quarter of the clock tree and the read flops in the next quarter north,
-  which costs about 0.19 ns of clock skew, and the address fans out over
-  several hundred um. A trial that held the address and read flops in one
-  region near the read sources lost setup (run T21), so it was not kept.
+- The top's worst setup path is the local tag SRAM's read into its read
+  register (+0.934 ns, run T28). The register-bus reads into `acc_rdata`,
+  which bound release 1.1 at +0.599 ns, are no longer the worst.
 - The flow's extraction reads long nets about 3.5% lighter than
   sign-off's; the 0.6 ns transition limit keeps the difference within
   20 ps a stage, and the routed repair keeps 0.05 ns of setup for it.
