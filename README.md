@@ -80,7 +80,7 @@ commit of its inputs. Own checks are the project's scripts run by
 | Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, c6826a5 |
 | MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, c6826a5 |
 | Strict antenna deck on both GDS files | no marker | none | own checks, c6826a5 |
-| Dump to NCO rates | 40 cycles | carrier rate 16 to 17 cycles and code rate 26 to 27 cycles after the early tap closes, 13 cycles within the bound (design specification, section 4.5); the RTL assertion checks only that the code rate's retiming register loads 24 to 26 cycles after the early tap closes | RTL simulation; channel bench, c6826a5 |
+| Dump to NCO rates | 40 cycles | carrier rate 16 to 17 cycles and code rate 26 to 27 cycles after the early tap closes, 13 cycles within the bound (design specification, section 4.5); the RTL assertion checks only that the code rate's retiming register loads 24 to 26 cycles after the early tap closes | figures from a short RTL simulation that was not kept; assertion in the channel bench, c6826a5 |
 | Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench, d3100f3 |
 | Samples per cycle, slowest channel | 1.0 | 1.0 | T28, c6826a5 |
 | Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.4% and 97.2% | P16, T28, c6826a5 |
