@@ -126,7 +126,9 @@ at the end of W, and the correlator starts in cycle W + 2. After the
 discarded first period (section 4.3), tap 0's periods cover the samples
 held in the input register in cycles W + m x COH_LEN to
 W + (m + 1) x COH_LEN - 1, for m = 1, 2 and so on, while COH_LEN is
-unchanged.
+unchanged. The correlator adds the sample held in the input register in
+cycle t in cycle t + 3, so tap 0 closes period m in cycle
+W + (m + 1) x COH_LEN + 3.
 
 The sample held in the input register in cycle t is rotated with the
 carrier phase of cycle t, and tap k multiplies it by the chip of the
