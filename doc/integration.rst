@@ -23,10 +23,10 @@ Every figure below names the make target that produced it. Unless the text
 says otherwise, a figure was measured on the final layouts of release 1.1,
 those of run P12 for the partition and run T23 for the top, built from
 commit 8886291. A quantity that was not measured is stated as such. The
-top has since been laid out again with three design mends (register-port
-data without reset, tag valid bits cleared at a run start, assertions
-armed after a reset), at the same outline, pins and floorplan and with
-the same partition. The figures below were not measured again on that
+top has since been laid out again with design mends (register-port data
+without reset, tag valid bits cleared and waiting records dropped at a run
+start, assertions armed after a reset), at the same outline, pins and
+floorplan and with the same partition. The figures below were not measured again on that
 layout unless the text says so.
 
 2 Ports and budgets

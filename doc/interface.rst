@@ -329,12 +329,14 @@ after an update in progress has been written back.
 
 ``CTRL.run`` rising clears the local time, the epoch counter, the epoch
 number and every valid bit of both tag memories, so no record of an earlier
-run is paired with one of the new run. A local record of the earlier run
-that still waits in its holder, and the record that the arbiter holds
-unless it is already paired, are dropped and counted in ``DROP_COUNT``. A
-remote record that waits in the remote receiver is taken after the rise as
-a record of the new run. While ``run`` is high, the local time counts every cycle and an
-epoch strobe occurs every EPOCH_PERIOD cycles. The first strobe comes
+run is paired with one of the new run. Every record that reaches the top
+up to and including the cycle in which ``run`` is written to 1 belongs to
+the earlier run. In that cycle the records that wait in the local holders
+and in the remote receiver, a remote record transferred in that cycle, and
+the record that the arbiter holds unless it is already paired, are dropped
+and counted in ``DROP_COUNT``. A remote record transferred in a later cycle
+belongs to the new run. While ``run`` is high, the local time counts every
+cycle and an epoch strobe occurs every EPOCH_PERIOD cycles. The first strobe comes
 EPOCH_PERIOD cycles after the cycle in which ``run`` is written to 1, plus
 one, and carries epoch number 1. While ``run`` is low, the local time, the
 epoch counter and the epoch number hold. An EPOCH_PERIOD write while the

@@ -296,8 +296,11 @@ Both levels cross through two-stage synchronizers, and the held data is
 sampled only while the request is stable. The held command and the read
 data that the ``clk_reg`` side samples have no reset, so a reset of the
 domain that holds them cannot change them while the other domain samples
-them. The rules at each reset are given in the interface specification,
-section 3.2.
+them. The ``clk_reg`` side takes read data on the first edge that sees the
+acknowledge and keeps it only if the acknowledge is still seen two edges
+later. A take that rests on an acknowledge from before a sample reset is
+thereby discarded, and the request waits for its second service. The rules
+at each reset are given in the interface specification, section 3.2.
 
 5.2 Register bus and channels
 -----------------------------
@@ -321,9 +324,10 @@ The top collects each channel's record, fills in its link number, and passes
 it to the arbiter beside the remote receiver. The arbiter takes one record at
 a time and pairs it by the rule of the interface specification, section 3.4.
 In the cycle in which ``CTRL.run`` rises, the valid bits of both tag
-memories are cleared, the local holders drop what they hold, the arbiter
-drops a record it holds unless it is already paired, and it takes no record
-(interface specification, section 5). No channel record can arrive in that
+memories are cleared, the local holders and the remote receiver drop what
+they hold or accept in that cycle, the arbiter drops a record it holds
+unless it is already paired, and it takes no record (interface
+specification, section 5). No channel record can arrive in that
 cycle, because a record follows its strobe by three cycles and ``run``
 cannot fall and rise again within that time. An assertion in the RTL
 checks it.

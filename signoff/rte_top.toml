@@ -105,7 +105,7 @@ reason = "the held command has no reset and loads only as the request rises, and
 scheme = "qualified"
 from   = ["u_reg_bus.acc_rdata"]
 to     = ["u_reg_port.reg_rdata"]
-reason = "the read data has no reset and is held in clk_smp from the access until the request falls, through a sample reset too, and clk_reg samples it only on the synchronized acknowledge"
+reason = "the read data has no reset and is held in clk_smp from the access until the request falls, and clk_reg keeps what it takes on the synchronized acknowledge only if the acknowledge is still seen two edges later, so a take across a sample reset, after which the request is served again, is discarded"
 
 # ============================================================================
 # Power

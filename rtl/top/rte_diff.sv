@@ -20,6 +20,7 @@ module rte_diff (
     input  logic             remote_valid,
     input  logic [63:0]      remote_data,
     output logic             remote_take,
+    input  logic             remote_dropped,
 
     // Tag memories
     output logic             tag_busy,
@@ -99,7 +100,7 @@ module rte_diff (
     end
 
     // Nothing is taken in the cycle in which a run starts, since the local
-    // holders drop what they hold then
+    // holders and the remote receiver drop what they hold then
     always_comb begin
         local_take  = '0;
         remote_take = 1'b0;
@@ -271,7 +272,7 @@ module rte_diff (
 
     logic [2:0] drops_now;
 
-    assign drops_now = 3'(drop) + 3'(local_overflow[0]) + 3'(local_overflow[1]) +
+    assign drops_now = 3'(drop) + 3'(remote_dropped) + 3'(local_overflow[0]) + 3'(local_overflow[1]) +
                        3'(local_overflow[2]) + 3'(local_overflow[3]);
 
     always_ff @(posedge clk or negedge rst_n) begin

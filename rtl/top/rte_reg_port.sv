@@ -157,9 +157,12 @@ module rte_reg_port (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Each domain samples the other's data only after it has been stable for
-    // a whole cycle of the sampling clock, a reset of the holding domain
-    // included.
+    // Each domain uses the other's data only if it had been stable for a
+    // whole cycle of the sampling clock when it was taken, a reset of the
+    // holding domain included. The sample side acts on every command it
+    // takes. Read data is checked when its take is confirmed, two edges
+    // later, since a take resting on an acknowledge from before a sample
+    // reset is discarded.
     property command_stable_at_take;
         @(posedge clk_smp) disable iff (!rst_smp_n)
             ($past(rst_smp_n) && !smp_busy && req_seen && !req_prev) |->
@@ -167,11 +170,11 @@ module rte_reg_port (
     endproperty
     assert property (command_stable_at_take);
 
-    property read_data_stable_at_take;
+    property read_data_stable_at_confirmed_take;
         @(posedge clk_reg) disable iff (!rst_reg_n)
-            ($past(rst_reg_n) && req_level && ack_seen && (confirm == 2'd0)) |->
-                $stable(acc_rdata);
+            ($past(rst_reg_n, 3) && req_level && ack_seen && (confirm == 2'd2)) |->
+                ($past(acc_rdata, 2) == $past(acc_rdata, 3));
     endproperty
-    assert property (read_data_stable_at_take);
+    assert property (read_data_stable_at_confirmed_take);
 
 endmodule

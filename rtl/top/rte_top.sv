@@ -261,6 +261,7 @@ module rte_top (
     logic             remote_valid;
     logic [63:0]      remote_data;
     logic             remote_take;
+    logic             remote_dropped;
 
     rte_meas_collect u_meas_collect (
         .clk         (clk_smp),
@@ -277,13 +278,15 @@ module rte_top (
     rte_remote_rx u_remote_rx (
         .clk             (clk_smp),
         .rst_n           (smp_rst_n),
+        .run_start       (run_start),
         .rmt_data        (rmt_data),
         .rmt_valid       (rmt_valid),
         .rmt_ready       (rmt_ready),
         .mbist_busy_next (mbist_busy_next),
         .remote_valid    (remote_valid),
         .remote_data     (remote_data),
-        .remote_take     (remote_take)
+        .remote_take     (remote_take),
+        .dropped         (remote_dropped)
     );
 
     // ------------------------------------------------------------------------
@@ -363,6 +366,7 @@ module rte_top (
         .remote_valid      (remote_valid),
         .remote_data       (remote_data),
         .remote_take       (remote_take),
+        .remote_dropped    (remote_dropped),
         .tag_busy          (tag_busy),
         .tag_valid         (tag_valid),
         .tag_remote        (tag_remote),
