@@ -252,6 +252,7 @@ package rte_top_bench_pkg;
         bit           remote_held;
         bit           remote_gaps;
         longint       remote_last_cycle;
+        longint       remote_ready_cycle;
         bit           mbist_window;
         longint       mbist_transfer_cycle;
         longint       mbist_ready_cycle;
@@ -285,6 +286,7 @@ package rte_top_bench_pkg;
             remote_held          = 1'b0;
             remote_gaps          = 1'b0;
             remote_last_cycle    = 0;
+            remote_ready_cycle   = 0;
             ready_mode           = READY_ALWAYS;
             beat                 = 0;
             records_cut          = 0;
@@ -499,6 +501,11 @@ package rte_top_bench_pkg;
         // ========================================================================
         task smp_reset_begin();
             @(negedge vif.clk_smp);
+            smp_reset_now();
+        endtask
+
+        // rst_smp_n falls at once, wherever the clocks stand
+        function void smp_reset_now();
             vif.rst_smp_n = 1'b0;
             sb.reset();
             for (int k = 0; k < 4; k++) begin
@@ -517,7 +524,7 @@ package rte_top_bench_pkg;
             top_ctrl  = 32'd0;
             epoch_now = 0;
             period    = 4096;
-        endtask
+        endfunction
 
         task smp_reset_end();
             @(negedge vif.clk_smp);
@@ -2244,14 +2251,65 @@ package rte_top_bench_pkg;
         // ========================================================================
         // Test: records of two runs of the time base
         // ========================================================================
-        task test_run_restart();
-            logic [63:0] words [4];
-            logic [39:0] remote_phase;
+        // One result since records_before, the last of the link, with the
+        // sum and difference of the two code phases
+        function void expect_one_result(input int link, input int epoch, input logic [39:0] local_phase,
+                                        input logic [39:0] remote_phase, input longint records_before);
+            result_rec_t result;
             logic [39:0] phase_sum;
             logic [39:0] phase_diff;
+            result     = sb.last_received[link];
+            phase_sum  = local_phase + remote_phase;
+            phase_diff = local_phase - remote_phase;
+            if (sb.records_received != records_before + 1 || result.epoch != 10'(epoch)
+                || result.s != {1'b0, phase_sum} || result.d != {phase_diff[39], phase_diff})
+                fail($sformatf("%0d results, the last of link %0d epoch %0d with S %h D %h, expected one of epoch %0d with S %h D %h",
+                               sb.records_received - records_before, link, result.epoch, result.s, result.d,
+                               epoch, {1'b0, phase_sum}, {phase_diff[39], phase_diff}));
+        endfunction
+
+        // Run falls and rises after strobe n, from cycle write_at on, with a
+        // remote record transferred before and waiting in the receiver. Of
+        // the records of epoch n, those of the links in taken reached the
+        // arbiter, and the others waited in their holders. Every record of
+        // the earlier run that still waits at the rise is dropped, and the
+        // emptied receiver raises rmt_ready within the CTRL write.
+        task restart_in_flight(input int n, input logic [3:0] taken, input logic [1:0] link, input int epoch,
+                               input logic [39:0] phase, input longint write_at = 0);
+            logic [63:0] word;
+            longint      request_cycle;
+            longint      acknowledge_cycle;
+            remote_held = 1'b1;
+            send_remote(link, epoch, phase);
+            wait_until(write_at);
+            reg_write(TOP_CTRL, 32'h0000_00F0);
+            if (remote_deferred.size() != 1 || vif.rmt_ready)
+                fail("remote record not waiting in the receiver before run rose");
+            reg_write(TOP_CTRL, 32'h0000_00F1);
+            request_cycle     = req_cycle;
+            acknowledge_cycle = ack_cycle;
+            if (remote_ready_cycle < request_cycle || remote_ready_cycle > acknowledge_cycle)
+                fail($sformatf("rmt_ready last rose in cycle %0d, not at the run start written in cycles %0d to %0d",
+                               remote_ready_cycle, request_cycle, acknowledge_cycle));
+
+            model.epoch_strobe(10'(n));
+            epoch_now = n;
+            for (int k = 0; k < 4; k++) begin
+                read_meas(k, n, word);
+                if (taken[k])
+                    sb.local_record(k, word);
+                else
+                    model.drop_count = model.drop_count + 32'd1;
+            end
+            model.drop_count = model.drop_count + 32'(remote_deferred.size());
+            remote_deferred.delete();
+            remote_held = 1'b0;
+            run_started(request_cycle, acknowledge_cycle);
+        endtask
+
+        task test_run_restart();
+            logic [39:0] remote_phase;
             longint      records_before;
-            longint      restart_req;
-            longint      restart_ack;
             result_rec_t result;
 
             watchdog_cycles = 200000;
@@ -2298,14 +2356,7 @@ package rte_top_bench_pkg;
             if (code_phase(local_word[0][3]) != 40'h22_2222_0000)
                 fail($sformatf("code phase of epoch 3 is 0x%010h, expected CHIP_INIT 0x222222", code_phase(local_word[0][3])));
             settle_results("remote record of a new run");
-            result     = sb.last_received[0];
-            phase_sum  = 40'h22_2222_0000 + remote_phase;
-            phase_diff = 40'h22_2222_0000 - remote_phase;
-            if (sb.records_received != records_before + 1 || result.epoch != 10'd3
-                || result.s != {1'b0, phase_sum} || result.d != {phase_diff[39], phase_diff})
-                fail($sformatf("%0d results, the last of epoch %0d with S %h D %h, expected one of epoch 3 with S %h D %h",
-                               sb.records_received - records_before, result.epoch, result.s, result.d,
-                               {1'b0, phase_sum}, {phase_diff[39], phase_diff}));
+            expect_one_result(0, 3, 40'h22_2222_0000, remote_phase, records_before);
 
             // A remote record stored while run is low belongs to the stopped run.
             // Epochs are longer from here, so that the checks of an epoch
@@ -2347,28 +2398,11 @@ package rte_top_bench_pkg;
                 send_remote(2'(k), 7, predicted_phase(k, 7) - 40'(500 * (k + 1)));
             wait_remote_idle();
             wait_until(strobe_latest(7));
-            remote_held = 1'b1;
-            send_remote(2'd3, 7, 40'h00_3377_3377);
-            reg_write(TOP_CTRL, 32'h0000_00F0);
-            reg_write(TOP_CTRL, 32'h0000_00F1);
-            restart_req = req_cycle;
-            restart_ack = ack_cycle;
-            if (remote_deferred.size() != 1)
-                fail("remote record not in the receiver before run rose");
-            model.epoch_strobe(10'd7);
-            epoch_now = 7;
-            for (int k = 0; k < 4; k++)
-                read_meas(k, 7, words[k]);
-            sb.local_record(0, words[0]);
-            sb.local_record(1, words[1]);
-            model.drop_count = model.drop_count + 32'd2;
-            run_started(restart_req, restart_ack);
-            remote_held = 1'b0;
-            while (remote_deferred.size() > 0)
-                sb.remote_record(remote_deferred.pop_front());
+            restart_in_flight(7, 4'b0011, 2'd3, 7, 40'h00_3377_3377);
 
             // Remote records of epoch 7 in the new run are stored, not paired
             send_remote(2'd2, 7, 40'h00_2277_2277);
+            send_remote(2'd3, 7, 40'h00_3777_3777);
             wait_remote_idle();
             wait_cycles(400);
             reg_expect(TOP_DROP_COUNT, model.drop_count, "DROP_COUNT after a restart with records waiting");
@@ -2386,6 +2420,62 @@ package rte_top_bench_pkg;
             settle_results("records in flight at a restart");
             if (sb.last_received[3].epoch != 10'd7 || sb.last_received[2].epoch != 10'd7)
                 fail("no result of links 2 and 3 for epoch 7 of the new run");
+
+            // A remote record of epoch 5 waits in the receiver at a restart,
+            // behind link 0's pair of epoch 3, which the arbiter holds while
+            // the filter takes the pairs of links 2 and 3 of epoch 2. Links 1
+            // to 3 wait in their holders. The code loops stand still, so each
+            // local code phase is CHIP_INIT. A rate written while enabled
+            // takes effect at the next dump and holds over a new enable.
+            if (vif.cycle > strobe_earliest(epoch_now + 1) - 100)
+                fail("bench fell behind the last epoch of the run");
+            reg_write(TOP_CTRL, 32'h0000_00F0);
+            for (int k = 0; k < 4; k++) begin
+                ch_write(k, CH_CARR_RATE, 32'd0);
+                ch_write(k, CH_CODE_RATE_NOM, 32'd0);
+            end
+            wait_cycles(2 * 256 + 100);
+            for (int k = 0; k < 4; k++) begin
+                ch_write(k, CH_CTRL, 32'd0);
+                ch_write(k, CH_CHIP_INIT, 32'h0010_0000 * (k + 1));
+                ch_write(k, CH_CTRL, 32'd1);
+            end
+            start_run(1024, 4'hF);
+            next_epoch();
+            for (int k = 0; k < 4; k++)
+                send_remote(2'(k), 3, 40'h03_0303_0000 + 40'(k * 32'h1111));
+            wait_remote_idle();
+            next_epoch();
+            for (int k = 2; k < 4; k++)
+                send_remote(2'(k), 2, 40'h02_0202_0000 + 40'(k), strobe_earliest(3) - 80);
+            wait_until(strobe_earliest(3) + 35);
+            restart_in_flight(3, 4'b0001, 2'd0, 5, 40'h0A_5A5A_5A5A, strobe_earliest(3) + 57);
+            for (int k = 0; k < 4; k++)
+                if (code_phase(local_word[k][3]) != 40'(k + 1) << 36)
+                    fail($sformatf("channel %0d code phase of epoch 3 is 0x%010h, expected CHIP_INIT 0x%0h00000",
+                                   k, code_phase(local_word[k][3]), k + 1));
+            settle_results("remote record waiting in the receiver at a restart");
+
+            // Channel 0's record of the new run's epoch 5 is stored
+            records_before = sb.records_received;
+            for (int e = 1; e <= 5; e++)
+                next_epoch();
+            wait_cycles(300);
+            result = sb.last_received[0];
+            if (sb.records_received != records_before)
+                fail($sformatf("result of link %0d epoch %0d with S %h in the new run, paired with a remote record of the earlier run",
+                               result.link, result.epoch, result.s));
+            reg_expect(TOP_PAIR_COUNT, model.pair_count, "PAIR_COUNT after the new run's epoch 5");
+            for (int w = 0; w < 2; w++)
+                reg_expect(TOP_LOCAL_TAG + 16'({2'd0, 5'd5, 1'(w)}), model.tag_word(1'b0, {2'd0, 5'd5, 1'(w)}),
+                           $sformatf("LOCAL_TAG word %0d of link 0 epoch 5 in the new run", w));
+
+            // It pairs with the new run's own remote record
+            remote_phase = 40'h05_0505_0505;
+            send_remote(2'd0, 5, remote_phase);
+            wait_remote_idle();
+            settle_results("remote record of epoch 5 in the new run");
+            expect_one_result(0, 5, 40'h10_0000_0000, remote_phase, records_before);
         endtask
 
         // ========================================================================
@@ -2396,12 +2486,69 @@ package rte_top_bench_pkg;
         // edges later and takes it on the third. A top register read is done
         // two clk_smp edges after that, and the clk_reg side takes its data on
         // the third clk_reg edge after the acknowledge rises.
-        task test_reset_reg_race();
+        //
+        // The sweeps time their pulses from the rise of reg_req, at a falling
+        // clk_reg edge. The request level rises 12.5 ns later and the sample
+        // side takes it 15 to 23 ns after that. The acknowledge of a top
+        // register read reaches the first synchronizer stage at 62.5 ns, and
+        // its data is taken at 112.5 ns. Pulses run from under one to three
+        // clk_smp cycles, and from under one to two clk_reg cycles.
+        //
+        // With the bench's clocks every rising edge, and every falling clk_reg
+        // edge where a request rises, lies on an odd picosecond. The grids
+        // start 1 ps off the whole nanosecond and the widths are even, so
+        // that each pulse edge lies on an even picosecond and never meets a
+        // rising clock edge, where the bench's checks would race the reset.
+        localparam int  SMP_PULSE_STARTS  = 72;
+        localparam real SMP_PULSE_FROM_NS = 50.001;
+        localparam real SMP_PULSE_NS [4]  = '{3.0, 7.518, 15.036, 22.554};
+        localparam int  REG_PULSE_STARTS  = 41;
+        localparam real REG_PULSE_FROM_NS = 10.001;
+        localparam real REG_PULSE_NS [4]  = '{5.0, 15.0, 25.0, 50.0};
+
+        // KF_Q0 written, then read across a rst_smp_n pulse. A clocked pulse
+        // falls at the falling clk_reg edge before the take of the read data
+        // and lasts 40 cycles, and any other falls start_ns after the request
+        // rises and lasts width_ns. The read returns the written value or the
+        // reset value, which KF_Q0 then holds.
+        task read_across_smp_reset(input string what, input logic [31:0] written, input bit clocked,
+                                   input real start_ns, input real width_ns, output bit served);
             logic [31:0] rdata;
+            reg_write(TOP_KF_Q0, written);
+            repeat (4) @(negedge vif.clk_reg);
+            fork
+                reg_access(1'b0, TOP_KF_Q0, 32'd0, rdata);
+                begin
+                    wait (vif.reg_req);
+                    if (clocked) begin
+                        @(posedge vif.clk_reg);
+                        repeat (5) @(posedge vif.clk_smp);
+                        repeat (2) @(posedge vif.clk_reg);
+                        @(negedge vif.clk_reg);
+                        smp_reset_begin();
+                        wait_cycles(40);
+                        smp_reset_end();
+                    end else begin
+                        #(start_ns);
+                        smp_reset_now();
+                        #(width_ns);
+                        vif.rst_smp_n = 1'b1;
+                    end
+                end
+            join
+            served = (rdata == written);
+            if (!served && rdata != 32'd16)
+                fail($sformatf("%s: read across rst_smp_n returned 0x%08h, written 0x%08h", what, rdata, written));
+            reg_expect(TOP_KF_Q0, 32'd16, {what, ": KF_Q0 after rst_smp_n"});
+        endtask
+
+        task test_reset_reg_race();
             logic [31:0] data;
-            logic [31:0] written;
+            logic [31:0] earlier;
             logic [15:0] address;
             logic [31:0] wdata;
+            int          served;
+            bit          taken;
 
             watchdog_cycles = 200000;
             read_taps();
@@ -2437,27 +2584,51 @@ package rte_top_bench_pkg;
             end
 
             // rst_smp_n just before the clk_reg edge that takes the read data
-            for (int step = 0; step < 4; step++) begin
-                written = 32'h1234_5678 + 32'h1111_0000 * step;
-                reg_write(TOP_KF_Q0, written);
-                repeat (4) @(negedge vif.clk_reg);
-                fork
-                    reg_access(1'b0, TOP_KF_Q0, 32'd0, rdata);
-                    begin
-                        wait (vif.reg_req);
-                        @(posedge vif.clk_reg);
-                        repeat (5) @(posedge vif.clk_smp);
-                        repeat (2) @(posedge vif.clk_reg);
-                        @(negedge vif.clk_reg);
-                        smp_reset_begin();
-                        wait_cycles(40);
-                        smp_reset_end();
-                    end
-                join
-                if (rdata != written && rdata != 32'd16)
-                    fail($sformatf("step %0d: read across rst_smp_n returned 0x%08h, written 0x%08h", step, rdata, written));
-                reg_expect(TOP_KF_Q0, 32'd16, $sformatf("step %0d: KF_Q0 after rst_smp_n", step));
+            for (int step = 0; step < 4; step++)
+                read_across_smp_reset($sformatf("step %0d", step), 32'h1234_5678 + 32'h1111_0000 * step, 1'b1,
+                                      0.0, 0.0, taken);
+
+            // rst_smp_n pulses on a 1 ns grid across the acknowledge of a read
+            served = 0;
+            for (int step = 0; step < SMP_PULSE_STARTS * 4; step++) begin
+                real start_ns;
+                start_ns = SMP_PULSE_FROM_NS + real'(step / 4);
+                read_across_smp_reset($sformatf("rst_smp_n low from %0.3f ns for %0.3f ns", start_ns, SMP_PULSE_NS[step % 4]),
+                                      32'h1111_D7D3 + 32'(step << 20), 1'b0, start_ns, SMP_PULSE_NS[step % 4], taken);
+                served += int'(taken);
             end
+            if (served == 0 || served == SMP_PULSE_STARTS * 4)
+                fail($sformatf("%0d of %0d reads across rst_smp_n returned the written value", served,
+                               SMP_PULSE_STARTS * 4));
+
+            // rst_reg_n pulses on a 1 ns grid across the sample side's take of a write
+            served = 0;
+            for (int step = 0; step < REG_PULSE_STARTS * 4; step++) begin
+                real start_ns;
+                start_ns = REG_PULSE_FROM_NS + real'(step / 4);
+                earlier  = 32'h0000_0400 + 32'(step);
+                wdata    = 32'h0005_0000 + 32'(step);
+                reg_write(TOP_KF_Q1, earlier);
+                repeat (4) @(negedge vif.clk_reg);
+                vif.reg_req   = 1'b1;
+                vif.reg_we    = 1'b1;
+                vif.reg_addr  = TOP_KF_Q1;
+                vif.reg_wdata = wdata;
+                #(start_ns);
+                vif.rst_reg_n = 1'b0;
+                vif.reg_req   = 1'b0;
+                #(REG_PULSE_NS[step % 4]);
+                vif.rst_reg_n = 1'b1;
+                reg_read(TOP_KF_Q1, data);
+                if (data == wdata)
+                    served++;
+                else if (data != earlier)
+                    fail($sformatf("KF_Q1 0x%08h after a write of 0x%08h over 0x%08h, rst_reg_n low from %0.3f ns for %0.1f ns",
+                                   data, wdata, earlier, start_ns, REG_PULSE_NS[step % 4]));
+                model.write_register(TOP_KF_Q1, data);
+            end
+            if (served == 0 || served == REG_PULSE_STARTS * 4)
+                fail($sformatf("%0d of %0d writes across rst_reg_n took effect", served, REG_PULSE_STARTS * 4));
 
             // Traffic after both kinds of race
             track_three_epochs("after the reset races");

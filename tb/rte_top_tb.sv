@@ -174,12 +174,16 @@ module rte_top_tb;
     // Remote stream driver
     // ========================================================================
     bit remote_taken;
+    bit ready_before;
 
     always @(posedge bus.clk_smp) begin
         remote_taken <= 1'b0;
+        ready_before <= bus.rmt_ready;
         if (bench != null) begin
             if (bench.mbist_window && bus.rmt_ready && bench.mbist_ready_cycle == 0)
                 bench.mbist_ready_cycle = bus.cycle;
+            if (bus.rmt_ready && !ready_before)
+                bench.remote_ready_cycle = bus.cycle;
             if (bus.rmt_valid && bus.rmt_ready) begin
                 if (!bus.rst_smp_n)
                     bench.fail("remote record taken during rst_smp_n");
@@ -339,6 +343,7 @@ module rte_top_tb;
         scan_en        = 1'b0;
         scan_in        = '0;
         remote_taken   = 1'b0;
+        ready_before   = 1'b0;
         cut_allowed    = 1'b0;
         held_pending   = 1'b0;
         held_data      = '0;
