@@ -31,26 +31,38 @@ write_db $build_dir/global_place.odb
 # ============================================================================
 # Legal placement
 # ============================================================================
-detailed_placement
-improve_placement
-check_placement
-
-estimate_parasitics -placement
-
 # The west margin's rows are kept for the sample inputs' port buffers and
-# diodes, which join after placement; no logic cell may have drifted there.
+# diodes, which join after placement. A repair buffer that global placement
+# leaves over a partition would be legalized into the nearer margin, so the
+# margin is blocked while the cells are legalized.
 set margin_x1 0
+set margin_y0 1e12
+set margin_y1 0
 set column_x0 1e12
 foreach row [$block getRows] {
+    set box [$row getBBox]
     if {[string match MARGIN_ROW_* [$row getName]]} {
-        set margin_x1 [expr {max($margin_x1, [[$row getBBox] xMax])}]
+        set margin_x0 [$box xMin]
+        set margin_x1 [expr {max($margin_x1, [$box xMax])}]
+        set margin_y0 [expr {min($margin_y0, [$box yMin])}]
+        set margin_y1 [expr {max($margin_y1, [$box yMax])}]
     } else {
-        set column_x0 [expr {min($column_x0, [[$row getBBox] xMin])}]
+        set column_x0 [expr {min($column_x0, [$box xMin])}]
     }
 }
 if {$margin_x1 == 0 || $margin_x1 >= $column_x0} {
     error "no margin rows west of the top column"
 }
+set margin_blockage [odb::dbBlockage_create $block $margin_x0 $margin_y0 $margin_x1 $margin_y1]
+
+detailed_placement
+improve_placement
+check_placement
+odb::dbBlockage_destroy $margin_blockage
+
+estimate_parasitics -placement
+
+# No logic cell may have drifted into the margin
 set strays {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [[$inst getBBox] xMin] < $margin_x1} {
