@@ -37,6 +37,25 @@ proc report_eco_state {stage} {
         > $report_dir/${stage}_electrical.rpt
 }
 
+# Ends an incremental global route with the given nets' wires removed, and
+# routes what has no wire, with the router's markers by stage
+proc route_eco {stage nets} {
+    global report_dir min_routing_layer max_routing_layer detail_route_seed
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route \
+        -output_drc $report_dir/eco_${stage}_drc.rpt \
+        -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer \
+        -or_seed $detail_route_seed
+}
+
 # Setup, hold and limits that the round must reach, with the margins kept
 proc eco_needed {} {
     global loaded_corners eco_setup_margin eco_hold_margin
@@ -111,35 +130,16 @@ while {($round == 0 || [eco_needed]) && $round < $eco_rounds} {
         puts "ECO round $round: repair changed nothing"
         break
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    global_connect
     puts [format "ECO round %d: %d cells added, resized or moved, %d nets to route again" \
               $round $changed [dict size $touched]]
-
-    detailed_route \
-        -output_drc $report_dir/eco_${round}_drc.rpt \
-        -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer \
-        -or_seed $detail_route_seed
+    route_eco $round $touched
 
     # Rerouted nets can break antenna rules again
     if {[check_antennas] > 0} {
         global_route -start_incremental
         repair_antennas $diode_master -ratio_margin $antenna_margin
         detailed_placement
-        global_route -end_incremental
-        global_connect
-        detailed_route \
-            -output_drc $report_dir/eco_${round}_antenna_drc.rpt \
-            -bottom_routing_layer $min_routing_layer \
-            -top_routing_layer $max_routing_layer \
-            -or_seed $detail_route_seed
+        route_eco ${round}_antenna {}
     }
 
     # The database goes out before extraction, which drops the router's
@@ -149,6 +149,104 @@ while {($round == 0 || [eco_needed]) && $round < $eco_rounds} {
     read_extracted_parasitics eco_$round
     report_eco_state eco_$round
 }
+
+# ============================================================================
+# Diodes at SRAM inputs
+# ============================================================================
+# Sign-off counts a Metal2 piece at an SRAM input that the router's check
+# leaves out: in run T30 it read 227.72 on Metal3 at a tag SRAM address pin
+# that the check read at 196.14, against a limit of 200. An SRAM input whose
+# ratio on any layer comes within a fifth of its limit therefore gets a
+# diode beside the pin.
+proc pin_ratios {report} {
+    set ratios [dict create]
+    set pin ""
+    set cumulative 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^Cumulative area ratio:\s+(\S+)} $line -> value]} {
+            set cumulative $value
+        } elseif {[regexp {^Required ratio:\s+(\S+) \(Cumulative area\)} $line -> limit] && $limit > 0} {
+            set ratio [expr {$cumulative / $limit}]
+            if {![dict exists $ratios $pin] || $ratio > [dict get $ratios $pin]} {
+                dict set ratios $pin $ratio
+            }
+        }
+    }
+    close $file
+    return $ratios
+}
+
+set sram_name     [expr {$level eq "top" ? $tag_sram : $sram_master}]
+set guard_ratio   0.8
+set diode         [[ord::get_db] findMaster $diode_master]
+set check_report  $report_dir/eco_sram_antenna.rpt
+set guarded       [dict create]
+set before        [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+
+global_route -start_incremental
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_name} {
+        continue
+    }
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        check_antennas -net [$net getName] -verbose -report_file $check_report
+        set pin "[$sram getName]/[[$iterm getMTerm] getName]"
+        set ratios [pin_ratios $check_report]
+        if {![dict exists $ratios $pin]} {
+            error "the antenna report of [$net getName] gives no ratio at $pin"
+        }
+        if {[dict get $ratios $pin] < $guard_ratio} {
+            continue
+        }
+        set inst [odb::dbInst_create $block $diode "sram_diode_[dict size $guarded]"]
+        [$inst findITerm $diode_pin] connect $net
+        set box [$iterm getBBox]
+        set edge [$sram getBBox]
+        if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
+            set y [expr {[$edge yMin] - [$diode getHeight]}]
+        } else {
+            set y [$edge yMax]
+        }
+        $inst setLocation [$box xMin] $y
+        $inst setPlacementStatus PLACED
+        dict set guarded [$net getName] $net
+        puts [format "SRAM diode at %s, ratio %.3f of its limit" $pin [dict get $ratios $pin]]
+    }
+}
+file delete $check_report
+
+if {[dict size $guarded] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    route_eco diodes $guarded
+    incr routed
+    write_db $build_dir/eco.odb
+    read_extracted_parasitics eco_diodes
+    report_eco_state eco_diodes
+} else {
+    global_route -end_incremental
+}
+puts "ECO: [dict size $guarded] SRAM inputs guarded by a diode"
 
 # ============================================================================
 # Result
