@@ -68,5 +68,9 @@ if len(layout.top_cells()) != 1:
 # ============================================================================
 # Write
 # ============================================================================
-layout.write(out_file)
+# Without the write time in its header the file is the same on every rebuild
+# of the same layout
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds.py: wrote {out_file}, {len(list(top.each_child_cell()))} cell masters placed in {top_name}")
