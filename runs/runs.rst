@@ -75,6 +75,11 @@ E23     292a8df  top        signed     +0.593    0         +0.118      n/a      
 T27     c6826a5  top        routed     +0.777    0         +0.099      15        0      n/a          design_mends
 P16     c6826a5  channel    signed     +1.099    0         +0.085      n/a       0      332,774      design_mends
 T28     c6826a5  top        signed     +0.934    0         +0.116      n/a       0      451,978      design_mends
+T29     b2f5941  top        routed     +0.510    0         +0.099      11        0      n/a          design_mends_2
+T30     b2f5941  top        stopped    +0.710    0         +0.119      n/a       0      n/a          design_mends_2
+T31     a2dc6cd  top        routed     +0.510    0         +0.099      11        0      n/a          design_mends_2
+P17     a2dc6cd  channel    signed     +1.099    0         +0.085      n/a       0      332,774      design_mends_2
+T32     a2dc6cd  top        signed     +0.711    0         +0.119      n/a       0      457,441      design_mends_2
 ======  =======  =========  =========  ========  ========  ==========  ========  =====  ===========  =======================
 
 P1 and P2 ran at TAPS = 24 on the RTL of the first channel commit, before
@@ -187,3 +192,14 @@ T27 is the top laid out again from the RTL with the three design mends
 that of the global route. P16 and T28 are the whole runs of both levels
 with ``--record`` on it: SIGNOFF PASS at both, 29 and 30 checks. P16's
 figures equal P12's, since the partition's layout did not change.
+
+T29 is the top laid out from the RTL with the remote-receiver and
+register-port mends (record ``design_mends_2``), with the flow's own
+figures, after a first attempt stopped at placement. T30 is the whole
+sign-off of T29, stopped once the antenna check had failed on one tag SRAM
+pin and LVS had found no sign-off of the rebuilt partition GDS; its slack
+is that of its timing checks, which passed. T31 is the layout with a diode
+beside two tag SRAM inputs and GDS written without timestamps. P17 and T32
+are the whole runs of both levels with ``--record`` on it: SIGNOFF PASS at
+both, 29 and 30 checks. P17's figures equal P12's, since the partition's
+layout did not change.

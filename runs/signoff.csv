@@ -14,16 +14,16 @@ rte_channel,synth_cells,16912
 rte_channel,timed_endpoints,16113
 rte_channel,wire_length_um,930016
 rte_top,bench_samples_per_cycle,1
-rte_top,cell_area_um2,451978
+rte_top,cell_area_um2,457441
 rte_top,core_area_um2,5.84281e+06
 rte_top,die_area_um2,5.89548e+06
-rte_top,excepted_endpoints,7344
+rte_top,excepted_endpoints,7346
 rte_top,exceptions,20
-rte_top,hold_slack_ns,0.115902
+rte_top,hold_slack_ns,0.119455
 rte_top,max_delays_ns,82.518
 rte_top,period_ns,7.518
-rte_top,power_mw,125.273
-rte_top,setup_slack_ns,0.933801
-rte_top,synth_cells,19630
-rte_top,timed_endpoints,22454
-rte_top,wire_length_um,2.27333e+06
+rte_top,power_mw,125.808
+rte_top,setup_slack_ns,0.711158
+rte_top,synth_cells,19709
+rte_top,timed_endpoints,22460
+rte_top,wire_length_um,2.44236e+06

@@ -286,3 +286,18 @@ never reset, was 96), 105 (aiding ``step[2]`` inverted, was 103), 106 (bit
 of the control draw. Mutant 5, the tag-read guard, was not drawn.
 ``make proof-mutants`` passed on the mended RTL: the three proofs of
 section 3 (97, 105 and 109 here) gave EQUIVALENT again.
+
+8 Remote-receiver and register-port mends
+=========================================
+
+With the mends of run T32 (record ``design_mends_2``) the bench caught 28
+of the 30 mutants of the 'all' draw (93.3%, bar 85%) and 16 of the 20
+control mutants (80%, bar 70%), and the survivors kept the numbers of
+section 7: 3 and 13 of the 'all' draw, and 97, 105, 106 and 109 of the
+control draw. Mutant 5, the tag-read guard, was drawn this time. The
+sign-off command set it aside by rule, without proof, and redrew it, as it
+did 12 (the correlator's ``acc_q`` never reset); its note names changes of
+a RAM's idle pins, unused reads, the order of words or scan mode as the
+reason. ``make proof-mutants``
+gave EQUIVALENT for all three of its proofs again, and
+``make proof-mutant-tag-read-invariant`` passed.

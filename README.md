@@ -9,28 +9,31 @@ range and clock offset, runs a two-state Kalman filter of offset and drift
 for each link, and holds the time base, the epoch tag SRAMs, MBIST for all
 ten SRAMs and the register port.
 
-![Top level after routing, clock wiring shown (run T27)](runs/top_routed.png)
+![Top level after routing, clock wiring shown (run T31)](runs/top_routed.png)
 
 The spare cells of both levels after routing, in red, with the revision-bit
-ties in blue (runs T27 and P12): `runs/top_spares.png` and
+ties in blue (runs T31 and P12): `runs/top_spares.png` and
 `runs/channel_spares.png`.
 
 ## Status
 
-The block as built is release 1.1's design with three mends of the RTL:
-a rising `CTRL.run` clears the tag valid bits and drops the previous run's
-waiting records, so that no two runs' records pair; the register port's
-held command and read data have no reset, so that a reset of one clock
-domain cannot change an access that the other domain is taking; and the
-RTL's look-back assertions are armed only after a reset's release
-(interface specification, section 5; design specification, sections 5.1
-and 5.4; record `runs/design_mends.rst`). The top was laid out again from
-the mended RTL at the same outline, pins and floorplan (run T27), and the
-partition's layout is release 1.1's. From the committed files the
-partition gave SIGNOFF PASS with its figures equal to the recorded ones
-(P16) and the top TOPVERDICT (T28, with `--record`), and every own check
-and hand-off check passed. The mended block has no release tag, and
-`REVISION` still reads 0x0101.
+The block as built is release 1.1's design with mends of the RTL. A rising
+`CTRL.run` clears the tag valid bits and drops every record that reached
+the top before it and still waits in a local holder, in the remote
+receiver or in the arbiter unpaired, so that a record pairs only with a
+record of its own run. The register port's held command and read data have
+no reset, so that a reset of one clock domain cannot change an access that
+the other domain is taking, and its read-data assertion checks the data of
+a confirmed take. The RTL's look-back assertions are armed only after a
+reset's release (interface specification, section 5; design
+specification, sections 5.1 and 5.4; records `runs/design_mends.rst` and
+`runs/design_mends_2.rst`). The top was laid out again from the mended RTL
+at the same outline, pins and floorplan, with a diode beside two tag SRAM
+inputs (run T31), and the partition's layout is release 1.1's. From the
+committed files the partition gave SIGNOFF PASS with its figures equal to
+the recorded ones (P17) and the top SIGNOFF PASS (T32, with `--record`),
+and every own check and hand-off check passed. The mended block has no
+release tag, and `REVISION` still reads 0x0101.
 
 Release 1.2, the metal-only change of the release 1.1 top (MBIST first-fail
 capture in `ECO_SPARE`, `REVISION` 0x0102), is not signed off: its run E23
@@ -51,41 +54,41 @@ commit of its inputs. Own checks are the project's scripts run by
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Channel size at the chosen TAPS | about 16,000 cells | 16,058 cells at TAPS = 21 (16,912 with buffers and ties) | first synthesis, abf9ab3; P12, 8886291 |
-| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,485 cells (19,636 with buffers and ties; sign-off counts 19,630) | first synthesis, 53eadb6; T28, c6826a5 |
+| Top size | about 18,300 cells (planned at 12,000 before the Kalman filter was sized) | 18,571 cells (19,715 with buffers and ties; sign-off counts 19,709) | first synthesis, 53eadb6; T32, a2dc6cd |
 | Partition outline, 2:1 at 52% | 51.5 to 52.5% | 1,421.28 x 710.64 um, 52.23% routed with its spares | P12, 8886291 |
 | Partition routed with spares | at most 52.4% | 52.23% | P12, 8886291 |
 | Partition die area | at most 1,016,000 um2 | 1,010,018 um2 | P12, 8886291 |
-| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T28, c6826a5 |
-| Channels between partitions | 25 um | 20.16 um | own checks, c6826a5 |
+| Top die area | at most 5,920,000 um2 | 5,895,475 um2 (column 522.48 um) | T32, a2dc6cd |
+| Channels between partitions | 25 um | 20.16 um | own checks, a2dc6cd |
 | Partition spares | about 2,000 um2 | 176 cells, 1,852.5 um2, reach 320.7 um | own checks, 8886291 |
-| Top spares | about 2% of cells | 406 cells, 4,174.9 um2, reach 272.3 um | own checks, c6826a5 (406 cells were 2.1% of the 19,529 synthesized at 8886291) |
-| `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T28 bench and gatesim; flat MBIST bench, c6826a5 |
-| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures equal to P12's | P16, c6826a5; P12, 8886291 |
-| Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P16, c6826a5 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` | T28, c6826a5 |
-| Top setup and hold | 0 ns | +0.934 ns slow, +0.116 ns fast | T28, c6826a5 |
-| Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner, worst 0.540 ns | T28, c6826a5 |
-| Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P16, c6826a5 |
-| Block power, peak workload | larger of two | 125.3 mW tracking (MBIST 115.4 mW) typical, 101.6 mW slow | own checks, c6826a5 |
-| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.103% | P16, c6826a5 |
-| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.568% | T28, c6826a5 |
-| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.196% (VDD, tracking) | own checks, c6826a5 |
-| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.103% (VDD, tracking) | own checks, c6826a5 |
-| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.299% VDD, 1.269% VSS | own checks, c6826a5 |
-| Supply current density at 1.25 x peak | 50% of LEF limit | 73% of that half-limit at worst (top Metal1 rail bound), 9% on vias | own checks, c6826a5 |
-| Flat timing, func | 0 ns | +0.823 ns setup slow at 1.12 x capacitance, +0.073 ns hold fast at 0.88 x | own checks, c6826a5 |
-| Clock insertion, flat, late-derated | 5.1 ns | 2.623 ns (1.12 x) | own checks, c6826a5 |
-| Clock skew, flat | 0.6 ns | 0.445 ns (1.12 x) | own checks, c6826a5 |
-| Clock spread, flat, nominal | 0.2 ns | 0.183 ns (1.12 x) | own checks, c6826a5 |
-| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, c6826a5 |
-| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, c6826a5 |
-| Strict antenna deck on both GDS files | no marker | none | own checks, c6826a5 |
+| Top spares | about 2% of cells | 406 cells, 4,174.9 um2, reach 272.3 um | own checks, a2dc6cd (406 cells were 2.1% of the 19,529 synthesized at 8886291) |
+| `REVISION`, `ECO_SPARE` | 0x0101 and 0 | read so on the RTL, the synthesized and the final netlist | T32 bench and gatesim; flat MBIST bench, a2dc6cd |
+| Channel sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures equal to P12's | P17, a2dc6cd; P12, 8886291 |
+| Channel setup and hold | 0 ns | +1.099 ns slow, +0.085 ns fast | P17, a2dc6cd |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` | T32, a2dc6cd |
+| Top setup and hold | 0 ns | +0.711 ns slow, +0.119 ns fast | T32, a2dc6cd |
+| Top transitions | 0.6 ns (design specification, section 6.4) | met in both modes at every corner, worst 0.586 ns | T32, a2dc6cd |
+| Channel power, peak workload | larger of two | 25.67 mW tracking at 64 cycles, typical | P17, a2dc6cd |
+| Block power, peak workload | larger of two | 125.8 mW tracking (MBIST 115.8 mW) typical, 102.1 mW slow | own checks, a2dc6cd |
+| Static IR drop, partition at peak (sign-off, typical) | 0.6% | 0.103% | P17, a2dc6cd |
+| Static IR drop, top at peak (sign-off, typical) | 1.0% | 0.588% | T32, a2dc6cd |
+| Static IR drop, partition share at 1.25 x peak, slow corner | 0.75% | 0.196% (VDD, tracking) | own checks, a2dc6cd |
+| Static IR drop, top share at 1.25 x peak, slow corner | 1.25% | 1.142% (VSS, tracking) | own checks, a2dc6cd |
+| Static IR drop, block at 1.25 x peak, slow corner | 2% a rail | 1.287% VDD, 1.332% VSS | own checks, a2dc6cd |
+| Supply current density at 1.25 x peak | 50% of LEF limit | 78% of that half-limit at worst (top Metal1 pin links), 12% on vias | own checks, a2dc6cd |
+| Flat timing, func | 0 ns | +0.596 ns setup slow at 1.12 x capacitance, +0.066 ns hold fast at 0.88 x | own checks, a2dc6cd |
+| Clock insertion, flat, late-derated | 5.1 ns | 2.656 ns (1.12 x) | own checks, a2dc6cd |
+| Clock skew, flat | 0.6 ns | 0.458 ns (1.12 x) | own checks, a2dc6cd |
+| Clock spread, flat, nominal | 0.2 ns | 0.181 ns (1.12 x) | own checks, a2dc6cd |
+| Partition insertion and spread, nominal | 2.2 ns, 0.15 ns | 1.824 ns, 0.073 ns | own checks, a2dc6cd |
+| MBIST of all ten SRAMs, flat routed netlist | all pass | 10 of 10, 2,574 cycles (19.35 us); a stuck bit in one history and one tag SRAM is named | own checks, a2dc6cd |
+| Strict antenna deck on both GDS files | no marker | none | own checks, a2dc6cd |
 | Dump to NCO rates | 40 cycles | carrier rate 16 to 17 cycles and code rate 26 to 27 cycles after the early tap closes, 13 cycles within the bound (design specification, section 4.5); the RTL assertion checks only that the code rate's retiming register loads 24 to 26 cycles after the early tap closes | figures from a short RTL simulation that was not kept; assertion in the channel bench, c6826a5 |
 | Epoch at all four channels | same cycle, by e+3 | e+2 (RTL assertion) | top bench, d3100f3 |
-| Samples per cycle, slowest channel | 1.0 | 1.0 | T28, c6826a5 |
-| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.4% and 97.2% | P16, T28, c6826a5 |
-| Mutants caught | 85%, control 70% | channel 93% and 100%; top 93.3% and 80% | P16, T28, c6826a5 |
-| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, c6826a5 |
+| Samples per cycle, slowest channel | 1.0 | 1.0 | T32, a2dc6cd |
+| Coverage, lines and branches | 90% | channel 99.5% and 99.6%; top 98.4% and 97.2% | P17, T32, a2dc6cd |
+| Mutants caught | 85%, control 70% | channel 93% and 100%; top 93.3% and 80% | P17, T32, a2dc6cd |
+| Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, a2dc6cd |
 | Release 1.2 sign-off (metal-only change of the release 1.1 top, scripts at 7bd0619) | SIGNOFF PASS | SIGNOFF OPEN: 42 pins over the 0.6 ns transition limit at slow (worst 1.262 ns), 10 at typical, and the record; 30 checks passed | E23 on E22, 292a8df |
 | CI from a clean clone | about 20 minutes | 511 s (8.5 minutes) without the release 1.2 groups (1,044 s with them at 27f1c6b) | CI, 19853fc; CI, 27f1c6b |
 
@@ -211,7 +214,7 @@ the release bars against them. `make handoff` builds the views for chip
 integration (GDS, LEF, Liberty by mode and corner, netlists, SPEF by
 corner and stand-alone SDC by mode), and `make check-handoff-layout
 check-handoff-views check-handoff-arcs` checks them, as the integration
-notes describe (28 checks passed on the views of T27 and P12).
+notes describe (28 checks passed on the views of T31 and P12).
 `make proof-mutants` and
 `make proof-mutant-tag-read-invariant` prove the mutants that no test can
 catch equal to the design, the second with the open model checker SymbiYosys.
@@ -236,15 +239,18 @@ in `tools/README.rst`.
   0x0101, as in release 1.1, and no tag was made. The integration notes'
   measured figures are release 1.1's, except where they say otherwise.
 - The run-start rule's drop of a record that the arbiter holds but has not
-  paired is reached by no test, since its window is a few cycles wide.
-  The holders' drop and the valid-bit clear are tested (`run_restart`).
-- At the top six mutants of run T28's draw survive, the survivors of
+  paired, and of a remote record transferred in the very cycle of the rise,
+  are reached by no test, since their windows are a cycle or a few cycles
+  wide. The holders' and the remote receiver's drops and the valid-bit
+  clear are tested (`run_restart`), with about 31 cycles of margin before
+  the rise in the receiver case.
+- At the top six mutants of run T32's draw survive, the survivors of
   release 1.1 under new numbers: three are proved equal to the design
   (`make proof-mutants`) and three stay with their reasons
-  (`runs/top_mutants.rst`, sections 4 and 7). The partition's two are in
-  `runs/channel_mutants.rst`. Top mutant 5 of release 1.1 was not drawn
-  this time; its proof by an open model checker
-  (`make proof-mutant-tag-read-invariant`) still passes.
+  (`runs/top_mutants.rst`, sections 4, 7 and 8). The partition's two are in
+  `runs/channel_mutants.rst`. Top mutant 5, the tag-read guard, was set
+  aside by the sign-off command without proof; its proof by an open model
+  checker (`make proof-mutant-tag-read-invariant`) still passes.
 - The top is 53% over the 12,000 cells first planned, because of the
   Kalman filter (about 6,400 cells); the specification now plans 18,300.
 - The top's column is close to its old width because the routing passages
@@ -257,11 +263,17 @@ in `tools/README.rst`.
   ignore clock latency, and are optimistic there (integration notes,
   section 9).
 - The top's worst setup path is the local tag SRAM's read into its read
-  register (+0.934 ns, run T28). The register-bus reads into `acc_rdata`,
-  which bound release 1.1 at +0.599 ns, are no longer the worst.
+  register (+0.711 ns, run T32; +0.934 ns in T28 on the previous
+  placement). The register-bus reads into `acc_rdata`, which bound release
+  1.1 at +0.599 ns, are no longer the worst. The worst transition, 0.586 ns
+  at the slow corner, is 14 ps under the 0.6 ns limit.
 - The flow's extraction reads long nets about 3.5% lighter than
   sign-off's; the 0.6 ns transition limit keeps the difference within
   20 ps a stage, and the routed repair keeps 0.05 ns of setup for it.
+- The router's antenna check leaves out a Metal2 piece at an SRAM input
+  that sign-off counts, and read 196.14 where sign-off read 227.72 (run
+  T30). The ECO stage puts a diode beside every SRAM input at 0.8 of its
+  limit or more, which covers a difference of up to 25%.
 - With the spares in place the partition's own insertion rose from 1.61
   to 1.82 ns. The spare stage's legalization moves some of the design's
   cells, and the tree builder then sizes the trunk with `buf_4` in place of
