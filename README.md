@@ -90,7 +90,7 @@ commit of its inputs. Own checks are the project's scripts run by
 | Mutants caught | 85%, control 70% | channel 93% and 100%; top 93.3% and 80% | P17, T32, a2dc6cd |
 | Scan chains, partition | 700 flops, 8 chains | 8 chains of 314 to 319 | own checks, a2dc6cd |
 | Release 1.2 sign-off (metal-only change of the release 1.1 top, scripts at 7bd0619) | SIGNOFF PASS | SIGNOFF OPEN: 42 pins over the 0.6 ns transition limit at slow (worst 1.262 ns), 10 at typical, and the record; 30 checks passed | E23 on E22, 292a8df |
-| CI from a clean clone | about 20 minutes | 511 s (8.5 minutes) without the release 1.2 groups (1,044 s with them at 27f1c6b) | CI, 19853fc; CI, 27f1c6b |
+| CI from a clean clone | about 20 minutes | 475 s (8 minutes) without the release 1.2 groups (1,044 s with them at 27f1c6b) | CI, daaeec9; CI, 27f1c6b |
 
 ## Release 1.2 (not signed off, not in the build)
 
@@ -200,7 +200,7 @@ floorplan check, and the early sign-off runs of both levels. The steps run
 side by side in a second make, longest first (the top's mutants on nine
 workers), every step runs even after one fails, and the failed ones are
 listed at the end; the log is kept in `build/ci.log`. It passed from a
-clean clone of 19853fc with an empty home folder in 511 s, most of it the
+clean clone of daaeec9 with an empty home folder in 475 s, most of it the
 mutants of the top. With the release 1.2 groups (27f1c6b) it took 1,044 s.
 
 `make -k signoff` rebuilds every level to GDS, with the spare stage after
